@@ -1,0 +1,371 @@
+Lander-PUCCH interface
+======================
+
+The block has two AXI4-Stream inputs and one AXI4-Stream output on
+``clk_core``, an 8-bit register ring on ``clk_ring``, and scan ports. This
+document gives what is seen at the ports and registers, fully enough to
+verify the block from. The function behind the reports, and the exact cycles
+at which they leave, are in the specification (``doc/specification.rst``).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - south
+     - core clock, 1.0 GHz
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - south
+     - core reset, active low
+   * - ``re_tdata``
+     - in
+     - 64
+     - ``clk_core``
+     - west
+     - 15:0 antenna 0 I, 31:16 antenna 0 Q, 47:32 antenna 1 I, 63:48
+       antenna 1 Q
+   * - ``re_tuser``
+     - in
+     - 13
+     - ``clk_core``
+     - west
+     - 8:0 PRB (0 to 274), 12:9 symbol (0 to 13)
+   * - ``re_tvalid``, ``re_tlast``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - RE beat valid, last RE of the slot
+   * - ``re_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - RE beat accepted
+   * - ``slot_tdata``
+     - in
+     - 64
+     - ``clk_core``
+     - west
+     - 55:0 cyclic-shift offsets (symbol ``l`` in bits ``4l+3:4l``, 0 to 11),
+       60:56 group ``u`` (0 to 29), 63:61 slot tag
+   * - ``slot_tvalid``
+     - in
+     - 1
+     - ``clk_core``
+     - west
+     - slot strobe valid
+   * - ``slot_tready``
+     - out
+     - 1
+     - ``clk_core``
+     - west
+     - slot strobe accepted
+   * - ``rpt_tdata``
+     - out
+     - 64
+     - ``clk_core``
+     - east
+     - report word
+   * - ``rpt_tvalid``, ``rpt_tlast``
+     - out
+     - 1
+     - ``clk_core``
+     - east
+     - report valid, slot-end marker
+   * - ``rpt_tready``
+     - in
+     - 1
+     - ``clk_core``
+     - east
+     - report accepted
+   * - ``clk_ring``
+     - in
+     - 1
+     -
+     - north
+     - ring clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring reset, active low
+   * - ``ring_in_data``, ``ring_in_valid``
+     - in
+     - 8, 1
+     - ``clk_ring``
+     - north
+     - ring bytes from the previous node
+   * - ``ring_out_data``, ``ring_out_valid``
+     - out
+     - 8, 1
+     - ``clk_ring``
+     - north
+     - ring bytes to the next node
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     -
+     - south
+     - scan shift enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 17
+     -
+     - south
+     - chains 0 to 15 in the core domain, chain 16 in the ring domain
+
+Inputs are sampled at the rising edge of their clock. Outputs change only
+after a rising edge of their clock. With ``scan_mode`` low, ``scan_en`` and
+``scan_in`` are ignored and ``scan_out`` is undefined.
+
+Stream rules
+------------
+
+The three streams follow AXI4-Stream. Once TVALID is high it stays high, with
+TDATA, TUSER and TLAST held, until the handshake. Every TREADY is low in every
+cycle in which its domain is in reset.
+
+Slot stream
+~~~~~~~~~~~
+
+One handshake opens a slot. ``slot_tready`` is low while a slot is open, and
+until the bank that the next slot takes has been swept (see Slot timing in the
+specification). Upstream raises ``slot_tvalid`` for a slot only after the
+previous slot's ``re_tlast`` beat has been handshaken.
+
+RE stream
+~~~~~~~~~
+
+Beats come in symbol order, twelve consecutive beats per PRB and symbol
+(subcarriers 0 to 11), with PRB order free within a symbol. ``re_tready`` is
+high in every running cycle, except that a beat with ``re_tlast`` high waits
+while the previous sweep is still reading or the report queue has no entry to
+reserve. The block never refuses any other beat, so upstream is never held
+up outside the last beat, also after a core reset in mid-slot.
+
+Report stream
+~~~~~~~~~~~~~
+
+``rpt_tvalid`` rises for each report at the cycle given in the specification,
+and each slot ends with one marker word with ``rpt_tlast`` high. Back-pressure
+on ``rpt_tready`` delays reports in the 16-word queue, and a user report that
+finds the queue full is dropped and counted. The marker is never dropped.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Two enabled users on one PRB
+     - The lower user index owns the PRB. The higher user's rows stay
+       incomplete, so it gets an error report in every slot.
+   * - Ring write to a user in use
+     - Refused with an error status, unless it changes only the enable.
+       Enable changes take effect at the next slot strobe.
+   * - Ring access while the core is in reset
+     - Answered at once with an error status, read data zero, and no effect.
+   * - Core reset while a ring access is in the bridge
+     - The ring side ends the access with an error status. The access may or
+       may not have taken effect before the reset.
+   * - RE beat while no slot is open
+     - Accepted, dropped and counted.
+   * - ``re_tlast`` beat while the sweep is busy or no queue entry can be
+       reserved
+     - ``re_tready`` stays low for that beat until both are free.
+   * - Full report queue
+     - User reports are dropped and counted per slot and in ``REPORT_DROPS``.
+       The marker takes its reserved entry.
+   * - Slot strobe while a slot is open
+     - ``slot_tready`` stays low until the slot's ``re_tlast`` handshake and
+       the target bank is free.
+   * - Slot strobe and first RE beat in one cycle
+     - The beat belongs to the new slot.
+   * - Two lanes on one state SRAM
+     - Does not arise, because the block has one lane.
+   * - Ring packet arriving while the node sends its response
+     - Not allowed (one outstanding request on the ring). The incoming bytes
+       are discarded.
+
+Register ring
+-------------
+
+Packets
+~~~~~~~
+
+Every packet is six bytes, each carried in a ``clk_ring`` cycle with its valid
+high. Valid may drop between any two bytes. A node counts valid bytes from its
+reset, so byte 0 of each packet is the header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Request
+     - Response
+   * - 0
+     - header: 2:0 hop count, 3 write, 4 = 0, 7:5 = 0
+     - header: 2:0 = 0, 3 write, 4 = 1, 5 error, 7:6 = 0
+   * - 1
+     - register address
+     - register address
+   * - 2 to 5
+     - write data, least significant byte first (zero for a read)
+     - read data, least significant byte first (zero for a write or an
+       error)
+
+A node forwards a request whose hop count is not zero with the count reduced
+by one, and forwards responses unchanged, each byte one ``clk_ring`` cycle
+after it arrives. It takes a request whose hop count is zero and forwards
+none of its bytes. Since each node decrements the count, the eight copies on
+one ring need no strap: the controller sends a request for the ``k``-th node
+after it with hop count ``k``. Once the access has been made in the core, the
+node sends its response as six consecutive bytes. The controller keeps one
+request outstanding on the whole ring. It waits for the response before it
+sends the next packet.
+
+Bridge
+~~~~~~
+
+The node passes a request to the core through a four-phase handshake, with
+two-flop synchronizers on request and acknowledge, and address, data and
+direction held while the request is up. The core makes the access in one
+cycle when it sees the request, holds the read data and status with the
+acknowledge, and drops the acknowledge when the request falls. The node sends
+its response after the acknowledge has fallen again. A response normally
+arrives within 8 ``clk_ring`` cycles of the request's last byte.
+
+Register map
+------------
+
+Addresses are 8 bits and registers 32 bits. Bits that the table does not name
+read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - read
+     - 0x4C50_0100
+     - block identity and revision
+   * - 0x01
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - 0 a user report was dropped, 1 an RE beat was dropped, 2 an error
+       report was issued
+   * - 0x02
+     - ``REPORT_DROPS``
+     - read, write clears
+     - 0
+     - 15:0 user reports dropped, saturating
+   * - 0x03
+     - ``BEAT_DROPS``
+     - read, write clears
+     - 0
+     - 15:0 RE beats dropped, saturating
+   * - 0x04
+     - ``SLOT_COUNT``
+     - read
+     - 0
+     - 15:0 slots closed, wrapping
+   * - 0x08
+     - ``COHERENCE_THRESHOLD``
+     - read, write
+     - 128
+     - 7:0 coherence fraction in units of 1/256
+   * - 0x09
+     - ``DTX_THRESHOLD``
+     - read, write
+     - 64
+     - 15:0 least metric of a detected user
+   * - 0x0A
+     - ``LOOP_GAINS``
+     - read, write
+     - 0x52
+     - 3:0 ``kp``, 7:4 ``ki`` (right shifts of the loop's error)
+   * - 0x0B
+     - reserved
+     - read, write
+     - 0
+     - reads as zero, writes are accepted and have no effect
+   * - 0x40 + u
+     - ``USER[u]``, u = 0 to 63
+     - read, write
+     - 0
+     - the user entry below
+
+A read of an address not in the table returns zero with an error status. A
+write to such an address, or to ``ID`` or ``SLOT_COUNT``, returns an error
+status and has no effect. ``SLOT_COUNT`` counts last-RE handshakes of open
+slots.
+
+User entry
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Range
+   * - 0
+     - enable
+     - 0 or 1
+   * - 1
+     - format
+     - 0 or 1
+   * - 10:2
+     - PRB
+     - 0 to 274
+   * - 14:11
+     - initial cyclic shift ``m0``
+     - 0 to 11
+   * - 18:15
+     - first symbol
+     - 0 to 13
+   * - 22:19
+     - symbol count
+     - format 0: 1 or 2, format 1: 4 to 14
+   * - 25:23
+     - cover index ``occ``
+     - format 1: below ``floor(count / 2)``, format 0: ignored
+   * - 28:26
+     - UCI mode
+     - format 0: 0 to 4, format 1: 0 to 2
+
+An entry is valid when every field lies in its range and
+``first + count <= 14``. A write is refused with an error status when
+
+- it changes any field other than enable while the entry's enable is 1 or the
+  user is in use by a slot (from the strobe of a slot that enables it until
+  that slot's marker is pushed), or
+- it leaves enable at 1 with an entry that is not valid.
+
+A write equal to the entry is always accepted. An accepted write that changes
+a field other than enable sets the user's fresh bit, so the user's next slot
+starts its loop at zero frequency and drift.

@@ -1,0 +1,570 @@
+Lander-PUCCH specification
+==========================
+
+Lander-PUCCH detects NR PUCCH formats 0 and 1 for up to 64 users per slot,
+each on its own PRB and cyclic shift, from two receive antennas. The receiver
+chip carries eight copies of the block, one per beam group. The block is one
+flat level, ``lander_pucch``, built in ASAP7 with its core logic on
+``clk_core`` at 1.0 GHz and a configuration ring on ``clk_ring`` at 100 MHz.
+It holds eight ``fakeram_256x64`` macros for the symbol buffer and two
+``fakeram7_64x28`` macros for the users' loop state.
+
+Resource elements (REs) arrive on the west edge. They are despread and written
+to the symbol buffer while the slot is open. Once the slot closes, a sweep
+reads the buffer in a fixed order through one tracking lane and the detector,
+and the reports leave on the east edge at fixed offsets from the slot's last
+RE. This document gives the function bit for bit and the timing cycle for
+cycle. The reference model (``model/lander_model.py``) computes exactly what
+is written here, and the testbench compares the RTL with it. Port signals,
+stream rules, the ring packet and the register map are in the interface
+document (``doc/interface.rst``).
+
+Conventions
+-----------
+
+Integers are two's complement. ``a >> n`` is an arithmetic shift right, so it
+rounds toward minus infinity. ``sat(w, x)`` clamps ``x`` to the signed range of
+``w`` bits, and ``usat(w, x)`` to ``[0, 2**w - 1]``. ``wrap(w, x)`` keeps the
+low ``w`` bits as a signed value. A complex value has an in-phase part ``.i``
+and a quadrature part ``.q``. Products and sums are exact unless a shift,
+``sat`` or ``wrap`` is written.
+
+Cycle ``n`` of a clock is the time between its rising edges ``n`` and
+``n + 1``. A handshake happens in cycle ``n`` when TVALID and TREADY are both
+high in that cycle, so the receiver takes the data at edge ``n + 1``.
+``T`` always names the cycle of a slot's last-RE handshake.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - Input slices
+     - register slices on the RE and slot streams at the west pins, and the
+       ``re_tready`` gate
+   * - Despreader
+     - block framing, PRB lookup, base-sequence removal, 12-point DFT per
+       antenna, bin selection, format 0 candidate energies, buffer writes
+   * - Symbol buffer
+     - eight ``fakeram_256x64`` in two banks, with each bank's enable
+       snapshot, complete flags and slot tag
+   * - Sweep controller
+     - start delay, fixed read order, settings copy, state-SRAM addressing
+   * - Tracking lane
+     - cover removal, discriminator product, the eight-user loop, NCO,
+       derotation, two ``fakeram7_64x28`` for frequency and drift
+   * - Detector
+     - per-user accumulators, coherence test, coherent or differential
+       decision, format 0 decision, metric and DTX
+   * - Report path
+     - report assembly, 16-entry report queue with the marker reservation,
+       output slice at the east pins
+   * - Register file
+     - user table, thresholds, gains, status and counters
+   * - Ring node and bridge
+     - ring packets on ``clk_ring``, four-phase bridge to the register file
+
+The block has one tracking lane. A full slot of 896 user-symbols takes 896
+cycles to sweep.
+
+Slot timing
+-----------
+
+Normal operation
+~~~~~~~~~~~~~~~~
+
+A slot starts with a handshake on the slot stream. Its word carries the
+slot's base-sequence group ``u``, the 14 per-symbol cyclic-shift offsets
+``ncs[l]`` and a 3-bit tag. The slot takes the next bank, alternating A, B,
+A and so on, starting with bank A after a core reset. At the strobe the
+enables of the user table are copied into the bank's 64-bit snapshot, and
+this copy decides both the despreading and the sweep of the slot.
+
+REs then follow in symbol order, twelve consecutive beats per PRB and symbol,
+with PRB order free within a symbol. A beat belongs to the slot whose strobe
+was handshaken in the same or an earlier cycle. The beat with ``re_tlast``
+closes the slot. ``slot_tready`` is low while a slot is open.
+
+The last-RE handshake in cycle ``T`` starts the slot's sweep. The sweep reads
+position ``p`` (0 to 895) in cycle ``T + 24 + p``. Position ``p`` stands for
+group ``g = p div 112``, symbol ``l = (p mod 112) div 8`` and user
+``u = 8g + (p mod 8)``, so the sweep runs group by group, symbol by symbol
+within the group and user by user within the symbol. Every position is read,
+whether or not a user holds it.
+
+Each enabled user of the slot gives one report. With ``rpt_tready`` held high,
+the report of user ``u = 8g + i`` is handshaken in cycle
+
+    ``T + 160 + 112 g + i``
+
+and the slot-end marker, which alone carries ``rpt_tlast``, in cycle
+``T + 952``. Users that are not enabled leave an idle cycle. So every report
+of every slot leaves at the same offset from its last RE, whichever users are
+enabled, and ``latency_cycles`` is 952 against the limit of 960 (896 plus 64).
+
+Pacing and bank reuse
+~~~~~~~~~~~~~~~~~~~~~
+
+The sweep takes 896 cycles, so a slot's last RE must wait for the previous
+sweep to have read its last position. A beat with ``re_tlast`` high can be
+accepted in cycle ``t`` only when
+
+- ``t >= T_prev + 896``, where ``T_prev`` is the previous last-RE handshake
+  of an open slot (no bound after a core reset), and
+- ``occupancy(t) + reserved(t) <= 15`` in the report queue (see Report path).
+
+Both terms are functions of the block's state at the start of cycle ``t``, and
+the RTL holds them in a register, so ``re_tready`` is that register AND
+(NOT ``re_tlast`` OR the registered sweep-free flag), one gate between
+adjacent pins. Short slots offered back to back are therefore paced at
+exactly 896 cycles (``sweep_cycles``). With full slots of 64 users the RE
+stream, at one RE per cycle (10,752 cycles), is the limit.
+
+A bank can take a new slot once its previous sweep has read its last
+position. The strobe of a slot can be handshaken in cycle ``t`` only when no
+slot is open at the start of ``t`` and the bank it would take was last swept
+from a last-RE handshake ``T_bank`` with ``t >= T_bank + 920`` (or has never
+been used since reset).
+
+Upstream rule
+~~~~~~~~~~~~~
+
+Upstream raises ``slot_tvalid`` for a slot only after the previous slot's
+``re_tlast`` beat has been handshaken. After a core reset in mid-slot the rest
+of the old slot, its ``re_tlast`` beat included, then finds no open slot and
+is dropped, and the next strobe starts the next slot cleanly.
+
+RE blocks and drops
+~~~~~~~~~~~~~~~~~~~
+
+While a slot is open, its accepted beats are grouped into blocks of twelve,
+counted from the slot's first beat. Beat ``n`` (0 to 11) of a block is
+subcarrier ``n`` of the PRB. The block's PRB and symbol are those in
+``re_tuser`` of its first beat. A block is used when all of these hold:
+
+1. its PRB is at most 274 and its symbol at most 13,
+2. an enabled user of the slot's snapshot has that PRB (the lowest such user
+   index is the owner),
+3. the symbol lies in the owner's symbols, ``first <= l < first + count``,
+4. the symbol is the owner's next expected symbol ``next[u]``.
+
+``next[u]`` is set to the user's first symbol at the strobe and advances by
+one with each used block. Any other block is dropped, and its twelve beats are
+counted as dropped. Beats accepted while no slot is open are dropped and
+counted one by one, and so are the beats of a partial block cut short by
+``re_tlast``. At the last-RE handshake a user's complete flag is set when
+``next[u] == first + count``. The complete flags and the tag are stored with
+the bank.
+
+An enabled user that is not complete gets an error report and keeps its loop
+state, so no decision is ever taken from rows that the slot did not write.
+This covers an early ``re_tlast``, a missing PRB, a user enabled after the
+strobe (it is not in the snapshot, so it is neither despread nor reported), a
+second user on a PRB that a lower user owns, and a symbol of 14 or 15 in
+``re_tuser``.
+
+Despreader arithmetic
+---------------------
+
+For a block with samples ``x[a][n]`` (antenna ``a`` in 0 and 1, subcarrier
+``n`` in 0 to 11, 16-bit I and Q) of the slot with group ``u``:
+
+Base-sequence removal
+~~~~~~~~~~~~~~~~~~~~~
+
+``phi[u][n]`` is the phase table of length-12 low-PAPR base sequences of
+3GPP TS 38.211, "Physical channels and modulation", section 5.2.2.2, Table
+5.2.2.2-2 (entries -3, -1, 1, 3, in units of pi/4). The conjugate of the
+sequence, scaled by the square root of two, is ``(p - jq)`` with
+``p = +1`` where ``|phi| == 1`` and ``p = -1`` where ``|phi| == 3``, and
+``q = sign(phi)``::
+
+    y[a][n].i = x[a][n].i * p + x[a][n].q * q
+    y[a][n].q = x[a][n].q * p - x[a][n].i * q
+
+DFT and bins
+~~~~~~~~~~~~
+
+The twiddle for ``m = 0..11`` is ``W[m] = (C[m], S[m])`` with
+``C[m] = round(256 cos(2 pi m / 12))`` and
+``S[m] = round(-256 sin(2 pi m / 12))``, where ``round(v)`` is
+``floor(v + 0.5)``. So ``C`` runs 256, 222, 128, 0, -128, -222, -256, ...::
+
+    X[a][k].i = sum over n of ( y.i * C[(n k) mod 12] - y.q * S[(n k) mod 12] )
+    X[a][k].q = sum over n of ( y.i * S[(n k) mod 12] + y.q * C[(n k) mod 12] )
+    z[a][k]   = ( sat(16, X[a][k].i >> 10), sat(16, X[a][k].q >> 10) )
+
+Bin ``k`` holds cyclic shift ``k``. For the owner with initial cyclic shift
+``m0`` at symbol ``l``, the bin of candidate ``mcs`` is
+``k = (m0 + mcs + ncs[l]) mod 12``.
+
+Buffer words
+~~~~~~~~~~~~
+
+A format 1 user's block writes one word, its bin for ``mcs = 0``:
+bits 15:0 ``z[0].i``, 31:16 ``z[0].q``, 47:32 ``z[1].i``, 63:48 ``z[1].q``.
+
+A format 0 user's block at symbol ordinal ``j = l - first`` (0 or 1) writes
+four words ``w = 0..3`` to rows ``4j + w``. For each candidate::
+
+    E[mcs] = ( z[0].i**2 + z[0].q**2 + z[1].i**2 + z[1].q**2 ) >> 2
+
+taken at bin ``(m0 + mcs + ncs[l]) mod 12``. Word ``w`` holds ``E[3w]`` in
+bits 31:0 and ``E[3w + 1]`` in bits 63:32, so the four words carry the
+candidates 0, 1, 3, 4, 6, 7, 9 and 10.
+
+Symbol buffer
+-------------
+
+Bank A is SRAMs 0 to 3 and bank B is SRAMs 4 to 7. User ``u = 8g + i`` at row
+``l`` goes to SRAM ``g mod 4`` of its bank, at address
+``112 (g div 4) + 8 l + i``. A format 1 user's row is its absolute symbol
+``l``. A format 0 user uses rows 0 to 7 as above. A bank is only ever written
+by the despreader or read by the sweep, never both in one cycle, so the
+single-port macros suffice. Rows that the slot did not write hold older data,
+which the complete flags keep out of every decision.
+
+Tracking lane
+-------------
+
+The lane works on format 1 users that are enabled in the slot and complete.
+Other positions pass through without effect. For such a user with first
+symbol ``first``, count ``N``, cover index ``occ`` and samples ``z[l]`` from
+the buffer, the symbol ordinal is ``m = l - first``. Even ``m`` are DMRS
+symbols with DMRS ordinal ``d = m / 2``, odd ``m`` are UCI symbols with UCI
+ordinal ``v = (m - 1) / 2``. ``Nd = ceil(N / 2)`` and ``Nu = floor(N / 2)``.
+
+Cover removal
+~~~~~~~~~~~~~
+
+The time-domain cover is ``exp(j 2 pi phi_occ / Nsf)``, with ``phi_occ`` from
+3GPP TS 38.211, section 6.3.2.4.1, Table 6.3.2.4.1-2, for the cover length
+``Nsf = Nd`` and position ``d`` on DMRS symbols, and ``Nsf = Nu`` and position
+``v`` on UCI symbols, both with index ``occ``. The DMRS and UCI covers are
+removed ahead of the loop, because a cover's phase steps between DMRS symbols
+would otherwise read as frequency. With ``theta = 2 pi phi_occ / Nsf``,
+``CW = round(4096 cos theta)`` and ``SW = round(4096 sin theta)``::
+
+    zc[a].i = sat(16, (z[a].i * CW + z[a].q * SW) >> 12)
+    zc[a].q = sat(16, (z[a].q * CW - z[a].i * SW) >> 12)
+
+The cover table for ``Nsf = 2..7`` (index rows 0 to ``Nsf - 1``) is::
+
+    2: 00, 01
+    3: 000, 012, 021
+    4: 0000, 0202, 0022, 0220
+    5: 00000, 01234, 02413, 03142, 04321
+    6: 000000, 012345, 024024, 030303, 042042, 054321
+    7: 0000000, 0123456, 0246135, 0362514, 0415263, 0531642, 0654321
+
+Discriminator product
+~~~~~~~~~~~~~~~~~~~~~
+
+On each DMRS symbol with ``d >= 1`` the two-antenna product of successive
+cover-free DMRS samples is formed ahead of the loop, with ``pr`` the user's
+previous DMRS sample and ``cu`` the current one::
+
+    P.i = sat(20, (sum over a of (pr[a].i * cu[a].i + pr[a].q * cu[a].q)) >> 12)
+    P.q = sat(20, (sum over a of (pr[a].i * cu[a].q - pr[a].q * cu[a].i)) >> 12)
+
+NCO table
+~~~~~~~~~
+
+For ``k = 0..1023``, ``NC[k] = round(4096 cos(2 pi k / 1024))`` and
+``NS[k] = round(4096 sin(2 pi k / 1024))``. The cover table and the NCO table
+are generated into ``rtl/lander_tables_pkg.sv`` by ``model/gen_tables.py``,
+which the model also uses, so both sides read the same numbers.
+
+Loop
+~~~~
+
+A user's state is its phase ``ph`` (28 bits, unsigned, 2**28 units a turn),
+frequency ``f`` and drift ``dr`` (each 28 bits, signed, 2**-28 turn a symbol).
+Frequency and drift are kept in the two ``fakeram7_64x28`` at address ``u``
+and carry from slot to slot. A per-user fresh bit is set by a core reset and
+by every accepted write that changes a field of the user's entry other than
+its enable. A user whose fresh bit is set starts the slot with ``f = 0`` and
+``dr = 0`` in place of the SRAM's values. ``kp`` and ``ki`` are the loop
+gains (shifts, 0 to 15) from ``LOOP_GAINS``. For every symbol of the user, in
+order::
+
+    if m == 0:
+        ph = 0
+        f, dr = (0, 0) if fresh else (freq_sram[u], drift_sram[u])
+
+    # derotation for the detector
+    k  = ph >> 18
+    zd[a].i = sat(16, (zc[a].i * NC[k] + zc[a].q * NS[k]) >> 12)
+    zd[a].q = sat(16, (zc[a].q * NC[k] - zc[a].i * NS[k]) >> 12)
+
+    # loop update on DMRS symbols after the first
+    if m is even and m >= 2:
+        k2   = (2 f mod 2**28) >> 18
+        e    = sat(18, (P.q * NC[k2] - P.i * NS[k2]) >> 12)
+        prop = (e * 1024) >> kp
+        intg = (e * 1024) >> ki
+        f    = wrap(28, f + dr + prop)
+        dr   = wrap(28, dr + intg)
+
+    if m is even:
+        pr = zc          # the previous DMRS sample for the next product
+
+    ph = (ph + f) mod 2**28
+
+After the user's last symbol its ``f`` and ``dr`` are written back to the two
+SRAMs and its fresh bit is cleared. ``e`` is the imaginary part of ``P``
+rotated back by the NCO's predicted two-symbol step, so the loop drives the
+residual rotation between DMRS symbols to zero. ``prop`` is the proportional
+frequency correction.
+
+Loop timing
+~~~~~~~~~~~
+
+The lane is an eight-stage pipeline in which the eight users of a group
+circulate, one user-symbol per cycle, so each user's update closes in exactly
+eight cycles. The proportional term ``prop`` is held in a register stage of
+its own and passed to the next register by a wire alone, so that a later
+change can clamp it within a whole cycle. Frequency and drift of the next
+group are read from the state SRAMs while the current group runs, and the
+current group's values are written back after its last symbol, on other
+cycles, so one port suffices.
+
+Detector
+--------
+
+The detector keeps one accumulator context for each user of the group and
+decides user ``i`` of group ``g`` when sweep position ``112 g + 104 + i``
+(symbol 13) has passed, whatever the user's symbols.
+
+Format 1
+~~~~~~~~
+
+For each of the user's symbols, with ``zd`` from the lane::
+
+    DMRS:  H[a]  += zd[a]
+           Ed    += (sum over a of zd[a].i**2 + zd[a].q**2) >> 8
+    UCI:   U[a]  += zd[a]
+           D.i   += (sum over a of (zp[a].i * zd[a].i + zp[a].q * zd[a].q)) >> 12
+           D.q   += (sum over a of (zp[a].i * zd[a].q - zp[a].q * zd[a].i)) >> 12
+
+where ``zp`` is the derotated sample of the DMRS symbol just before. At the
+decision::
+
+    Hs  = (sum over a of H[a].i**2 + H[a].q**2) >> 8
+    C.i = (sum over a of (H[a].i * U[a].i + H[a].q * U[a].q)) >> 12
+    C.q = (sum over a of (H[a].i * U[a].q - H[a].q * U[a].i)) >> 12
+    coherent = 256 * Hs >= COHERENCE_THRESHOLD * Nd * Ed
+    S = C if coherent else D
+    metric = usat(16, (|S.i| + |S.q|) >> 6)
+    dtx = metric < DTX_THRESHOLD
+
+The coherence test compares ``|sum H|**2`` with ``Nd`` times the summed
+energy, which is one for a channel that holds still over the DMRS symbols.
+The threshold is a fraction in units of 1/256, so no divider is needed.
+
+The decision follows the user's UCI mode. HARQ-ACK uses the constellations of
+TS 38.211 section 5.1 (bit 0 maps to +1 on its axis):
+
+.. list-table::
+   :header-rows: 1
+
+   * - UCI mode
+     - Meaning
+     - Decision when not DTX
+   * - 0
+     - one HARQ-ACK bit (BPSK)
+     - ``harq[0] = (S.i + S.q) < 0``
+   * - 1
+     - two HARQ-ACK bits (QPSK)
+     - ``harq[0] = S.i < 0``, ``harq[1] = S.q < 0``
+   * - 2
+     - SR only
+     - ``sr = 1``
+
+With DTX, ``harq`` and ``sr`` are zero. The report's mode bit is 1 for
+differential detection.
+
+Format 0
+~~~~~~~~
+
+The candidate energies of the user's one or two symbols are added per
+candidate, ``Es[mcs] = E0[mcs] + E1[mcs]``. The candidates of each UCI mode
+follow 3GPP TS 38.213, "Physical layer procedures for control", section 9.2.3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - UCI mode
+     - Candidates as ``mcs``: (``harq[0]``, ``harq[1]``, ``sr``)
+   * - 0, one HARQ-ACK bit
+     - 0: (0, 0, 0), 6: (1, 0, 0)
+   * - 1, two HARQ-ACK bits
+     - 0: (0, 0, 0), 3: (0, 1, 0), 6: (1, 1, 0), 9: (1, 0, 0)
+   * - 2, SR only
+     - 0: (0, 0, 1)
+   * - 3, one bit and SR
+     - 0: (0, 0, 0), 6: (1, 0, 0), 3: (0, 0, 1), 9: (1, 0, 1)
+   * - 4, two bits and SR
+     - 0, 3, 6, 9 as mode 1 with ``sr = 0``, then 1: (0, 0, 1),
+       4: (0, 1, 1), 7: (1, 1, 1), 10: (1, 0, 1)
+
+The candidate with the largest ``Es`` wins. On a tie the smaller ``mcs``
+wins. ``metric = usat(16, Es_max >> 12)`` and ``dtx = metric <
+DTX_THRESHOLD``. With DTX, ``harq`` and ``sr`` are zero. The mode bit is 0.
+
+Reports
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - User report
+     - Slot-end marker
+   * - 5:0
+     - user
+     - 0
+   * - 8:6
+     - slot tag
+     - slot tag
+   * - 9
+     - 0
+     - 1
+   * - 10
+     - format
+     - 0
+   * - 11
+     - error (incomplete rows)
+     - 0
+   * - 12
+     - DTX
+     - 0
+   * - 13
+     - mode (1 differential)
+     - 0
+   * - 15:14
+     - ``harq[1]``, ``harq[0]``
+     - 0
+   * - 16
+     - SR
+     - error reports of the slot, bits 22:16 (0 to 64)
+   * - 23:17
+     - 0
+     -
+   * - 39:24
+     - metric
+     - user reports dropped in the slot, bits 30:24; bits 39:31 are 0
+   * - 63:40
+     - ``f[27:4]`` after the slot (format 1), else 0
+     - RE beats dropped, saturating at 65,535, bits 55:40; bits 63:56 are 0
+
+An error report carries the user, tag, format and the error bit, with every
+other field zero. The marker's beat count covers the beats dropped after the
+previous last-RE handshake up to and including this slot's.
+
+Report path
+-----------
+
+The report queue holds 16 words, counting the one shown on ``rpt_tdata``. A
+word pushed in cycle ``c`` can be handshaken from cycle ``c + 1``. User
+reports are pushed one cycle before their handshake cycle above, and the
+marker in cycle ``T + 951``. ``occupancy(c)`` is the number of words held at
+the start of cycle ``c``.
+
+Each accepted last RE reserves an entry for its marker from the next cycle
+until the marker is pushed, and ``reserved(c)`` counts these reservations. A
+user report pushed in cycle ``c`` is kept only if
+``occupancy(c) + reserved(c) <= 15``, and is otherwise dropped and counted.
+The marker is always kept. Because the last RE is accepted only while an entry
+can be reserved, the marker always has a place, also when back-pressure spans
+several slots. Back-pressure never moves the sweep.
+
+Settings taken at sweep start
+-----------------------------
+
+The sweep copies the bank's snapshot, complete flags and tag, and the
+registers ``COHERENCE_THRESHOLD``, ``DTX_THRESHOLD`` and ``LOOP_GAINS``, in
+cycle ``T + 24``. Each stage that uses them takes the new copy only when the
+sweep's first position reaches it, so the last group of a slot is decided
+with that slot's settings even when the next sweep starts right behind it.
+
+Configuration rules
+-------------------
+
+A user is in use from the strobe of a slot whose snapshot enables it until
+that slot's marker is pushed. A write that changes fields of a user's entry
+other than its enable is accepted only while the entry's enable is 0 and the
+user is in use by no slot. A write that leaves the entry with enable 1 must
+also hold a valid entry (see the interface document). Other writes are
+refused with an error status and change nothing. Enable alone can be changed
+at any time and takes effect at the next strobe. Two enabled users on one PRB
+are a configuration error, in which the lower index owns the PRB and the
+higher user gets error reports.
+
+Resets
+------
+
+Each domain has its own reset input, ``rst_core_n`` and ``rst_ring_n``,
+active low and asynchronous to the clocks. A reset input is sampled by two
+flip-flops on its own clock, for assertion and release alike, and every other
+flip-flop of the domain takes the second flop's output as a synchronous reset.
+If the input is low at rising edge ``e`` (and high at ``e - 1``), the domain
+is in reset from cycle ``e + 1`` on. After the input rises before edge ``r``,
+the last reset cycle is ``r`` and the domain runs from cycle ``r + 1``. Every
+TREADY output is ANDed with the synchronized reset, so no port accepts a
+transfer in a cycle in which the logic behind it is in reset, and no reset
+effect reaches a port between clock edges. Every clock gate's enable includes
+its domain's reset, so gated flops are clocked into reset.
+
+A core reset alone:
+
+- empties the input slices, closes any open slot and frees both banks,
+- stops the sweep, and loses the reports of any slot not yet sent,
+- empties the report queue and drops ``rpt_tvalid``,
+- sets every register of the register file to its reset value, so every user
+  is disabled, and sets every fresh bit,
+- leaves the SRAM contents as they are (the fresh bits keep them unused).
+
+While the core is in reset, the ring node answers every request at once with
+an error status. The first cycle after the reset ends can carry a slot
+strobe or an RE beat.
+
+A ring reset alone clears the ring node and the ring side of the bridge, and
+drops ``ring_out_valid``. A request whose bridge handshake was in flight may
+or may not have taken effect in the core. The core keeps running and its
+registers keep their values.
+
+In scan mode (``scan_mode`` high) the synchronizers are bypassed, so the
+reset inputs act directly, and every clock gate is held open through its test
+enable.
+
+Clocking and test
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk_core``
+     - ``clk_ring``
+     - Notes
+   * - ``func``
+     - 1.0 ns
+     - 10 ns, asynchronous
+     - 5% OCV, uncertainty 30 ps setup and 8 ps hold (300 ps setup on
+       ``clk_ring``)
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` and ``scan_mode`` high
+
+The core has 16 scan chains and the ring domain one, of mux-D scan flops,
+stitched by placement. Clock gates sit on each user-table entry, the
+despreader's DFT and energy datapath, the lane and detector contexts between
+sweeps, and the report queue. The only crossings are the bridge's request and
+acknowledge, each through a two-flop synchronizer, the core reset state into
+the ring domain, and the two reset inputs. Address and data are held stable
+while the request is up.

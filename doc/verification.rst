@@ -1,0 +1,141 @@
+Lander-PUCCH verification
+=========================
+
+The RTL is checked against the reference model in ``model/``, which computes
+every report word and the cycle at which it leaves, bit for bit and cycle for
+cycle, as the specification defines them. The model writes each test case as
+a stimulus and expectation file in ``tests/cases/``, from its generator
+``tests/cases/gen_cases.py``. The self-checking testbench
+(``tb/lander_pucch_tb.sv``) plays a case into the block, compares every report
+handshake with the expectation, and ends with ``BENCH PASS`` or
+``BENCH FAIL``. A floating-point version of the detector
+(``model/float_model.py``) checks that the fixed-point one makes the right
+decisions on the project's own signal cases (``tests/test_model.py``).
+
+Case files
+----------
+
+A case is one text file ``tests/cases/NAME.case``, one command a line. Words
+are separated by spaces and ``#`` starts a comment. Numbers marked hex are
+hexadecimal without a prefix, all others are decimal. The bench starts every
+case with both resets low for 16 cycles of their clock, releases them, waits
+16 ``clk_core`` cycles, and then runs the commands in order. ``rpt_tready`` is
+high except inside ``HOLD`` windows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Words
+     - Action
+   * - ``SLOT``
+     - word (hex)
+     - Offer the slot strobe and hold it until its handshake.
+   * - ``BEAT``
+     - gap, tdata (hex), tuser (hex), last
+     - Wait ``gap`` cycles with ``re_tvalid`` low, then offer the beat and
+       hold it until its handshake. ``last`` is 0 for ``re_tlast`` low, 1 for
+       a last RE that closes an open slot (it counts as the next slot index
+       ``k``, from 0), and 2 for ``re_tlast`` high on a beat that finds no
+       open slot (not counted).
+   * - ``SLOTBEAT``
+     - word (hex), tdata (hex), tuser (hex)
+     - Offer the strobe and a first beat (``re_tlast`` low) in the same
+       cycle, and hold each until its handshake.
+   * - ``IDLE``
+     - cycles
+     - Wait with nothing offered.
+   * - ``RING``
+     - write, address (hex), data (hex), error, read data (hex)
+     - Send a request with hop count 0 on the ring input, wait for the
+       response on the ring output, and check its error bit, and for a read
+       its data. The RE and slot streams offer nothing meanwhile.
+   * - ``RINGFWD``
+     - hop, write, address (hex), data (hex)
+     - Send a request with a hop count from 1 to 7 and check that the same
+       six bytes leave on the ring output with the count reduced by one.
+   * - ``CORE_RESET``
+     - level
+     - Drive ``rst_core_n`` to the level 200 ps after the next rising edge of
+       ``clk_core``. A beat or strobe already offered stays offered.
+   * - ``RING_RESET``
+     - level
+     - The same for ``rst_ring_n`` and ``clk_ring``.
+   * - ``HOLD``
+     - slot k, from, to
+     - Hold ``rpt_tready`` low in cycles ``T_k + from`` to ``T_k + to - 1``.
+       A ``HOLD`` line comes before the beat that closes slot ``k``.
+   * - ``WAIT``
+     - none
+     - Wait until every ``EXPECT`` line above has been matched.
+   * - ``EXPECT``
+     - slot k, offset, word (hex), last
+     - A report handshake in cycle ``T_k + offset`` with this word and
+       ``rpt_tlast``.
+   * - ``SPACING``
+     - slot k, delta
+     - Check ``T_k - T_(k-1) == delta``.
+   * - ``END``
+     - cycles
+     - Wait this many cycles, then check that every ``EXPECT`` was matched and
+       no other report was seen.
+
+Reports are compared in order. A report with no matching ``EXPECT``, a word
+or cycle that differs, an ``X`` on ``rpt_tvalid``, ``re_tready`` or
+``slot_tready`` after the first reset, a ring response that differs, or the
+watchdog (a case limit in cycles) fails the run.
+
+The model knows the ring only as an ordered access, since a ring access takes
+far longer than any effect it has to wait for. A case that makes an access
+while a sweep of a user it touches is still running puts a ``WAIT`` in front
+of it, so that the outcome does not depend on the ring's timing.
+
+Runs
+----
+
+The bench has twelve runs, one case each, selected by ``+case=NAME``. They
+take under 40 seconds together in the simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``workload``
+     - Sustained full slots of 64 users in both formats. Prints
+       ``FIGURE latency_cycles``, and gives the activity for power.
+   * - ``back_to_back``
+     - Short slots offered back to back, paced by the sweep, with the
+       thresholds changed between slots. Checks the spacing and the offsets of
+       every slot and prints ``FIGURE sweep_cycles``.
+   * - ``format0``
+     - Format 0 in every UCI mode, on one and two symbols, with DTX.
+   * - ``cover``
+     - Format 1 over every cover index and symbol count, at zero and at a
+       known frequency offset.
+   * - ``tracking``
+     - Frequency offset and drift tracked across slots, differential mode
+       below the coherence threshold, and a user disabled in mid-slot that is
+       still swept with its carried frequency.
+   * - ``ring``
+     - Register reads and writes, refused writes and error status, forwarding
+       of other nodes' packets.
+   * - ``mid_slot``
+     - Users enabled and disabled in mid-slot, an early ``re_tlast``, a shared
+       PRB and out-of-range ``re_tuser``.
+   * - ``core_reset``
+     - Core reset alone in mid-slot and in mid-sweep, a handshake offered in
+       the reset cycle, an access in the first cycle after the reset, a ring
+       access during the reset.
+   * - ``ring_reset``
+     - Ring reset alone in mid-packet while slots run, and a ring access right
+       after it.
+   * - ``markers``
+     - Marker offsets over slots with different user sets, and an empty slot.
+   * - ``backpressure``
+     - ``rpt_tready`` held low across a sweep and across two slots.
+   * - ``random``
+     - Random user tables, signals and gaps over several slots.
+
+The bench also asserts that ``re_tready``, ``slot_tready``, ``rpt_tvalid`` and
+``rpt_tdata`` change only at rising edges of ``clk_core``.
