@@ -116,6 +116,8 @@ accepted in cycle ``t`` only when
   of an open slot (no bound after a core reset), and
 - ``occupancy(t) + reserved(t) <= 15`` in the report queue (see Report path).
 
+The rule holds for every beat with ``re_tlast`` high, also one that finds no
+open slot, because the gate at the pins does not know whether a slot is open.
 Both terms are functions of the block's state at the start of cycle ``t``, and
 the RTL holds them in a register, so ``re_tready`` is that register AND
 (NOT ``re_tlast`` OR the registered sweep-free flag), one gate between
@@ -154,7 +156,8 @@ subcarrier ``n`` of the PRB. The block's PRB and symbol are those in
 ``next[u]`` is set to the user's first symbol at the strobe and advances by
 one with each used block. Any other block is dropped, and its twelve beats are
 counted as dropped. Beats accepted while no slot is open are dropped and
-counted one by one, and so are the beats of a partial block cut short by
+counted one by one (a beat offered with a strobe that is not yet accepted is
+such a beat), and so are the beats of a partial block cut short by
 ``re_tlast``. At the last-RE handshake a user's complete flag is set when
 ``next[u] == first + count``. The complete flags and the tag are stored with
 the bank.
@@ -175,6 +178,8 @@ For a block with samples ``x[a][n]`` (antenna ``a`` in 0 and 1, subcarrier
 Base-sequence removal
 ~~~~~~~~~~~~~~~~~~~~~
 
+The slot word's group field has five bits. Groups 30 and 31 are not defined
+by the standard, and the block uses the phase -3 on every subcarrier for them.
 ``phi[u][n]`` is the phase table of length-12 low-PAPR base sequences of
 3GPP TS 38.211, "Physical channels and modulation", section 5.2.2.2, Table
 5.2.2.2-2 (entries -3, -1, 1, 3, in units of pi/4). The conjugate of the
@@ -462,7 +467,10 @@ Reports
      - RE beats dropped, saturating at 65,535, bits 55:40; bits 63:56 are 0
 
 An error report carries the user, tag, format and the error bit, with every
-other field zero. The marker's beat count covers the beats dropped after the
+other field zero. A DTX report keeps its metric, mode and frequency, and only
+``harq`` and ``sr`` are zero. The marker's error count, like ``STATUS`` bit 2,
+counts every error report the sweep produced, including any that the queue
+then dropped. The marker's beat count covers the beats dropped after the
 previous last-RE handshake up to and including this slot's.
 
 Report path

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it,
+working concrete cases through it, and a second set of cases came from a later
+reading of the plan and the requirements. Each fault below was shown by a
+failing case. The plan and the specification were fixed as the table says,
+and the last column names the test or run that covers the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Short slots back to back at one lane. The next slot's last RE is taken
+       into a registered slice at once and waits there for the sweep, so its
+       marker leaves about 1,700 cycles after the last-RE handshake and the
+       slots differ.
+     - high
+     - ``re_tready`` is the slice's registered ready AND (NOT ``re_tlast`` OR
+       a registered sweep-free flag), one gate between adjacent pins.
+     - ``back_to_back`` run (spacing and offsets of every slot), the func
+       timing of the ``re_tlast`` to ``re_tready`` path
+   * - R2
+     - A 14-symbol user at cover index 1 and no frequency offset. The DMRS
+       cover steps 2 pi/7 between DMRS symbols, the loop settles at pi/7 per
+       symbol and the channel estimate sums to about zero. A cover of +1, -1
+       inverts the loop.
+     - high
+     - The cover is removed at the lane's input, ahead of the loop, in the RTL
+       and the model alike.
+     - ``cover`` run over every cover index and symbol count, model tests
+       against the floating-point detector
+   * - R3
+     - A user enabled 800 cycles into a slot is swept and reported from an
+       older slot's rows. Also after an early ``re_tlast``, for the higher
+       user on a shared PRB, and for a symbol of 14 or 15 in ``re_tuser``.
+     - high
+     - Per-bank enable snapshot taken at the strobe, per-user complete flags,
+       error report and unchanged loop state for an incomplete user, blocks
+       outside a user's symbols or with out-of-range fields dropped, entries
+       past symbol 13 refused.
+     - ``mid_slot`` run, gate simulation from random starts
+   * - R4
+     - A core reset in mid-slot while upstream presents a beat. No slot is
+       open afterwards, ``re_tready`` stays low and upstream can neither
+       withdraw nor complete the beat.
+     - high
+     - Beats while no slot is open are accepted, dropped and counted. A beat
+       belongs to the slot whose strobe was handshaken in the same or an
+       earlier cycle.
+     - ``core_reset`` run, with an access in the first cycle after the reset
+   * - R5
+     - A user-table entry whose clock gate opens only on a write never sees a
+       synchronous reset, so from an all-ones start every enable stays set. A
+       reset in mid-cycle leaves TREADY high at the next edge.
+     - high
+     - Every clock gate's enable includes its domain's reset. Every TREADY is
+       ANDed with the synchronized reset.
+     - four-state simulation from X, gate simulation from all ones, reset runs
+       with a handshake offered in the reset cycle
+   * - R6
+     - The change order's symmetric clamp needs 230 to 250 ps at the slow
+       corner against 150 ps reserved, and a cone copied into the frequency
+       register drags in its 28-bit adder.
+     - high
+     - The proportional term has a register stage of its own, joined to the
+       next register by a wire, so the clamp gets a whole cycle and a cone of
+       its own.
+     - the timing report of that stage, the change order's own sign-off and
+       cell count
+   * - R7
+     - With the SRAM block at x = 55 to 160 um the east strip holds the lane,
+       detector, report path, register file and ring node at 69% before scan
+       and repair, against 34% in the west.
+     - medium
+     - The SRAM block moves to about x = 35 to 142 um, with the sweep
+       controller and user table in the band between the banks.
+     - the first placement's density map and the floorplan check
+   * - R8
+     - Disabling users 8 to 63 moves a slot's last report from position 895
+       to 111, so the offset of the last report differs between slots.
+     - medium
+     - A slot-end marker at a fixed position after the sweep carries
+       ``rpt_tlast``.
+     - ``markers`` run over different user sets and an empty slot
+   * - R9
+     - With ``rpt_tready`` low for 1,000 cycles the queue keeps users 0 to 15
+       and drops user 63, whose report carried ``rpt_tlast``.
+     - medium
+     - The marker has its own reserved entry (see S5).
+     - ``backpressure`` run
+   * - R10
+     - Two lanes in lockstep finish two users in one cycle, so each
+       single-port state SRAM gets 16 writes in 8 cycles.
+     - medium
+     - Lane 1 would run eight cycles behind lane 0. The block is built with
+       one lane, so the case does not arise.
+     - none needed at one lane
+   * - S1
+     - After a core reset in mid-slot, the next slot's strobe, already
+       waiting, is taken while the old slot's beats still arrive, so every
+       later slot is despread with the following slot's settings.
+     - high
+     - Interface rule: upstream raises ``slot_tvalid`` only after the previous
+       slot's ``re_tlast`` has been handshaken. The rest of the old slot then
+       finds no open slot and is dropped.
+     - ``core_reset`` run
+   * - S2
+     - Clearing a user's enable during an open slot set its fresh bit at
+       once, so the slot, still swept, started the user at zero frequency.
+     - medium
+     - The fresh bit is set only by reset and by accepted writes that change
+       a field other than enable.
+     - ``tracking`` run
+   * - S3
+     - ``rst_core_n`` falls 100 ps before an edge. An asynchronously asserted
+       reset pulls TREADY low inside upstream's setup window and clears
+       output registers at different times.
+     - high
+     - Assertion is synchronized as well as release, through two flops, and
+       TREADY is gated by that registered reset, so every reset effect at the
+       ports is timed from ``clk_core``.
+     - bench assertion that port outputs change only at clock edges, the
+       reset runs
+   * - S4
+     - Back-to-back sweeps. The next sweep's settings copy lands while the
+       previous slot's last group is still being decided, and the next strobe
+       overwrites the bank's snapshot while the bank is still being read.
+     - medium
+     - Snapshot, complete flags, tag, thresholds and gains are copied at
+       sweep start and each stage switches to a new copy with the sweep's
+       first position. A bank takes a new slot only 920 cycles after its last
+       RE.
+     - ``back_to_back`` run with a threshold changed between slots
+   * - S5
+     - ``rpt_tready`` low across two slots. The second marker finds the queue
+       full and is lost or overwrites an entry.
+     - medium
+     - Each accepted last RE reserves a queue entry for its marker, user
+       reports stay out of reserved entries, and the last RE waits while no
+       entry can be reserved.
+     - ``backpressure`` run with a hold over two slots
+   * - S6
+     - A node's response meets a packet being forwarded on the same 8-bit
+       output, since the ring has no ready and the controller may pipeline
+       requests.
+     - medium
+     - Rule: one outstanding request on the whole ring. A node discards
+       bytes that arrive while it sends its response.
+     - the rule is in the interface document. No test sends a second request
+       while one is outstanding.
