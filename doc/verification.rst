@@ -57,14 +57,16 @@ high except inside ``HOLD`` windows.
    * - ``CORE_RESET``
      - level
      - Drive ``rst_core_n`` to the level 200 ps after the next rising edge of
-       ``clk_core``. A beat or strobe already offered stays offered.
+       ``clk_core``. The command takes one cycle.
    * - ``RING_RESET``
      - level
-     - The same for ``rst_ring_n`` and ``clk_ring``.
+     - The same for ``rst_ring_n`` and ``clk_ring``. The command takes one
+       ``clk_core`` cycle.
    * - ``HOLD``
      - slot k, from, to
-     - Hold ``rpt_tready`` low in cycles ``T_k + from`` to ``T_k + to - 1``.
-       A ``HOLD`` line comes before the beat that closes slot ``k``.
+     - Hold ``rpt_tready`` low in cycles ``T_k + from`` to ``T_k + to - 1``,
+       with ``from`` at least 1. A ``HOLD`` line comes before the beat that
+       closes slot ``k``.
    * - ``WAIT``
      - none
      - Wait until every ``EXPECT`` line above has been matched.
