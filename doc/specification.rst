@@ -476,11 +476,12 @@ previous last-RE handshake up to and including this slot's.
 Report path
 -----------
 
-The report queue holds 16 words, counting the one shown on ``rpt_tdata``. A
-word pushed in cycle ``c`` can be handshaken from cycle ``c + 1``. User
+The report path holds up to 17 words, a 16-entry queue behind the output
+register that drives ``rpt_tdata``. A word pushed in cycle ``c`` can be
+handshaken from cycle ``c + 1``. User
 reports are pushed one cycle before their handshake cycle above, and the
 marker in cycle ``T + 951``. ``occupancy(c)`` is the number of words held at
-the start of cycle ``c``.
+the start of cycle ``c``, the output register included.
 
 Each accepted last RE reserves an entry for its marker from the next cycle
 until the marker is pushed, and ``reserved(c)`` counts these reservations. A
@@ -488,7 +489,9 @@ user report pushed in cycle ``c`` is kept only if
 ``occupancy(c) + reserved(c) <= 15``, and is otherwise dropped and counted.
 The marker is always kept. Because the last RE is accepted only while an entry
 can be reserved, the marker always has a place, also when back-pressure spans
-several slots. Back-pressure never moves the sweep.
+several slots. A user report kept in the same cycle in which a last RE is
+accepted can take the count to 17, which is why the path has one word more
+than the 16 that the rule alone would need. Back-pressure never moves the sweep.
 
 Settings taken at sweep start
 -----------------------------

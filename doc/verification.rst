@@ -18,8 +18,9 @@ Case files
 A case is one text file ``tests/cases/NAME.case``, one command a line. Words
 are separated by spaces and ``#`` starts a comment. Numbers marked hex are
 hexadecimal without a prefix, all others are decimal. The bench starts every
-case with both resets low for 16 cycles of their clock, releases them, waits
-16 ``clk_core`` cycles, and then runs the commands in order. ``rpt_tready`` is
+case with both resets low, releases ``rst_ring_n`` after 16 ``clk_ring``
+cycles and ``rst_core_n`` 16 ``clk_core`` cycles later, waits 16 ``clk_core``
+cycles, and then runs the commands in order. ``rpt_tready`` is
 high except inside ``HOLD`` windows.
 
 .. list-table::

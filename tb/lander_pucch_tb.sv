@@ -383,10 +383,12 @@ module lander_pucch_tb;
     if (!$value$plusargs("case_path=%s", case_path)) case_path = {"tests/cases/", case_name, ".case"};
     read_case(case_path);
 
+    // The core leaves reset only after the ring side of the bridge has been
+    // reset, so that the core never samples an unknown request at power-up.
+    wait (rst_ring_n === 1'b1);
     repeat (RESET_CYCLES) @(posedge clk_core);
     #(RESET_DELAY_NS);
     rst_core_n = 1'b1;
-    wait (rst_ring_n === 1'b1);
     driver_start_edge = core_edge + 1 + RESET_CYCLES;
     driver_armed = 1'b1;
   end
