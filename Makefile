@@ -1,0 +1,111 @@
+# Lander-PUCCH: synthesis, layout, equivalence and sign-off
+
+TOP     := lander_pucch
+BUILD   := build
+STAMPS  := $(BUILD)/stamps
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+
+SIGNOFF_CONFIG  := signoff/$(TOP).toml
+SIGNOFF_THREADS := 8
+SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+
+# Sources
+RTL_PACKAGE := rtl/lander_tables_pkg.sv
+RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SDC_FUNC    := constraints/$(TOP)_func.sdc
+SDC_SHIFT   := constraints/$(TOP)_shift.sdc
+
+# Slow-corner Liberty
+# The first file sets the units (ps, fF). LVT and SLVT cells are mixed freely.
+# The RVT sequential library is there for the clock gate cell alone, and the
+# macros come last.
+LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBERTY_SS := $(foreach vt,LVT SLVT, \
+                $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+                $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
+              $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+              $(LIB_DIR)/fakeram_256x64.lib \
+              $(LIB_DIR)/fakeram7_64x28.lib
+export LIBERTY_FILES := $(strip $(LIBERTY_SS))
+
+# Stamps
+# A stage's stamp holds a hash of its inputs' contents and of its command, and
+# is rewritten only when that hash changes. Stages depend on stamps, so they
+# rerun when an input changes, not when it is merely touched.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: all synth floorplan place equiv early checks bench mutants ci signoff clean FORCE
+all: synth
+
+# Synthesis
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_STAGES  := $(SYNTH_DIR)/stages
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_THREADS) $(LIBERTY_FILES))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	rm -rf $(SYNTH_STAGES) $@
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_THREADS) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
+	python3 scripts/vt_share.py $@
+
+# Floorplan and placement (floorplan, place)
+include flow/flow.mk
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR := $(BUILD)/equiv
+
+equiv: $(EQUIV_DIR)/passed
+
+$(STAMPS)/equiv.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
+	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
+	rm -f $@
+	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  $(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
+	touch $@
+
+# Sign-off
+# Every partial run writes to a folder of its own.
+early: $(PLACED_DEF)
+	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+bench:
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+mutants:
+	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
+
+signoff:
+	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full
+
+# Own checks
+checks: check-floorplan $(PLACED_NETLIST)
+	python3 scripts/vt_share.py $(PLACED_NETLIST)
+
+# Continuous integration
+ci: bench
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) checks
+
+clean:
+	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff

@@ -1,0 +1,51 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set step $::env(FLOW_PLACE_STEP)
+set reports $::env(FLOW_REPORTS)
+
+if {$step == "global"} {
+    open_stage $::env(FLOW_RESULTS)/2_scan_swap.odb
+} else {
+    open_stage $::env(FLOW_RESULTS)/4_scan_stitch.odb
+}
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+check_endpoints
+
+if {$step == "global"} {
+    global_placement -timing_driven -routability_driven -density $place_density
+    estimate_parasitics -placement
+    report_worst_slack -max
+    save_stage 3_global_place
+    exit
+}
+
+# Repair and detailed placement, after the chains are stitched
+estimate_parasitics -placement
+report_worst_slack -max
+repair_design
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# Reports at the slow corner, func mode
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max > $reports/5_place_timing.rpt
+report_tns -max >> $reports/5_place_timing.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -fields {slew cap input_pins fanout} > $reports/5_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_electrical.rpt
+
+save_stage 5_place
+write_def $::env(FLOW_RESULTS)/5_place.def
+write_verilog $::env(FLOW_RESULTS)/5_place.v
+
+# Congestion estimate from a global route that is not kept
+global_route -allow_congestion -verbose -congestion_report_file $reports/5_place_congestion.rpt
