@@ -63,6 +63,13 @@ high except inside ``HOLD`` windows.
      - level
      - The same for ``rst_ring_n`` and ``clk_ring``. The command takes one
        ``clk_core`` cycle.
+   * - ``SCAN_MODE``
+     - level
+     - Drive ``scan_mode`` to the level 200 ps after the next rising edge of
+       ``clk_core`` (``scan_en`` stays low). The command takes one cycle.
+       While ``scan_mode`` is high the reset synchronizers are bypassed, so
+       ``CORE_RESET`` and ``RING_RESET`` act at once, and the bench does not
+       require the port outputs to change only at clock edges.
    * - ``HOLD``
      - slot k, from, to
      - Hold ``rpt_tready`` low in cycles ``T_k + from`` to ``T_k + to - 1``,
