@@ -579,3 +579,73 @@ sweeps, and the report queue. The only crossings are the bridge's request and
 acknowledge, each through a two-flop synchronizer, the core reset state into
 the ring domain, and the two reset inputs. Address and data are held stable
 while the request is up.
+
+Floorplan
+---------
+
+The block is a rectangle twice as wide as it is tall, with its long axis west
+to east, so that the data flow runs from the RE pins on the west edge through
+the buffer and the lane to the report pins on the east edge. The core is sized
+from the synthesized area at 53% starting utilization. With 9,792 um2 of
+standard cells and 5,794 um2 of macros, the core needs
+(9,792 + 5,794) / 0.53 = 29,408 um2, which gives 242.5 x 121.2 um, and the die
+is 246.8 x 125.6 um with the rows, taps and pin margin around it.
+
+From west to east:
+
+- the input slices and the despreader, in the first 35 um,
+- the symbol buffer as four columns of two ``fakeram_256x64`` (16.7 x 42 um),
+  bank A's SRAM flush with the north core edge and bank B's with the south
+  edge, mirrored so that their pins face east, each column followed by a pin
+  channel of about 10 um, from x = 35 to about 142 um,
+- the band of rows between the banks (121.2 - 2 x 42 = 37 um less the halos),
+  which holds the sweep controller and the user table between the
+  despreader's PRB lookup and the lane,
+- the lane with the two ``fakeram7_64x28`` beside it, the detector, the report
+  path and the output slice at the east edge.
+
+The ring pins and the ring node sit on the north edge just east of the SRAM
+block, with the bridge beside them. ``re_tlast`` and ``re_tready`` are
+adjacent pins on the west edge, because the one gate between them has only
+170 ps. Clock, reset and scan pins are on the south edge. Signals route on M1
+to M7, and over the macros on M5 to M7.
+
+Power
+-----
+
+ASAP7 rails run on M1 and M2, with straps on M5 and M6 and a top mesh on M8
+whose straps are the block's supply pins. The chip is taken to feed that mesh
+from M9 straps at a 25 um pitch, and sign-off feeds the grid at their
+crossings with the M8 straps. Each macro's M4 supply pins are crossed by M5
+straps. Static drop is held to 3% per rail, with 2 mW per ``fakeram_256x64``
+and 0.5 mW per ``fakeram7_64x28``.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Core path at SS
+     - 1000 ps less 30 ps uncertainty and the 5% derate, about 920 ps for
+       clock-to-output, logic and setup
+   * - SRAM read
+     - clock-to-output of 218 ps in the macro's typical-only view, 240 ps
+       with the 10% derate that such a view gets, so the read data is
+       registered next to the macro
+   * - RE and slot inputs and their TREADY
+     - 600 ps inside the block (1000 less 400)
+   * - Reports and ``rpt_tready``
+     - 550 ps inside the block (1000 less 450)
+   * - ``re_tlast`` to ``re_tready``
+     - 1000 less 400 in, 400 out and 30 uncertainty, so 170 ps less derate
+       for an input buffer, one gate and an output buffer
+   * - Ring ports
+     - 4 ns of the 10 ns ``clk_ring`` period outside the block
+   * - Crossings and reset inputs
+     - at most 1.0 ns, as a maximum delay without clock latency
+   * - Latency after the last RE
+     - 952 cycles of the 960 allowed: start delay 24, sweep 896, and 32
+       cycles from the last read to the marker's handshake
