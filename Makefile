@@ -88,7 +88,7 @@ early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 bench:
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
 mutants:
 	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
