@@ -69,7 +69,10 @@ high except inside ``HOLD`` windows.
        ``clk_core`` (``scan_en`` stays low). The command takes one cycle.
        While ``scan_mode`` is high the reset synchronizers are bypassed, so
        ``CORE_RESET`` and ``RING_RESET`` act at once, and the bench does not
-       require the port outputs to change only at clock edges.
+       require the port outputs to change only at clock edges. Because every
+       clock gate is open there, a case offers no beat, strobe or ring
+       request while ``scan_mode`` is high, and changes it only while the
+       block is idle and both reset inputs have settled.
    * - ``HOLD``
      - slot k, from, to
      - Hold ``rpt_tready`` low in cycles ``T_k + from`` to ``T_k + to - 1``,
@@ -125,18 +128,21 @@ take under 40 seconds together in the simulator.
        known frequency offset.
    * - ``tracking``
      - Frequency offset and drift tracked across slots, differential mode
-       below the coherence threshold, and a user disabled in mid-slot that is
-       still swept with its carried frequency.
+       below the coherence threshold, a user disabled in mid-slot that is
+       still swept with its carried frequency, and users whose coherence test
+       ends within one unit of ``Ed`` of the threshold on either side.
    * - ``ring``
      - Register reads and writes, refused writes and error status, forwarding
        of other nodes' packets.
    * - ``mid_slot``
      - Users enabled and disabled in mid-slot, an early ``re_tlast``, a shared
-       PRB and out-of-range ``re_tuser``.
+       PRB, out-of-range ``re_tuser``, and a block whose later beats carry
+       another user's PRB.
    * - ``core_reset``
      - Core reset alone in mid-slot and in mid-sweep, a handshake offered in
        the reset cycle, an access in the first cycle after the reset, a ring
-       access during the reset.
+       access during the reset, and both resets in scan mode, after which the
+       registers read their reset values.
    * - ``ring_reset``
      - Ring reset alone in mid-packet while slots run, and a ring access right
        after it.
@@ -145,7 +151,8 @@ take under 40 seconds together in the simulator.
    * - ``backpressure``
      - ``rpt_tready`` held low across a sweep and across two slots.
    * - ``random``
-     - Random user tables, signals and gaps over several slots.
+     - Random user tables, signals and gaps over several slots, with some
+       users near full scale, whose despread bins saturate.
 
 The bench also asserts that ``re_tready``, ``slot_tready``, ``rpt_tvalid`` and
 ``rpt_tdata`` change only at rising edges of ``clk_core``.

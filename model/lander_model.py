@@ -236,8 +236,8 @@ def track_user(rows, entry, settings, state):
 
 # Detector
 
-def decide_format1(derotated, entry, settings):
-    """(harq0, harq1, sr, dtx, differential, metric) from the lane's samples."""
+def accumulate_format1(derotated):
+    """H, U, Ed and D of the detector over one user's derotated samples."""
     channel = [[0, 0], [0, 0]]
     uci_sum = [[0, 0], [0, 0]]
     dmrs_energy = 0
@@ -255,11 +255,21 @@ def decide_format1(derotated, entry, settings):
             real, imag = conjugate_product(derotated[m - 1], zd, 12)
             differential[0] += real
             differential[1] += imag
+    return channel, uci_sum, dmrs_energy, differential
 
+
+def coherence_margin(channel, dmrs_energy, entry, settings):
+    """256 Hs - COHERENCE_THRESHOLD Nd Ed, which is not negative for a coherent decision."""
     dmrs_count = (entry.count + 1) // 2
     channel_power = sum(i * i + q * q for i, q in channel) >> 8
+    return 256 * channel_power - settings.coherence * dmrs_count * dmrs_energy
+
+
+def decide_format1(derotated, entry, settings):
+    """(harq0, harq1, sr, dtx, differential, metric) from the lane's samples."""
+    channel, uci_sum, dmrs_energy, differential = accumulate_format1(derotated)
     coherent_sum = conjugate_product(channel, uci_sum, 12)
-    coherent = 256 * channel_power >= settings.coherence * dmrs_count * dmrs_energy
+    coherent = coherence_margin(channel, dmrs_energy, entry, settings) >= 0
     s_i, s_q = coherent_sum if coherent else differential
     metric = usat(16, (abs(s_i) + abs(s_q)) >> 6)
     dtx = int(metric < settings.dtx)
@@ -394,7 +404,6 @@ class Bank:
     complete: int = 0
     tag: int = 0
     last_close: object = None
-    in_use: bool = False
     rows: dict = dataclasses.field(default_factory=dict)
 
 
@@ -476,7 +485,14 @@ class Block:
         return sum(1 << u for u in range(64) if self.users[u].enable)
 
     def in_use(self, user):
-        return any(bank.in_use and (bank.snapshot >> user) & 1 for bank in self.banks)
+        """Use runs per slot, from its strobe to its marker push.
+
+        A bank can take its next strobe at T + 920, before the old slot's
+        marker at T + 951, so the old slot's snapshot is kept with its sweep.
+        """
+        if self.open is not None and (self.banks[self.open.bank].snapshot >> user) & 1:
+            return True
+        return any((sweep.snapshot >> user) & 1 for sweep in self.sweeps)
 
     def settings(self):
         return Settings(coherence=self.coherence, dtx=self.dtx, kp=self.loop_gains & 0xF,
@@ -565,7 +581,6 @@ class Block:
         self.next_bank ^= 1
         offsets = [(word >> (4 * l)) & 0xF for l in range(14)]
         self.banks[bank].snapshot = self.enables()
-        self.banks[bank].in_use = True
         self.open = OpenSlot(bank=bank, group=(word >> 56) & 0x1F, offsets=offsets,
                              tag=(word >> 61) & 7,
                              next_symbol=[self.users[u].first for u in range(64)])
@@ -715,7 +730,6 @@ class Block:
             if cycle == sweep.close + MARKER_PUSH:
                 self.queue.append((marker_word(sweep.tag, sweep.errors, sweep.drops,
                                                sweep.beat_drops), 1, sweep.index))
-                self.banks[sweep.bank].in_use = False
                 self.sweeps.remove(sweep)
                 self.note("marker")
         assert len(self.queue) <= QUEUE_DEPTH
@@ -770,12 +784,39 @@ class Bench:
     handshake in cycle c ends its command, so beats with gap 0 go one a cycle.
     CORE_RESET drives its level 200 ps after the next rising edge. That level
     is sampled at the edge after, and the reset takes effect (or ends) one
-    cycle later, two cycles after the next command starts.
+    cycle later, two cycles after the next command starts. With scan_mode
+    high the level acts in the cycle in which it is driven, which is the
+    cycle in which the next command starts.
+
+    In scan mode every clock gate is open, so the block's function is defined
+    only through its resets. A case therefore makes no stream or ring access
+    while scan_mode is high, and changes scan_mode only while the block is
+    idle and its reset inputs have passed the synchronizers.
     """
 
     def __init__(self, timing=None):
         self.block = Block(timing)
         self.timing = self.block.timing
+        self.scan_mode = 0
+        self.core_reset_command = None
+        self.ring_reset_command = None
+
+    def refuse_in_scan_mode(self, name):
+        if self.scan_mode:
+            self.fail(f"{name} while scan_mode is high")
+
+    def change_scan_mode(self, level):
+        block = self.block
+        if level == self.scan_mode:
+            self.fail(f"scan_mode is already {level}")
+        if self.core_reset_command is not None and block.cycle < self.core_reset_command + 4:
+            self.fail("scan_mode changes while a core reset level passes the synchronizer")
+        if self.ring_reset_command is not None and block.cycle < self.ring_reset_command + 40:
+            self.fail("scan_mode changes while a ring reset level passes the synchronizer")
+        if block.open is not None or block.pending_reports():
+            self.fail("scan_mode changes while a slot is open or reports are pending")
+        self.scan_mode = level
+        block.idle(self.timing.reset_command_cycles)
 
     def fail(self, message):
         raise CaseError(f"cycle {self.block.cycle}: {message}")
@@ -840,6 +881,8 @@ class Bench:
         expect_slots = {}
         for command in commands:
             name = command[0]
+            if name in ("SLOT", "BEAT", "SLOTBEAT", "RING", "RINGFWD"):
+                self.refuse_in_scan_mode(name)
             if name == "SLOT":
                 self.offer(slot=command[1])
                 lines.append(f"SLOT {hex_word(command[1])}")
@@ -875,14 +918,20 @@ class Bench:
                 block.idle(self.timing.ring_cycles)
                 lines.append(f"RINGFWD {hop} {write} {hex_word(address)} {hex_word(data)}")
             elif name == "CORE_RESET":
-                block.reset_changes.append((block.cycle + 2 + self.timing.reset_command_cycles,
+                delay = 0 if self.scan_mode else 2
+                block.reset_changes.append((block.cycle + delay + self.timing.reset_command_cycles,
                                             command[1]))
+                self.core_reset_command = block.cycle
                 block.idle(self.timing.reset_command_cycles)
                 lines.append(f"CORE_RESET {command[1]}")
             elif name == "RING_RESET":
                 block.ring_in_reset = not command[1]
+                self.ring_reset_command = block.cycle
                 block.idle(self.timing.ring_reset_cycles)
                 lines.append(f"RING_RESET {command[1]}")
+            elif name == "SCAN_MODE":
+                self.change_scan_mode(command[1])
+                lines.append(f"SCAN_MODE {command[1]}")
             elif name == "HOLD":
                 _, index, start, end = command
                 if index < len(block.closes):
@@ -968,7 +1017,7 @@ def parse_case(text):
                              int(arguments[2], 16), int(arguments[3])))
         elif name == "SLOTBEAT":
             commands.append(("SLOTBEAT",) + tuple(int(word, 16) for word in arguments))
-        elif name in ("IDLE", "CORE_RESET", "RING_RESET", "END"):
+        elif name in ("IDLE", "CORE_RESET", "RING_RESET", "SCAN_MODE", "END"):
             commands.append((name, int(arguments[0])))
         elif name == "RING":
             commands.append(("RING", int(arguments[0]), int(arguments[1], 16),

@@ -15,6 +15,7 @@ module lander_pucch_tb;
   localparam int COMMAND_RING_RESET = 8;
   localparam int COMMAND_WAIT = 9;
   localparam int COMMAND_END = 10;
+  localparam int COMMAND_SCAN_MODE = 11;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_START_NS = 3.6;
@@ -299,6 +300,13 @@ module lander_pucch_tb;
         command.code = keyword == "CORE_RESET" ? COMMAND_CORE_RESET : COMMAND_RING_RESET;
         command.count = number_a;
         estimate += 30;
+      end else if (keyword == "SCAN_MODE") begin
+        items = $sscanf(text, "%s %d", keyword, number_a);
+        if (items != 2 || words != 2 || number_a < 0 || number_a > 1)
+          fail($sformatf("%s line %0d: SCAN_MODE takes a level", path, line_number));
+        command.code = COMMAND_SCAN_MODE;
+        command.count = number_a;
+        estimate += 30;
       end else if (keyword == "HOLD") begin
         items = $sscanf(text, "%s %d %d %d", keyword, number_a, number_b, number_c);
         if (items != 4 || words != 4 || number_a < 0 || number_c < number_b)
@@ -368,6 +376,19 @@ module lander_pucch_tb;
     if (ring_edge == ring_reset_edge) begin
       #(RESET_DELAY_NS);
       rst_ring_n = ring_reset_level;
+    end
+  end
+
+  // Scan mode drive, with the same delay
+  int   scan_mode_edge = -1;
+  logic scan_mode_level = 1'b0;
+  real  scan_mode_change_ns = -1.0;
+
+  always @(posedge clk_core) begin
+    if (core_edge == scan_mode_edge) begin
+      #(RESET_DELAY_NS);
+      scan_mode = scan_mode_level;
+      scan_mode_change_ns = $realtime;
     end
   end
 
@@ -607,6 +628,16 @@ module lander_pucch_tb;
             next_command();
           end
         end
+        COMMAND_SCAN_MODE: begin
+          if (!command_started) begin
+            command_started = 1'b1;
+            scan_mode_level = command.count[0];
+            scan_mode_edge = core_edge + 1;
+            stalled = 1'b1;
+          end else begin
+            next_command();
+          end
+        end
         COMMAND_WAIT: begin
           if (expectations_matched < command.count) stalled = 1'b1;
           else next_command();
@@ -656,22 +687,27 @@ module lander_pucch_tb;
   always @(negedge clk_core) begin
     int           cycle;
     expectation_t expected;
+    logic         core_active;
     cycle = core_edge;
+
+    // In scan mode the reset input acts directly, from 200 ps after the edge
+    core_active = scan_mode ? rst_core_n === 1'b1 : core_running;
 
     if (core_released_once) begin
       if ($isunknown(re_tready) || $isunknown(slot_tready) || $isunknown(rpt_tvalid))
         fail($sformatf("cycle %0d: unknown value on re_tready %b, slot_tready %b or rpt_tvalid %b",
                        cycle, re_tready, slot_tready, rpt_tvalid));
-      if (!core_running && (re_tready || slot_tready))
-        fail($sformatf("cycle %0d: TREADY high while the core is in reset", cycle));
+      if (!core_active && (re_tready || slot_tready))
+        fail($sformatf("cycle %0d: TREADY high while the core is in reset%s", cycle,
+                       scan_mode ? " in scan mode" : ""));
     end
 
     // A report offered and not taken stays offered, outside a reset
-    if (report_waiting && core_running && (rpt_tvalid !== 1'b1 || rpt_tdata !== waiting_word
-                                           || rpt_tlast !== waiting_last))
+    if (report_waiting && core_active && (rpt_tvalid !== 1'b1 || rpt_tdata !== waiting_word
+                                          || rpt_tlast !== waiting_last))
       fail($sformatf("cycle %0d: report %h last %b withdrawn or changed before its handshake",
                      cycle, waiting_word, waiting_last));
-    report_waiting = core_running && rpt_tvalid === 1'b1 && !rpt_tready;
+    report_waiting = core_active && rpt_tvalid === 1'b1 && !rpt_tready;
     waiting_word = rpt_tdata;
     waiting_last = rpt_tlast;
 
@@ -710,14 +746,15 @@ module lander_pucch_tb;
     end
   end
 
-  // Outputs change only at rising edges of their clock
+  // Outputs change only at rising edges of their clock, outside scan mode,
+  // where a reset input reaches the TREADY gates directly
   always @(re_tready or slot_tready or rpt_tvalid or rpt_tdata or rpt_tlast) begin
-    if (core_edge > 0 && $realtime != core_rise_ns)
+    if (core_edge > 0 && $realtime != core_rise_ns && !scan_mode && $realtime != scan_mode_change_ns)
       fail($sformatf("core output changed at %.3f ns, between clk_core edges", $realtime));
   end
 
   always @(ring_out_valid or ring_out_data) begin
-    if (ring_edge > 0 && $realtime != ring_rise_ns)
+    if (ring_edge > 0 && $realtime != ring_rise_ns && !scan_mode && $realtime != scan_mode_change_ns)
       fail($sformatf("ring output changed at %.3f ns, between clk_ring edges", $realtime));
   end
 

@@ -1,3 +1,4 @@
+import dataclasses
 import pathlib
 import sys
 
@@ -217,6 +218,38 @@ def test_incomplete_user_keeps_state():
     assert new_state == state
 
 
+@pytest.mark.parametrize("fmt", (0, 1))
+def test_saturated_bins_keep_the_decision(fmt):
+    rng = np.random.default_rng(450 + fmt)
+    saturated = 0
+    for _ in range(8):
+        if fmt:
+            uci = int(rng.integers(3))
+            entry = format1_entry(rng, 14, int(rng.integers(7)), uci)
+            transmission = format1_transmission(rng, uci)
+        else:
+            uci = int(rng.integers(5))
+            entry = UserEntry(1, 0, int(rng.integers(275)), int(rng.integers(12)),
+                              int(rng.integers(13)), 2, 0, uci)
+            patterns = format0_patterns(uci)
+            bits = patterns[int(rng.integers(len(patterns)))] or (0, 0, 1)
+            transmission = Transmission(*bits, gains=signals.random_gains(rng))
+        transmission.gains = tuple(10 * gain for gain in transmission.gains)
+        rows, blocks, group, offsets = receive(rng, entry, transmission)
+        for words in blocks.values():
+            bins = model.despread_bins(words, group)
+            saturated += sum(max(abs(i), abs(q)) >= 32767 for antenna in bins for i, q in antenna)
+        word, _ = model.detect_user(5, 0, rows, entry, Settings(dtx=500), LoopState())
+        fields = report_fields(word)
+        decision = float_model.decide(blocks, group, offsets, entry, Settings(dtx=500))
+        wanted = wanted_bits(transmission)
+        assert decision_mismatches(fields, wanted) == []
+        assert decision_mismatches(float_fields(decision), wanted) == []
+        # The loop's steps grow with the signal's power, so at this level
+        # frequency and mode are not compared, only the decisions.
+    assert saturated > 0
+
+
 # Tracking
 
 def track(freq, drift, seed, slots=8):
@@ -362,6 +395,34 @@ def test_outcome_that_depends_on_ring_timing_is_refused():
     commands += [("RING", 0, model.REGISTER_ID, 0, 0)] + slot_commands(entries, 1, rng)
     with pytest.raises(CaseError, match="timing"):
         model.simulate(commands + [("SPACING", 1), ("END", 1000)])
+
+
+def test_use_follows_each_slot_to_its_marker():
+    bench = model.Bench()
+    block = bench.block
+    old = UserEntry(1, 0, 8, 0, 0, 1, 0, 0)
+    for user, entry in ((2, old), (3, UserEntry(0, 0, 9, 0, 0, 1, 0, 0))):
+        assert block.register_access(1, model.REGISTER_USER + user, entry.word()) == (0, 0)
+
+    # Slot 0 with user 2 in bank A, then an empty slot in bank B
+    bench.offer(slot=0)
+    for n in range(12):
+        bench.beat(0, 8, 1 if n == 11 else 0)
+    close = block.closes[0]
+    block.register_access(1, model.REGISTER_USER + 2, dataclasses.replace(old, enable=0).word())
+    block.register_access(1, model.REGISTER_USER + 3, UserEntry(1, 0, 9, 0, 0, 1, 0, 0).word())
+    bench.offer(slot=0)
+    bench.beat(0, 9, 1)
+
+    # Bank A takes slot 2 at T + 920, ahead of slot 0's marker at T + 951
+    bench.offer(slot=0)
+    assert block.cycle == close + model.BANK_REUSE + 1
+    moved = dataclasses.replace(old, enable=0, prb=10).word()
+    assert block.in_use(2) and block.in_use(3)
+    assert block.register_access(1, model.REGISTER_USER + 2, moved) == (1, 0)
+    block.idle(close + model.MARKER_PUSH + 1 - block.cycle)
+    assert not block.in_use(2) and block.in_use(3)
+    assert block.register_access(1, model.REGISTER_USER + 2, moved) == (0, 0)
 
 
 def test_core_reset_clears_the_block():

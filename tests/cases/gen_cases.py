@@ -26,6 +26,7 @@ class Case:
         self.slot_number = 0
         self.closed = 0
         self.sent = {}
+        self.modes = {}
 
     def add(self, *command):
         self.commands.append(command)
@@ -58,14 +59,24 @@ class Case:
         word = sum(offset << (4 * l) for l, offset in enumerate(offsets))
         return word | group << 56 | tag << 61, group, offsets
 
-    def signal(self, transmissions, group, offsets, noise=NOISE, order=None):
-        """Beats of the users' blocks as [(tdata, tuser)] in symbol order."""
+    def signal(self, transmissions, group, offsets, noise=NOISE, order=None, extra=None):
+        """Beats of the users' blocks as [(tdata, tuser)] in symbol order.
+
+        extra maps a user to its transmission and its own blocks by symbol,
+        which join the slot's at their PRB.
+        """
         grid = signals.SlotSignal(group, offsets, self.slot_number)
         self.sent[self.closed] = dict(transmissions)
         for user, transmission in sorted(transmissions.items()):
             grid.add_user(self.entries[user], transmission, self.rng)
+        blocks = grid.beats(self.rng, noise=noise, order=order)
+        for user, (transmission, user_blocks) in sorted((extra or {}).items()):
+            self.sent[self.closed][user] = transmission
+            prb = self.entries[user].prb
+            blocks.extend((prb, symbol, words) for symbol, words in user_blocks.items())
+        blocks.sort(key=lambda block: block[1])
         beats = []
-        for prb, symbol, words in grid.beats(self.rng, noise=noise, order=order):
+        for prb, symbol, words in blocks:
             beats.extend((word, prb | symbol << 9) for word in words)
         return beats
 
@@ -135,6 +146,65 @@ class Case:
             if decided != wanted:
                 wrong.append((index, user))
         return wrong
+
+    def check_modes(self, result):
+        """Raise unless every user that the case placed on one side of the coherence test is there."""
+        seen = {(index, word & 63): (word >> 13) & 1 for index, _, word, last in result.expects
+                if not last}
+        for key, mode in self.modes.items():
+            if seen.get(key) != mode:
+                raise model.CaseError(f"slot {key[0]} user {key[1]}: mode {seen.get(key)}, "
+                                      f"the case wants {mode}")
+
+
+def near_threshold(case, user, transmission, group, offsets, settings, side, trials=200):
+    """Blocks of a fresh format 1 user whose coherence test ends just on one side.
+
+    The margin 256 Hs - thr Nd Ed moves in steps of thousands as the samples
+    round, so we turn the last DMRS block by a random small angle and scale it
+    down until the margin changes sign. We keep the first try whose margin
+    lies within thr Nd of zero, on the coherent side for side > 0 and on the
+    differential side otherwise, so that a change of one in Ed flips the mode.
+    """
+    entry = case.entries[user]
+    grid = signals.SlotSignal(group, offsets, case.slot_number)
+    grid.add_user(entry, transmission, case.rng)
+    blocks = {symbol: words for _, symbol, words in grid.beats(case.rng, noise=NOISE)}
+    rows = {symbol: model.despread_block(words, group, offsets[symbol], entry.m0, 1)[0]
+            for symbol, words in blocks.items()}
+    last_dmrs = entry.first + 2 * ((entry.count - 1) // 2)
+    original = [[complex(*part) for part in model.unpack_word(word)] for word in blocks[last_dmrs]]
+
+    def turned(gain, angle):
+        rotation = gain * complex(np.cos(angle), np.sin(angle))
+        return [model.pack_word([(round((value * rotation).real), round((value * rotation).imag))
+                                 for value in sample]) for sample in original]
+
+    def margin(words):
+        trial = dict(rows)
+        trial[last_dmrs] = model.despread_block(words, group, offsets[last_dmrs], entry.m0, 1)[0]
+        derotated, _, _ = model.track_user(trial, entry, settings, model.LoopState())
+        channel, _, energy, _ = model.accumulate_format1(derotated)
+        return model.coherence_margin(channel, energy, entry, settings)
+
+    window = settings.coherence * ((entry.count + 1) // 2)
+    for _ in range(trials):
+        angle = float(case.rng.uniform(-0.5, 0.5))
+        low, high = 0.0, 1.0
+        if not margin(turned(low, angle)) < 0 <= margin(turned(high, angle)):
+            continue
+        for _ in range(16):
+            middle = (low + high) / 2
+            if margin(turned(middle, angle)) < 0:
+                low = middle
+            else:
+                high = middle
+        words = turned(high if side > 0 else low, angle)
+        result = margin(words)
+        if -window <= result < window:
+            blocks[last_dmrs] = words
+            return blocks, result
+    raise model.CaseError(f"user {user}: no margin within {window} on side {side}")
 
 
 def random_prbs(rng, count):
@@ -246,6 +316,17 @@ TRACKING_USERS = {
 }
 
 
+BOUNDARY_THRESHOLD = 232
+BOUNDARY_USERS = {
+    20: (UserEntry(1, 1, 120, 5, 0, 14, 3, 1), 1),
+    21: (UserEntry(1, 1, 121, 2, 0, 14, 6, 0), -1),
+    26: (UserEntry(1, 1, 122, 8, 1, 13, 2, 1), -1),
+    27: (UserEntry(1, 1, 123, 11, 2, 12, 5, 2), 1),
+    50: (UserEntry(1, 1, 124, 0, 4, 10, 4, 1), -1),
+    51: (UserEntry(1, 1, 125, 7, 3, 11, 1, 0), 1),
+}
+
+
 def tracking():
     case = Case(5)
     case.configure({user: entry for user, (entry, _, _) in TRACKING_USERS.items()})
@@ -274,6 +355,22 @@ def tracking():
         if number == 5:
             case.set_enable(40, 1)
             case.ring(1, model.REGISTER_COHERENCE, 250, 0)
+
+    # Fresh users within one unit of Ed of the coherence threshold
+    case.configure({user: entry for user, (entry, _) in BOUNDARY_USERS.items()})
+    case.ring(1, model.REGISTER_COHERENCE, BOUNDARY_THRESHOLD, 0)
+    settings = model.Settings(coherence=BOUNDARY_THRESHOLD)
+    word, group, offsets = case.slot_word()
+    extra = {}
+    for user, (_, side) in BOUNDARY_USERS.items():
+        transmission = case.transmission(user)
+        blocks, _ = near_threshold(case, user, transmission, group, offsets, settings, side)
+        extra[user] = (transmission, blocks)
+        case.modes[(case.closed, user)] = int(side < 0)
+    beats = case.signal(users(), group, offsets, extra=extra)
+    case.add("SLOT", word)
+    case.beats(beats)
+    case.slot_number += 1
     case.add("END", 1200)
     return case
 
@@ -391,7 +488,8 @@ def mid_slot():
     case.beats(beats[300:])
     case.slot_number += 1
 
-    # Slot 1: blocks outside the table, a repeated symbol and out-of-range TUSER
+    # Slot 1: blocks outside the table, a repeated symbol, out-of-range TUSER,
+    # and a block of user 44 whose later beats carry user 1's PRB
     case.set_enable(44, 1)
 
     def odd_blocks(beats):
@@ -399,7 +497,11 @@ def mid_slot():
         extra = []
         for user_bits in (60 | 14 << 9, 61 | 15 << 9, 275 | 3 << 9, 511 | 0 << 9, 77 | 2 << 9):
             extra.extend((data, user_bits) for data, _ in block)
-        return extra + beats[:24] + beats[12:]
+        beats = extra + beats[:24] + beats[12:]
+        start = next(n for n in range(0, len(beats), 12) if beats[n][1] & 0x1FF == 63)
+        for n in range(start + 1, start + 12):
+            beats[n] = (beats[n][0], beats[n][1] & ~0x1FF | 60)
+        return beats
 
     case.slot(case.transmissions(users), edit=odd_blocks)
 
@@ -461,6 +563,30 @@ def core_reset():
     case.beats(beats[1:])
     case.slot_number += 1
 
+    case.configure(entries)
+    case.slot(case.transmissions(users, freq=0.002))
+    case.add("WAIT")
+
+    # Both resets in scan mode. The core reset ends while scan_mode is still
+    # high, so only the bypass can have cleared the registers read back below.
+    case.ring(1, model.REGISTER_COHERENCE, 200, 0)
+    case.ring(1, model.REGISTER_DTX, 900, 0)
+    case.ring(1, model.REGISTER_LOOP_GAINS, 0x63, 0)
+    case.add("SCAN_MODE", 1)
+    case.add("IDLE", 4)
+    case.add("CORE_RESET", 0)
+    case.add("IDLE", 4)
+    case.add("RING_RESET", 0)
+    case.add("IDLE", 30)
+    case.add("RING_RESET", 1)
+    case.add("IDLE", 40)
+    case.add("CORE_RESET", 1)
+    case.add("IDLE", 4)
+    case.add("SCAN_MODE", 0)
+    for address in (model.REGISTER_USER + 3, model.REGISTER_USER + 12, model.REGISTER_USER + 58,
+                    model.REGISTER_COHERENCE, model.REGISTER_DTX, model.REGISTER_LOOP_GAINS,
+                    model.REGISTER_SLOT_COUNT, model.REGISTER_STATUS):
+        case.ring(0, address, 0, 0)
     case.configure(entries)
     case.slot(case.transmissions(users, freq=0.002))
     case.add("END", 1200)
@@ -592,13 +718,31 @@ def random_case():
             entries[user] = format0_entry(case.rng, prb)
         else:
             entries[user] = format1_entry(case.rng, prb)
+
+    # Users near full scale, whose despread bins saturate
+    free_users = [user for user in range(64) if user not in entries]
+    free_prbs = [prb for prb in range(275) if prb not in prbs]
+    strong = sorted(int(user) for user in case.rng.choice(free_users, size=4, replace=False))
+    for number, user in enumerate(strong):
+        prb = int(case.rng.choice(free_prbs))
+        free_prbs.remove(prb)
+        if number % 2:
+            entries[user] = format0_entry(case.rng, prb)
+        else:
+            entries[user] = format1_entry(case.rng, prb)
+
     case.configure(entries)
     users = list(entries)
     freqs = {user: float(case.rng.uniform(-0.01, 0.01)) for user in users}
     for number in range(5):
-        transmissions = {user: case.transmission(user, dtx=0.15, freq=freqs[user],
-                                                 gain=float(case.rng.uniform(0.3, 1.5)))
-                         for user in users}
+        transmissions = {}
+        for user in users:
+            if user in strong:
+                transmissions[user] = case.transmission(user, freq=freqs[user],
+                                                        gain=float(case.rng.uniform(6.0, 12.0)))
+            else:
+                transmissions[user] = case.transmission(user, dtx=0.15, freq=freqs[user],
+                                                        gain=float(case.rng.uniform(0.3, 1.5)))
         case.slot(transmissions, order="random", noise=float(case.rng.uniform(50, 400)),
                   gaps=lambda size: case.rng.choice([0, 0, 0, 1, 2, 5], size=size))
         user = users[int(case.rng.integers(len(users)))]
@@ -628,6 +772,7 @@ def main(names):
     for name in names or CASES:
         case = CASES[name]()
         text, result = case.text()
+        case.check_modes(result)
         path = CASES_DIR / f"{name}.case"
         path.write_text(text)
         wrong = case.wrong_decisions(result)
