@@ -190,6 +190,14 @@ module lander_report_path (
   always_ff @(posedge clk) begin
     if (unload || bypass) begin
       output_word <= next_word;
+    end
+  end
+
+  // Reset, so that rpt_tlast is never unknown before the first report
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      output_last <= 1'b0;
+    end else if (unload || bypass) begin
       output_last <= next_word[9];
     end
   end
