@@ -156,3 +156,29 @@ take under 40 seconds together in the simulator.
 
 The bench also asserts that ``re_tready``, ``slot_tready``, ``rpt_tvalid`` and
 ``rpt_tdata`` change only at rising edges of ``clk_core``.
+
+Own netlist checks
+------------------
+
+Two short benches check what the sign-off command does not.
+
+``tb/scan_shift_tb.sv`` runs a netlist with scan in shift mode (``scan_mode``
+and ``scan_en`` high, both clocks at 10 ns). It shifts a pseudo-random pattern
+into each of the 17 chains and checks that every bit leaves its chain after
+exactly the chain's length, as the stitch report gives it. The scan flops
+have only an inverted output, so a chain of odd length returns the pattern
+inverted. A missing or unreadable report, a missing chain, a wrong length or
+polarity, or an unknown bit fails the run.
+
+``tb/reset_x_tb.sv`` starts from unknown values, with no random start, and
+applies the reset sequence of the bench. While the core is in reset,
+``re_tready`` and ``slot_tready`` must be 0. For 2,000 cycles after the reset
+with idle inputs, ``re_tready``, ``slot_tready``, ``rpt_tvalid``,
+``rpt_tlast`` and ``ring_out_valid`` must be known, and ``rpt_tvalid`` and
+``ring_out_valid`` must be 0. It runs on the RTL, the synthesized netlist and
+the placed netlist, with the kit's cell models.
+
+Both were seen to fail on bad inputs: a chain cut or shortened by one flop, a
+stitch report with a changed length or a missing chain, and a reset gate
+removed from ``re_tready``. The reset bench first found ``rpt_tlast`` unknown
+until the first report, which the report path now resets.
