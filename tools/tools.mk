@@ -11,10 +11,13 @@ SYNTH_SUMMARY := grep -h -E 'FLOW-04[0-2]'
 PNR           := laypnr
 PNR_THREADS   := 8
 PNR_RUN        = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
+PNR_REPORT_THREADS := 2
+PNR_REPORT_RUN  = $(PNR) -no_init -no_splash -exit -threads $(PNR_REPORT_THREADS)
 
 # Simulation
 SIMULATOR     := poppy
 SIM_RUN        = $(SIMULATOR) sim
+SIM_BENCH     := tools/sim.sh
 
 # Equivalence
 EQUIV         := eqcheck
