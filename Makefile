@@ -65,7 +65,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
 	python3 scripts/vt_share.py $@
 
-# Floorplan and placement (floorplan, place)
+# Layout (floorplan, place, cts, global-route, route, gds, layout-reports, views)
 include flow/flow.mk
 
 # Equivalence of the placed netlist with the RTL
@@ -93,8 +93,15 @@ bench:
 mutants:
 	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
 
-signoff:
-	$(SIGNOFF_RUN) --out $(BUILD)/signoff/full
+# The whole run, on a layout rebuilt from the sources to GDS. The
+# configuration lists the supply feed points, which must still lie on the
+# layout's M8 straps. After a change that moves the main figures,
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
+	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
 
 # Own checks
 checks: check-floorplan $(PLACED_NETLIST)
@@ -108,4 +115,4 @@ ci: bench
 	$(MAKE) checks
 
 clean:
-	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff
+	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR)

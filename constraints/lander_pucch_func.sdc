@@ -87,7 +87,7 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
-# The first stage of each bridge synchronizer samples the other clock's signal
-# at any phase, so a hold check on it has no meaning.
-set_false_path -hold -from [get_clocks clk_ring] -to [get_cells {*request_sync.first_stage*}]
-set_false_path -hold -from [get_clocks clk_core] -to [get_cells {*acknowledge_sync.first_stage* *core_reset_sync.first_stage*}]
+# The two clocks have no fixed phase, so a hold check between them has no
+# meaning. The bound above covers these paths instead.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

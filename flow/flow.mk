@@ -19,6 +19,7 @@ FLOW_COMMON := flow/settings.tcl flow/flow.mk tools/tools.mk
 
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC     := $(SDC_FUNC)
+export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_RESULTS := $(LAYOUT_DIR)
 export FLOW_REPORTS := $(LAYOUT_REPORTS)
 export FLOW_THREADS := $(PNR_THREADS)
@@ -91,3 +92,131 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	  --report $(LAYOUT_REPORTS)/check_floorplan.txt
+
+# Clock tree, repair at both corners and in both modes
+CTS_DB          := $(LAYOUT_DIR)/6_cts.odb
+GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/7_global_route.odb
+FINAL           := $(LAYOUT_DIR)/final
+FINAL_DB        := $(FINAL).odb
+FINAL_DEF       := $(FINAL).def
+FINAL_NETLIST   := $(FINAL).v
+FINAL_SPEF      := $(FINAL).spef
+FINAL_GDS       := $(FINAL).gds
+FINAL_PICTURE   := $(FINAL).png
+FLOW_TIMED      := $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+
+.PHONY: cts global-route route gds layout-reports views
+
+cts: $(CTS_DB)
+global-route: $(GLOBAL_ROUTE_DB)
+route: $(FINAL_DB) $(FINAL_PICTURE)
+gds: $(FINAL_GDS)
+
+$(STAMPS)/cts.sha: $(PLACED_DB) $(FLOW_TIMED) flow/cts.tcl FORCE
+	$(call stamp,$(PNR_RUN) cts)
+
+$(CTS_DB): $(STAMPS)/cts.sha
+	$(call layout_stage,flow/cts.tcl,6_cts)
+	grep -h '^Clock tree: [0-9]' $(LAYOUT_LOGS)/6_cts.log
+	cat $(LAYOUT_REPORTS)/6_cts_timing.rpt
+
+# Global route with no overflow, and repair on its parasitics
+$(STAMPS)/global_route.sha: $(CTS_DB) $(FLOW_TIMED) flow/global_route.tcl FORCE
+	$(call stamp,$(PNR_RUN) global_route)
+
+$(GLOBAL_ROUTE_DB): $(STAMPS)/global_route.sha
+	$(call layout_stage,flow/global_route.tcl,7_global_route)
+	cat $(LAYOUT_REPORTS)/7_global_route_timing.rpt
+
+# Detailed route, repair on extracted wires, fill, and the final database,
+# DEF, netlist and SPEF
+$(STAMPS)/route.sha: $(GLOBAL_ROUTE_DB) $(FLOW_TIMED) flow/route.tcl FORCE
+	$(call stamp,$(PNR_RUN) route)
+
+$(FINAL_DB): $(STAMPS)/route.sha
+	$(call layout_stage,flow/route.tcl,8_route)
+	grep -h 'Number of violations' $(LAYOUT_LOGS)/8_route.log | tail -n 1
+
+$(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
+
+$(FINAL_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FINAL_DEF) FLOW_PICTURE=$@ \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/picture.tcl > $(LAYOUT_LOGS)/final_picture.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/final_picture.log; exit 1; }
+	test -s $@
+
+# Stream out with the kit's cell layouts. The SRAMs have no layout and stay
+# empty cells.
+KIT_DIR  := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+            $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef
+KIT_GDS  := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+
+$(FINAL_GDS): $(FINAL_DEF) flow/gds.py
+	rm -f $@
+	klayout -zz -r flow/gds.py -rd design=$(FINAL_DEF) -rd out=$@ -rd tech=$(KIT_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd empty='fakeram.*' > $(LAYOUT_LOGS)/gds.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/gds.log; exit 1; }
+	test -s $@
+
+# Timing of the final layout, one mode and corner a session
+TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast typical,\
+                    $(LAYOUT_REPORTS)/9_timing_$(mode)_$(corner).rpt))
+
+layout-reports: $(TIMING_REPORTS)
+
+$(LAYOUT_REPORTS)/9_timing_%.rpt: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl
+	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLOW_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/report.tcl > $(LAYOUT_LOGS)/9_timing_$*.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/9_timing_$*.log; exit 1; }
+	head -n 4 $@
+
+# Hand-off views
+# ASAP7 has one set of extraction rules, so every corner's SPEF is the same
+# extraction. The timing views are written from constraints without the input
+# drivers, which would count into every arc.
+VIEWS_DIR    := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
+                $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+
+views: $(VIEW_FILES)
+
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).v: $(FINAL_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP)_%.spef: $(FINAL_SPEF)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/%_undriven.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEWS_DIR)/$(TOP)_func_undriven.sdc flow/views.tcl
+	FLOW_VIEW=liberty FLOW_CORNER=$* FLOW_VIEWS=$(VIEWS_DIR) FLOW_SDC=$(VIEWS_DIR)/$(TOP)_func_undriven.sdc \
+	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/views_$*.log; exit 1; }
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
+	@mkdir -p $(@D)
+	FLOW_VIEW=lef FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS_DIR) \
+	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_lef.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/views_lef.log; exit 1; }
+	test -s $@
+
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
+	@mkdir -p $(@D)
+	FLOW_VIEW=$* FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS_DIR) FLOW_SDC=constraints/$(TOP)_$*.sdc \
+	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 \
+	  || { tail -n 20 $(LAYOUT_LOGS)/views_$*.log; exit 1; }
+	test -s $@

@@ -21,6 +21,9 @@ if {$step == "global"} {
 }
 
 # Repair and detailed placement, after the chains are stitched
+# Every port that switches gets a buffer of its own. Clock inputs and the
+# scan controls, held constant by case analysis, get none.
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 report_worst_slack -max
 repair_design

@@ -12,20 +12,28 @@ foreach flavour {L SL R} {
 set macro_masters {fakeram_256x64 fakeram7_64x28}
 set site_name asap7sc7p5t
 
-# Only the setup corner is read until the clock tree is built. Of the RVT
-# library only the sequential cells are read, for the clock gate cell.
-set slow_libraries {}
-foreach vt {LVT SLVT} {
-    lappend slow_libraries \
-        $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-        $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-lappend slow_libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
-foreach master $macro_masters {
-    lappend slow_libraries $platform_dir/lib/NLDM/$master.lib
+# Liberty of a corner. Until the clock tree is built only the slow corner is
+# read. Of the RVT library only the sequential cells are read, for the clock
+# gate cell. The SRAMs have one typical view, which serves every corner.
+set corner_process {slow SS typical TT fast FF}
+
+proc corner_libraries {corner} {
+    global platform_dir macro_masters corner_process
+    set process [dict get $corner_process $corner]
+    set libraries {}
+    foreach vt {LVT SLVT} {
+        lappend libraries \
+            $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+            $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
+    }
+    lappend libraries $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_RVT_${process}_nldm_220123.lib
+    foreach master $macro_masters {
+        lappend libraries $platform_dir/lib/NLDM/$master.lib
+    }
+    return $libraries
 }
 
 # Cells that repair may not add. Plain flops have no scan twin in place and
@@ -83,6 +91,33 @@ set synchronizer_first_stages {*sync.first_stage* *reset.first_stage*}
 set place_density 0.62
 set setup_margin 0
 
+# Clock tree
+# Clock wires are estimated on M5, where the tree's upper levels run, in
+# place of the platform's average layer.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 20
+set clock_sink_slew 60
+set sram_clock_pin clk
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_levels 4
+set ring_delay_buffer BUFx4_ASAP7_75t_L
+set ring_latency_tolerance 10
+
+# Repair after the tree and after global routing (ps)
+set repair_setup_margin 20
+set repair_hold_margin 8
+set routed_setup_margin 10
+set routed_hold_margin 5
+
+# Routing and fill
+# Rows hold cells of all three flavours, and each needs fillers of its own.
+set filler_masters {}
+foreach flavour {L SL R} {
+    lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+
 # Picture
 set picture_width 1200
 
@@ -97,23 +132,44 @@ proc read_kit_views {} {
     }
 }
 
-proc read_kit_libraries {} {
-    global slow_libraries platform_dir
+proc read_kit_libraries {{corners slow}} {
+    global platform_dir
     source $platform_dir/liberty_suppressions.tcl
-    foreach library $slow_libraries {
-        read_liberty $library
+    if {[llength $corners] == 1} {
+        foreach library [corner_libraries $corners] {
+            read_liberty $library
+        }
+        return
+    }
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach library [corner_libraries $corner] {
+            read_liberty -corner $corner $library
+        }
     }
 }
 
 # A constraint that matches nothing stops the flow
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
+    set file [dict get {func FLOW_SDC shift FLOW_SHIFT_SDC} $mode]
+    set file $::env($file)
     sta::redirect_string_begin
-    read_sdc $::env(FLOW_SDC)
+    read_sdc $file
     set messages [sta::redirect_string_end]
     puts -nonewline $messages
     if {[regexp {WARNING|ERROR} $messages]} {
-        error "$::env(FLOW_SDC) does not read cleanly"
+        error "$file does not read cleanly"
     }
+}
+
+# Scan shift as a second mode, with a scene for each corner
+proc add_shift_mode {corners} {
+    set_mode shift
+    foreach corner $corners {
+        define_scene shift_$corner -mode shift -liberty [corner_libraries $corner]
+    }
+    read_constraints shift
+    set_mode func
 }
 
 # An untimed endpoint stops the flow. Endpoints that only a set_max_delay
@@ -142,12 +198,19 @@ proc check_endpoints {} {
     }
 }
 
-proc open_stage {database} {
+# With the shift mode, the corners' scenes become those of func mode
+proc open_stage {database {corners slow} {modes func}} {
     global dont_use_cells platform_dir
     set_thread_count $::env(FLOW_THREADS)
-    read_kit_libraries
+    read_kit_libraries $corners
     read_db $database
+    if {"shift" in $modes} {
+        set_mode func
+    }
     read_constraints
+    if {"shift" in $modes} {
+        add_shift_mode $corners
+    }
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
 }

@@ -36,6 +36,51 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0
      - not run
      - 11,267
+   * - 003 first clock tree
+     - working tree
+     - clock tree
+     - +3.1 (estimate)
+     - 0
+     - +17.1, 14,466 hold buffers
+     - not run
+     - not run
+     - 12,655
+   * - 004 first routed layout
+     - working tree
+     - extraction
+     - +36.3
+     - 0
+     - -108.4 (shift, slow)
+     - 0
+     - 0 (router)
+     - 11,946
+   * - 005 ring clock balanced
+     - working tree
+     - extraction
+     - +21.8
+     - 0
+     - -4.9 (fast)
+     - 0
+     - 0 (router)
+     - 11,942
+   * - 006 repair on extracted wires
+     - working tree
+     - sign-off of timing and layout
+     - +21.8
+     - 0
+     - +7.4 (fast)
+     - 0
+     - 0 (router)
+     - 12,048
+   * - 007 port buffers, first whole sign-off
+     - working tree
+     - whole sign-off, PASS
+     - +40.6 (sign-off)
+     - 0
+     - +6.7 (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,821
 
 ``place.png`` is the placed layout of run 002, drawn by ``flow/picture.tcl``
 and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x

@@ -10,6 +10,74 @@ synth = "build/synth/lander_pucch.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Supply feed points
+# The chip's M9 straps cross the block's M8 straps with a 25 um pitch on
+# each rail, VSS midway between VDD. These are the crossings, as
+# scripts/power_sources.py lists them from the final DEF.
+[power]
+sources.VDD = [
+    ["M8", 6.25, 6.960], ["M8", 31.25, 6.960], ["M8", 56.25, 6.960], ["M8", 81.25, 6.960],
+    ["M8", 106.25, 6.960], ["M8", 131.25, 6.960], ["M8", 156.25, 6.960], ["M8", 181.25, 6.960],
+    ["M8", 206.25, 6.960], ["M8", 231.25, 6.960], ["M8", 6.25, 17.760], ["M8", 31.25, 17.760],
+    ["M8", 56.25, 17.760], ["M8", 81.25, 17.760], ["M8", 106.25, 17.760], ["M8", 131.25, 17.760],
+    ["M8", 156.25, 17.760], ["M8", 181.25, 17.760], ["M8", 206.25, 17.760], ["M8", 231.25, 17.760],
+    ["M8", 6.25, 28.560], ["M8", 31.25, 28.560], ["M8", 56.25, 28.560], ["M8", 81.25, 28.560],
+    ["M8", 106.25, 28.560], ["M8", 131.25, 28.560], ["M8", 156.25, 28.560], ["M8", 181.25, 28.560],
+    ["M8", 206.25, 28.560], ["M8", 231.25, 28.560], ["M8", 6.25, 39.360], ["M8", 31.25, 39.360],
+    ["M8", 56.25, 39.360], ["M8", 81.25, 39.360], ["M8", 106.25, 39.360], ["M8", 131.25, 39.360],
+    ["M8", 156.25, 39.360], ["M8", 181.25, 39.360], ["M8", 206.25, 39.360], ["M8", 231.25, 39.360],
+    ["M8", 6.25, 50.160], ["M8", 31.25, 50.160], ["M8", 56.25, 50.160], ["M8", 81.25, 50.160],
+    ["M8", 106.25, 50.160], ["M8", 131.25, 50.160], ["M8", 156.25, 50.160], ["M8", 181.25, 50.160],
+    ["M8", 206.25, 50.160], ["M8", 231.25, 50.160], ["M8", 6.25, 60.960], ["M8", 31.25, 60.960],
+    ["M8", 56.25, 60.960], ["M8", 81.25, 60.960], ["M8", 106.25, 60.960], ["M8", 131.25, 60.960],
+    ["M8", 156.25, 60.960], ["M8", 181.25, 60.960], ["M8", 206.25, 60.960], ["M8", 231.25, 60.960],
+    ["M8", 6.25, 71.760], ["M8", 31.25, 71.760], ["M8", 56.25, 71.760], ["M8", 81.25, 71.760],
+    ["M8", 106.25, 71.760], ["M8", 131.25, 71.760], ["M8", 156.25, 71.760], ["M8", 181.25, 71.760],
+    ["M8", 206.25, 71.760], ["M8", 231.25, 71.760], ["M8", 6.25, 82.560], ["M8", 31.25, 82.560],
+    ["M8", 56.25, 82.560], ["M8", 81.25, 82.560], ["M8", 106.25, 82.560], ["M8", 131.25, 82.560],
+    ["M8", 156.25, 82.560], ["M8", 181.25, 82.560], ["M8", 206.25, 82.560], ["M8", 231.25, 82.560],
+    ["M8", 6.25, 93.360], ["M8", 31.25, 93.360], ["M8", 56.25, 93.360], ["M8", 81.25, 93.360],
+    ["M8", 106.25, 93.360], ["M8", 131.25, 93.360], ["M8", 156.25, 93.360], ["M8", 181.25, 93.360],
+    ["M8", 206.25, 93.360], ["M8", 231.25, 93.360], ["M8", 6.25, 104.160], ["M8", 31.25, 104.160],
+    ["M8", 56.25, 104.160], ["M8", 81.25, 104.160], ["M8", 106.25, 104.160], ["M8", 131.25, 104.160],
+    ["M8", 156.25, 104.160], ["M8", 181.25, 104.160], ["M8", 206.25, 104.160], ["M8", 231.25, 104.160],
+    ["M8", 6.25, 114.960], ["M8", 31.25, 114.960], ["M8", 56.25, 114.960], ["M8", 81.25, 114.960],
+    ["M8", 106.25, 114.960], ["M8", 131.25, 114.960], ["M8", 156.25, 114.960], ["M8", 181.25, 114.960],
+    ["M8", 206.25, 114.960], ["M8", 231.25, 114.960],
+]
+sources.VSS = [
+    ["M8", 18.75, 4.160], ["M8", 43.75, 4.160], ["M8", 68.75, 4.160], ["M8", 93.75, 4.160],
+    ["M8", 118.75, 4.160], ["M8", 143.75, 4.160], ["M8", 168.75, 4.160], ["M8", 193.75, 4.160],
+    ["M8", 218.75, 4.160], ["M8", 243.75, 4.160], ["M8", 18.75, 14.960], ["M8", 43.75, 14.960],
+    ["M8", 68.75, 14.960], ["M8", 93.75, 14.960], ["M8", 118.75, 14.960], ["M8", 143.75, 14.960],
+    ["M8", 168.75, 14.960], ["M8", 193.75, 14.960], ["M8", 218.75, 14.960], ["M8", 243.75, 14.960],
+    ["M8", 18.75, 25.760], ["M8", 43.75, 25.760], ["M8", 68.75, 25.760], ["M8", 93.75, 25.760],
+    ["M8", 118.75, 25.760], ["M8", 143.75, 25.760], ["M8", 168.75, 25.760], ["M8", 193.75, 25.760],
+    ["M8", 218.75, 25.760], ["M8", 243.75, 25.760], ["M8", 18.75, 36.560], ["M8", 43.75, 36.560],
+    ["M8", 68.75, 36.560], ["M8", 93.75, 36.560], ["M8", 118.75, 36.560], ["M8", 143.75, 36.560],
+    ["M8", 168.75, 36.560], ["M8", 193.75, 36.560], ["M8", 218.75, 36.560], ["M8", 243.75, 36.560],
+    ["M8", 18.75, 47.360], ["M8", 43.75, 47.360], ["M8", 68.75, 47.360], ["M8", 93.75, 47.360],
+    ["M8", 118.75, 47.360], ["M8", 143.75, 47.360], ["M8", 168.75, 47.360], ["M8", 193.75, 47.360],
+    ["M8", 218.75, 47.360], ["M8", 243.75, 47.360], ["M8", 18.75, 58.160], ["M8", 43.75, 58.160],
+    ["M8", 68.75, 58.160], ["M8", 93.75, 58.160], ["M8", 118.75, 58.160], ["M8", 143.75, 58.160],
+    ["M8", 168.75, 58.160], ["M8", 193.75, 58.160], ["M8", 218.75, 58.160], ["M8", 243.75, 58.160],
+    ["M8", 18.75, 68.960], ["M8", 43.75, 68.960], ["M8", 68.75, 68.960], ["M8", 93.75, 68.960],
+    ["M8", 118.75, 68.960], ["M8", 143.75, 68.960], ["M8", 168.75, 68.960], ["M8", 193.75, 68.960],
+    ["M8", 218.75, 68.960], ["M8", 243.75, 68.960], ["M8", 18.75, 79.760], ["M8", 43.75, 79.760],
+    ["M8", 68.75, 79.760], ["M8", 93.75, 79.760], ["M8", 118.75, 79.760], ["M8", 143.75, 79.760],
+    ["M8", 168.75, 79.760], ["M8", 193.75, 79.760], ["M8", 218.75, 79.760], ["M8", 243.75, 79.760],
+    ["M8", 18.75, 90.560], ["M8", 43.75, 90.560], ["M8", 68.75, 90.560], ["M8", 93.75, 90.560],
+    ["M8", 118.75, 90.560], ["M8", 143.75, 90.560], ["M8", 168.75, 90.560], ["M8", 193.75, 90.560],
+    ["M8", 218.75, 90.560], ["M8", 243.75, 90.560], ["M8", 18.75, 101.360], ["M8", 43.75, 101.360],
+    ["M8", 68.75, 101.360], ["M8", 93.75, 101.360], ["M8", 118.75, 101.360], ["M8", 143.75, 101.360],
+    ["M8", 168.75, 101.360], ["M8", 193.75, 101.360], ["M8", 218.75, 101.360], ["M8", 243.75, 101.360],
+    ["M8", 18.75, 112.160], ["M8", 43.75, 112.160], ["M8", 68.75, 112.160], ["M8", 93.75, 112.160],
+    ["M8", 118.75, 112.160], ["M8", 143.75, 112.160], ["M8", 168.75, 112.160], ["M8", 193.75, 112.160],
+    ["M8", 218.75, 112.160], ["M8", 243.75, 112.160], ["M8", 18.75, 122.960], ["M8", 43.75, 122.960],
+    ["M8", 68.75, 122.960], ["M8", 93.75, 122.960], ["M8", 118.75, 122.960], ["M8", 143.75, 122.960],
+    ["M8", 168.75, 122.960], ["M8", 193.75, 122.960], ["M8", 218.75, 122.960], ["M8", 243.75, 122.960],
+]
+
 # Modes
 [[mode]]
 name = "func"
@@ -63,13 +131,19 @@ names = ["rpt_tdata[23]"]
 reason = "bit 23 of the report word is zero in user reports and markers alike"
 
 # Crossings
-# Shift mode needs no entry of its own. Its scan flops take only their scan
-# inputs there, so the reset bypass of scan mode forms no crossing.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by the two-flop reset synchronizer of its own domain"
+
+# In scan mode the reset pins bypass the synchronizers, so the tester
+# controls the resets directly. It holds them released while shifting.
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "reset bypass of scan mode: the tester drives both resets and holds them released during shift, when every flop takes only its scan input"
 
 [[crossing]]
 scheme = "synchroniser"
