@@ -101,18 +101,58 @@ SIGNOFF_FLAGS ?=
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
-	$(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
+	  $(MAKE) own-checks || status=1; exit $$status
+
+# Own scripts for what the sign-off command does not measure, on the final
+# layout
+.PHONY: own-checks
+own-checks: check-floorplan $(FINAL_NETLIST)
+	python3 scripts/vt_share.py $(FINAL_NETLIST)
+	$(MAKE) scan-sim
+	$(MAKE) reset-sim
 
 # Own checks
 checks: check-floorplan $(PLACED_NETLIST)
 	python3 scripts/vt_share.py $(PLACED_NETLIST)
 
-# Continuous integration
+# Own netlist simulations
+# The kit's models are RVT only. scripts/cell_models.py copies them for the
+# LVT and SLVT names.
+SIM_DIR      := $(BUILD)/sim
+SIM_CELLS    := $(SIM_DIR)/cells.v
+KIT_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) \
+                $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
+SRAM_MODELS  := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+RESET_NETLISTS ?= $(SYNTH_NETLIST) $(PLACED_NETLIST) $(FINAL_NETLIST)
+
+.PHONY: scan-sim reset-sim
+
+$(SIM_CELLS): scripts/cell_models.py
+	test -n "$(KIT_MODELS)"
+	python3 scripts/cell_models.py --output $@ $(KIT_MODELS)
+
+scan-sim: $(SIM_CELLS) $(SCAN_NETLIST)
+	$(SIM_BENCH) $(SIM_DIR)/scan_shift.log "SCAN PASS" scan_shift_tb \
+	  $(SIM_CELLS) $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv +chains=$(LAYOUT_REPORTS)/4_scan_chains.rpt
+
+reset-sim: $(SIM_CELLS) $(RESET_NETLISTS)
+	$(SIM_BENCH) $(SIM_DIR)/reset_rtl.log "RESET PASS" reset_x_tb \
+	  $(SIM_CELLS) $(SRAM_MODELS) $(RTL_FILES) tb/reset_x_tb.sv
+	$(foreach netlist,$(RESET_NETLISTS),\
+	  $(SIM_BENCH) $(SIM_DIR)/reset_$(basename $(notdir $(netlist))).log "RESET PASS" reset_x_tb \
+	    $(SIM_CELLS) $(SRAM_MODELS) $(netlist) tb/reset_x_tb.sv &&) true
+
+# Continuous integration, on the placed netlist
 ci: bench
+	$(MAKE) mutants
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) checks
+	$(MAKE) scan-sim SCAN_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) reset-sim RESET_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
 
 clean:
-	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR)
+	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)

@@ -37,7 +37,7 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - not run
      - 11,267
    * - 003 first clock tree
-     - working tree
+     - f715df2, layout scripts as landed in 2e74e5c
      - clock tree
      - +3.1 (estimate)
      - 0
@@ -46,7 +46,7 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - not run
      - 12,655
    * - 004 first routed layout
-     - working tree
+     - f715df2, layout scripts as landed in 2e74e5c
      - extraction
      - +36.3
      - 0
@@ -55,7 +55,7 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router)
      - 11,946
    * - 005 ring clock balanced
-     - working tree
+     - f715df2, layout scripts as landed in 2e74e5c
      - extraction
      - +21.8
      - 0
@@ -64,7 +64,7 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router)
      - 11,942
    * - 006 repair on extracted wires
-     - working tree
+     - f715df2, layout scripts as landed in 2e74e5c
      - sign-off of timing and layout
      - +21.8
      - 0
@@ -73,7 +73,7 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router)
      - 12,048
    * - 007 port buffers, first whole sign-off
-     - working tree
+     - f715df2, layout scripts as landed in 2e74e5c
      - whole sign-off, PASS
      - +40.6 (sign-off)
      - 0
