@@ -309,10 +309,13 @@ read as zero and ignore writes.
      - 0x52
      - 3:0 ``kp``, 7:4 ``ki`` (right shifts of the loop's error)
    * - 0x0B
-     - reserved
+     - reserved (``CLAMP_LIMIT`` in the change order revision)
      - read, write
      - 0
-     - reads as zero, writes are accepted and have no effect
+     - reads as zero, writes are accepted and have no effect. In the change
+       order revision, 9:0 is the limit ``L`` of the loop's proportional term
+       (see the specification's Change order revision section), and ``ID``
+       reads 0x4C50_0101.
    * - 0x40 + u
      - ``USER[u]``, u = 0 to 63
      - read, write

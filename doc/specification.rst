@@ -586,10 +586,12 @@ Floorplan
 The block is a rectangle twice as wide as it is tall, with its long axis west
 to east, so that the data flow runs from the RE pins on the west edge through
 the buffer and the lane to the report pins on the east edge. The core is sized
-from the synthesized area at 53% starting utilization. With 9,792 um2 of
-standard cells and 5,794 um2 of macros, the core needs
-(9,792 + 5,794) / 0.53 = 29,408 um2, which gives 242.5 x 121.2 um, and the die
-is 246.8 x 125.6 um with the rows, taps and pin margin around it.
+from the synthesized area at 53% starting utilization. The frozen RTL
+synthesizes to 9,754 um2 of standard cells, and the macros take 5,794 um2,
+so the core needs (9,754 + 5,794) / 0.53 = 29,336 um2. At 2:1 this gives
+242.2 x 121.2 um, rounded to whole sites and rows (242.24 x 121.23 um, 52.9%
+at start). A margin of 2.16 um on each side for the pins makes the die
+246.56 x 125.55 um, or 30,956 um2.
 
 From west to east:
 
@@ -649,3 +651,38 @@ Timing budgets
    * - Latency after the last RE
      - 952 cycles of the 960 allowed: start delay 24, sweep 896, and 32
        cycles from the last read to the marker's handshake
+
+Change order revision
+---------------------
+
+The block is delivered in two revisions. The base revision is built from the
+RTL in ``rtl/``. The change order revision adds a clamp on the loop's
+proportional term and is made on the base revision's routed database, once
+the operator has approved its Doppler-rate profile. Its RTL is the base RTL
+with the patch in ``eco/`` applied.
+
+In the change order revision, register 0x0B becomes ``CLAMP_LIMIT``, and
+``ID`` reads 0x4C50_0101. ``CLAMP_LIMIT`` holds a 10-bit limit ``L`` that a
+core reset sets to 0. The loop computes ``prop`` as in Loop above and then
+clamps it before the frequency update::
+
+    if L != 0:
+        prop = max(-L * 1024, min(L * 1024, prop))
+
+``L = 0`` leaves ``prop`` as it is, so the reset value gives the base
+revision's loop. One step of ``L`` is 1024 units of 2**-28 turn a symbol, and
+the largest limit (1023) is about 1/256 turn a symbol, or 55 Hz a symbol at
+15 kHz subcarrier spacing. The clamp sits between ``loop_prop_q`` and
+``loop_prop_next_q``, so it has a whole cycle of its own (about 115 ps of
+compare and 100 ps of select at SS).
+
+The lane reads ``CLAMP_LIMIT`` directly, unlike the settings of the previous
+section, which the sweep copies at its start. A write that lands while a sweep
+is running can therefore take effect from any user of that sweep on, and the
+order is free. Software writes the limit between slots, after a slot's marker
+and before the next slot's last RE.
+
+The change is made on the routed database with the SRAMs, the clock tree and
+the placement frozen, except for at most 250 cells added or moved. The ten
+flops of ``CLAMP_LIMIT`` are clocked from the register file's existing clock
+net and are spliced into the nearest scan chain.

@@ -131,19 +131,14 @@ names = ["rpt_tdata[23]"]
 reason = "bit 23 of the report word is zero in user reports and markers alike"
 
 # Crossings
+# Shift mode has no entry of its own. Sign-off searches crossings in the
+# functional mode only, because shift mode only shifts the chains, and an
+# entry for it matches nothing (run 008).
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset inputs, each sampled by the two-flop reset synchronizer of its own domain"
-
-# In scan mode the reset pins bypass the synchronizers, so the tester
-# controls the resets directly. It holds them released while shifting.
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "reset bypass of scan mode: the tester drives both resets and holds them released during shift, when every flop takes only its scan input"
 
 [[crossing]]
 scheme = "synchroniser"
