@@ -671,8 +671,9 @@ clamps it before the frequency update::
 
 ``L = 0`` leaves ``prop`` as it is, so the reset value gives the base
 revision's loop. One step of ``L`` is 1024 units of 2**-28 turn a symbol, and
-the largest limit (1023) is about 1/256 turn a symbol, or 55 Hz a symbol at
-15 kHz subcarrier spacing. The clamp sits between ``loop_prop_q`` and
+the largest limit (1023) is about 1/256 turn a symbol, so at 15 kHz
+subcarrier spacing one loop update can correct the frequency by at most about
+55 Hz. The clamp sits between ``loop_prop_q`` and
 ``loop_prop_next_q``, so it has a whole cycle of its own (about 115 ps of
 compare and 100 ps of select at SS).
 

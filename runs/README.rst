@@ -82,6 +82,25 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,821
 
-``place.png`` is the placed layout of run 002, drawn by ``flow/picture.tcl``
-and reduced to 480 pixels wide with ImageMagick's ``convert -resize 480x
--colors 64``.
+   * - 008 crossing entry for shift mode
+     - 1d8995d with one more crossing entry
+     - whole sign-off, FAIL (crossings)
+     - +40.6 (sign-off)
+     - 0
+     - +6.7 (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,821
+   * - 009 whole sign-off of the base revision
+     - 496d0cc
+     - whole sign-off, PASS, own scripts pass
+     - +40.6 (sign-off)
+     - 0
+     - +6.7 (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,821
+
+``place.png`` is the placed layout of run 002 and ``final.png`` the routed
+layout of runs 007 to 009, drawn by ``flow/picture.tcl`` and reduced to 480
+pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
