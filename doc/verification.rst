@@ -182,3 +182,46 @@ Both were seen to fail on bad inputs: a chain cut or shortened by one flop, a
 stitch report with a changed length or a missing chain, and a reset gate
 removed from ``re_tready``. The reset bench first found ``rpt_tlast`` unknown
 until the first report, which the report path now resets.
+
+Change order revision
+---------------------
+
+The change order's model, unit tests and cases are the patch
+``eco/bench.patch``, which ``make eco-src`` applies with the RTL patch to a
+copy of the sources. The twelve runs stay the same. The patch adds stimulus to
+four of the cases and leaves the other eight byte for byte as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What the change order adds
+   * - ``tracking``
+     - Four more slots in which users 0, 9 and 40 get a frequency step. Two
+       slots run with ``CLAMP_LIMIT`` at 0xA5 and one at 0x3FF, where the clamp
+       binds on 5 to 31 of the 51 loop updates and on both signs, and every
+       report differs from that of the unclamped loop. The last slot runs
+       with the limit back at 0. The limit is written and read back after
+       each marker.
+   * - ``ring``
+     - ``ID`` reads 0x4C50_0101. ``CLAMP_LIMIT`` reads 0 after reset, and
+       writes of 0xFFFF_FFFF, 0xFFFF_FEAA, 0x155 and 0 read back as 0x3FF,
+       0x2AA, 0x155 and 0.
+   * - ``core_reset``
+     - ``CLAMP_LIMIT`` is set to 0x3FF before each core reset and reads 0
+       after it.
+   * - ``ring_reset``
+     - ``CLAMP_LIMIT`` keeps 0x2AA through a ring reset.
+
+The model refuses a write to ``CLAMP_LIMIT`` that could land between a slot's
+last RE and its marker, which keeps the cases to the rule that software
+writes the limit between slots. The new checks were seen to fail on the base
+RTL (``tracking``, ``ring`` and ``ring_reset``) and on models with a
+one-sided clamp, a limit of ``L * 512``, no clamp, bounds one step off, a
+limit kept through a core reset, an 11-bit limit and the old ``ID``.
+
+Reports carry bits 27:4 of the frequency, so a bound that is off by one unit
+of 2**-28 turn a symbol, rather than by one step of 1024, is not caught on
+every side (an upper bound of ``L * 1024 + 1`` passes). The floating-point
+model has no clamp, and is only compared with the fixed-point one at
+``L = 0``.
