@@ -93,7 +93,8 @@ bench:
 mutants:
 	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
 
-# The whole run, on a layout rebuilt from the sources to GDS. The
+# The whole run, on a layout rebuilt from the sources to GDS, then the
+# change order's own checks and whole run on its database. The
 # configuration lists the supply feed points, which must still lie on the
 # layout's M8 straps. After a change that moves the main figures,
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv.
@@ -102,7 +103,8 @@ SIGNOFF_FLAGS ?=
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
 	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status
 
 # Own scripts for what the sign-off command does not measure, on the final
 # layout
@@ -125,6 +127,7 @@ KIT_MODELS   := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/a
                 $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v)
 SRAM_MODELS  := tb/macros/fakeram_256x64.sv tb/macros/fakeram7_64x28.sv
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS  ?= $(LAYOUT_REPORTS)/4_scan_chains.rpt
 RESET_NETLISTS ?= $(SYNTH_NETLIST) $(PLACED_NETLIST) $(FINAL_NETLIST)
 
 .PHONY: scan-sim reset-sim
@@ -135,7 +138,7 @@ $(SIM_CELLS): scripts/cell_models.py
 
 scan-sim: $(SIM_CELLS) $(SCAN_NETLIST)
 	$(SIM_BENCH) $(SIM_DIR)/scan_shift.log "SCAN PASS" scan_shift_tb \
-	  $(SIM_CELLS) $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv +chains=$(LAYOUT_REPORTS)/4_scan_chains.rpt
+	  $(SIM_CELLS) $(SRAM_MODELS) $(SCAN_NETLIST) tb/scan_shift_tb.sv +chains=$(SCAN_CHAINS)
 
 reset-sim: $(SIM_CELLS) $(RESET_NETLISTS)
 	$(SIM_BENCH) $(SIM_DIR)/reset_rtl.log "RESET PASS" reset_x_tb \
@@ -153,6 +156,10 @@ ci: bench
 	$(MAKE) checks
 	$(MAKE) scan-sim SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) reset-sim RESET_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
+	$(MAKE) eco-bench
 
 clean:
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
+
+# Change order
+include eco/eco.mk

@@ -1,0 +1,361 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set results $::env(FLOW_RESULTS)
+set reports $::env(FLOW_REPORTS)
+set ::clock_tree_built 1
+open_stage $::env(FLOW_BASE) {slow fast} {func shift}
+set block [ord::get_db_block]
+set db [ord::get_db]
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
+
+# Registers by their RTL name, without the cell's suffix
+set registers {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        dict set registers [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] $inst
+    }
+}
+
+proc register {name} {
+    global registers
+    if {![dict exists $registers $name]} {
+        error "no register $name in the base database"
+    }
+    return [dict get $registers $name]
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net == "NULL"} {
+        error "[$inst getName]/$pin is not connected"
+    }
+    return $net
+}
+
+# The net behind an input port's buffer
+proc buffered_port {name} {
+    global block
+    set loads [[[$block findBTerm $name] getNet] getITerms]
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
+        error "port $name does not drive a single buffer"
+    }
+    return [pin_net [[lindex $loads 0] getInst] Y]
+}
+
+# Takes a register's D pin onto a new net, and returns its old net
+proc take_data_pin {inst name} {
+    global block new_nets
+    set old [pin_net $inst D]
+    set new [odb::dbNet_create $block $name]
+    [$inst findITerm D] disconnect
+    [$inst findITerm D] connect $new
+    dict set new_nets $new 1
+    return [list $old $new]
+}
+
+# Fillers out, then the base cells as they are
+remove_fillers
+set base_status {}
+foreach inst [$block getInsts] {
+    dict set base_status $inst [$inst getPlacementStatus]
+}
+global_route -start_incremental
+
+# Hooks
+# The core reset has no net of its own name in the netlist, so the new logic
+# builds it again from the synchronizer and the scan bypass.
+set clock_register [register register_file.reg_kp\[0\]]
+set eco_ports {}
+set new_nets {}
+dict set eco_ports clk [pin_net $clock_register CLK]
+dict set eco_ports scan_mode [buffered_port scan_mode]
+dict set eco_ports rst_core_n [buffered_port rst_core_n]
+dict set eco_ports reset_second_stage_n [pin_net [register core_reset.second_stage] QN]
+dict set eco_ports request_seen_n [pin_net [register bridge_core.request_sync.second_stage] QN]
+dict set eco_ports acknowledge_n [pin_net [register bridge_core.acknowledge] QN]
+dict set eco_ports armed_n [pin_net [register bridge_core.armed] QN]
+dict set eco_ports write_n [pin_net [register ring_node.write] QN]
+for {set bit 0} {$bit < 8} {incr bit} {
+    dict set eco_ports address_n\[$bit\] [pin_net [register ring_node.address\[$bit\]] QN]
+}
+for {set bit 0} {$bit < 10} {incr bit} {
+    dict set eco_ports data_n\[$bit\] [pin_net [register ring_node.data\[$bit\]] QN]
+    lassign [take_data_pin [register bridge_core.read_data\[$bit\]] eco.read_data_next_$bit] old new
+    dict set eco_ports read_data_base\[$bit\] $old
+    dict set eco_ports read_data_next\[$bit\] $new
+}
+for {set bit 0} {$bit < 28} {incr bit} {
+    lassign [take_data_pin [register lane_detector.lane.loop_prop_next_q\[$bit\]] eco.loop_prop_clamped_$bit] old new
+    dict set eco_ports loop_prop\[$bit\] $old
+    dict set eco_ports loop_prop_clamped\[$bit\] $new
+}
+
+# New logic
+source $::env(FLOW_SPLICE)
+puts "ECO: [llength $eco_cells] cells added, [llength $eco_flops] of them flops"
+
+# Start places
+# Flops start among the registers of their clock leaf. Every other new cell
+# starts at the mean of what it connects to: new cells, the drivers of the
+# hook nets, and the D pins that the new nets reach. That mean is found again
+# a few times over.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set leaf_x 0
+set leaf_y 0
+set leaf_loads 0
+foreach iterm [[dict get $eco_ports clk] getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $base_status [$iterm getInst]]} {
+        lassign [center [$iterm getInst]] x y
+        incr leaf_x $x
+        incr leaf_y $y
+        incr leaf_loads
+    }
+}
+foreach inst $eco_cells {
+    $inst setLocation [expr {$leaf_x / $leaf_loads}] [expr {$leaf_y / $leaf_loads}]
+}
+
+foreach net [dict values $eco_nets] {
+    dict set new_nets $net 1
+}
+set new_cells {}
+foreach inst $eco_cells {
+    dict set new_cells $inst 1
+}
+for {set round 0} {$round < 20} {incr round} {
+    foreach inst $eco_cells {
+        if {$inst in $eco_flops} {
+            continue
+        }
+        set x 0
+        set y 0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst == $inst} {
+                    continue
+                }
+                if {[dict exists $new_cells $other_inst] || [$other isOutputSignal] || [dict exists $new_nets $net]} {
+                    lassign [center $other_inst] other_x other_y
+                    incr x $other_x
+                    incr y $other_y
+                    incr count
+                }
+            }
+        }
+        if {$count > 0} {
+            set width [[$inst getMaster] getWidth]
+            $inst setLocation [expr {$x / $count - $width / 2}] [expr {$y / $count}]
+        }
+    }
+}
+set start_places {}
+foreach inst $eco_cells {
+    $inst setPlacementStatus PLACED
+    dict set start_places $inst [center $inst]
+}
+
+# Legalize the new cells alone
+dict for {inst status} $base_status {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $base_status {
+    $inst setPlacementStatus $status
+}
+check_placement -verbose
+set largest 0
+dict for {inst start} $start_places {
+    lassign [center $inst] x y
+    set largest [expr {max($largest, abs($x - [lindex $start 0]) + abs($y - [lindex $start 1]))}]
+}
+puts [format "ECO: new cells legalized, the furthest %.1f um from its start" \
+    [expr {double($largest) / [$block getDbUnitsPerMicron]}]]
+
+# Scan chain
+# The new flops go into the chain just ahead of the nearest register on their
+# clock leaf, in an order that follows their places. They keep to that leaf,
+# so the shift paths between them need no hold buffers.
+lassign [center [lindex $eco_flops 0]] flops_x flops_y
+set successor ""
+set nearest 0
+foreach iterm [[dict get $eco_ports clk] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![dict exists $base_status $inst]} {
+        continue
+    }
+    lassign [center $inst] x y
+    set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
+    if {$successor == "" || $distance < $nearest} {
+        set successor $inst
+        set nearest $distance
+    }
+}
+set previous [pin_net $successor SI]
+set scan_enable [pin_net $successor SE]
+set from [$successor getLocation]
+set remaining $eco_flops
+while {[llength $remaining] > 0} {
+    set best ""
+    foreach inst $remaining {
+        lassign [center $inst] x y
+        set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+        if {$best == "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    set remaining [lsearch -all -inline -not -exact $remaining $best]
+    [$best findITerm SI] connect $previous
+    [$best findITerm SE] connect $scan_enable
+    set previous [pin_net $best QN]
+    set from [center $best]
+}
+[$successor findITerm SI] disconnect
+[$successor findITerm SI] connect $previous
+puts "ECO: new flops in the scan chain ahead of [$successor getName]"
+
+# Every chain, traced from its scan input through buffers and inverters
+proc scan_successor {net} {
+    global scan_out_prefix
+    set found {}
+    set frontier [list $net]
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        foreach bterm [$net getBTerms] {
+            if {[string match $scan_out_prefix* [$bterm getName]]} {
+                lappend found [$bterm getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] == "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend frontier [pin_net $inst Y]
+            }
+        }
+    }
+    if {[llength $found] != 1} {
+        error "scan chain splits or ends at [llength $found] places after net [$net getName]"
+    }
+    return [lindex $found 0]
+}
+
+proc trace_chain {chain} {
+    global block scan_in_prefix scan_out_prefix
+    set flops {}
+    set next [scan_successor [[$block findBTerm $scan_in_prefix\[$chain\]] getNet]]
+    while {![string match $scan_out_prefix* $next]} {
+        if {[llength $flops] > 100000} {
+            error "scan chain $chain does not end"
+        }
+        lappend flops $next
+        set next [scan_successor [pin_net $next QN]]
+    }
+    if {$next != "$scan_out_prefix\[$chain\]"} {
+        error "scan chain $chain ends at $next"
+    }
+    return $flops
+}
+
+# Chain report, as the stitching step writes it, and each chain's length
+# held against the base's
+set base_lengths {}
+set base_chains [open $::env(FLOW_BASE_CHAINS)]
+gets $base_chains
+while {[gets $base_chains line] >= 0} {
+    dict set base_lengths [lindex $line 0] [lindex $line 1]
+}
+close $base_chains
+
+set report [open $reports/4_scan_chains.rpt w]
+puts $report [format "%-6s %-7s %-12s %s" chain length synchronizers_at ends]
+set grown 0
+dict for {chain base_length} $base_lengths {
+    set flops [trace_chain $chain]
+    set positions {}
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        foreach pattern $synchronizer_first_stages {
+            if {[string match $pattern [[lindex $flops $index] getName]]} {
+                lappend positions $index
+            }
+        }
+    }
+    puts $report [format "%-6d %-7d %-12s %s .. %s" $chain [llength $flops] [join $positions ,] \
+        [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set growth [expr {[llength $flops] - $base_length}]
+    if {$growth == [llength $eco_flops] && [lindex $eco_flops 0] in $flops} {
+        puts "ECO: scan chain $chain grows from $base_length to [llength $flops] flops"
+        incr grown
+    } elseif {$growth != 0} {
+        error "scan chain $chain has [llength $flops] flops, the base $base_length"
+    }
+}
+close $report
+if {$grown != 1} {
+    error "the new flops are in $grown chains"
+}
+
+# Routing
+# Every net whose pins changed loses its wires and is routed again, the
+# clock leaf and the scan enable net among them.
+set touched {}
+foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net != "NULL" && [$net getSigType] != "POWER" && [$net getSigType] != "GROUND"} {
+            dict set touched $net 1
+        }
+    }
+}
+foreach net [dict values $eco_ports] {
+    dict set touched $net 1
+}
+dict set touched [pin_net $successor SI] 1
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
+# ASAP7 has no antenna rules, so this only confirms that none apply
+check_antennas -report_file $reports/eco_antennas.rpt
+
+# Fill and checks
+filler_placement $filler_masters
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# The database and DEF are written before extraction, which drops the
+# router's patches
+save_stage final
+write_def $results/final.def
+write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.v
+report_design_area
+
+# Parasitics for the timing reports
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/final.spef
