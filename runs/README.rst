@@ -101,6 +101,16 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,821
 
+   * - 010 change order on the routed base
+     - e52d67a
+     - whole sign-off of the change order, PASS, own scripts pass
+     - +40.6 (sign-off)
+     - 0
+     - +6.8 (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,837
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 layout of runs 007 to 009, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
