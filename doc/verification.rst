@@ -225,3 +225,13 @@ of 2**-28 turn a symbol, rather than by one step of 1024, is not caught on
 every side (an upper bound of ``L * 1024 + 1`` passes). The floating-point
 model has no clamp, and is only compared with the fixed-point one at
 ``L = 0``.
+
+The change order's own checks are the scan shift simulation on its netlist
+with the chain report that ``flow/eco.tcl`` writes, the reset simulation on
+its synthesized and final netlists, and the SLVT share. ``flow/eco.tcl``
+traces every chain and stops if a chain other than the one that takes the
+new flops changes length, and ``scripts/eco_design.py`` stops if
+``eco/design.json`` does not name the patched copy's files. Each was seen to
+fail on a bad input: the base chain report with the changed netlist, a base
+chain length changed by one, a splice against a reference netlist without
+``CLAMP_LIMIT``, and a damaged ``eco/design.json``.
