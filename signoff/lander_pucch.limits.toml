@@ -82,3 +82,8 @@ max = 896
 [[goal]]
 figure = "bench_latency_cycles"
 max = 960
+
+# Outline of the frozen RTL at 53% starting utilization, 2:1
+[[goal]]
+figure = "die_area_um2"
+max = 30957
