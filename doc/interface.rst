@@ -183,9 +183,18 @@ Requests that meet
        Enable changes take effect at the next slot strobe.
    * - Ring access while the core is in reset
      - Answered at once with an error status, read data zero, and no effect.
-   * - Core reset while a ring access is in the bridge
-     - The ring side ends the access with an error status. The access may or
-       may not have taken effect before the reset.
+   * - Core reset while a ring access is in the bridge, from the request's
+       last byte until its response, at any offset from the core's
+       acknowledge
+     - The access gets exactly one response. It carries an error status and
+       read data zero, unless the core made the access before the reset and
+       its acknowledge reached the ring side before the reset did; the
+       response then carries that access's own status and read data, as read
+       before the reset. The reset then sets every register to its reset
+       value, so a write that was made does not last. A request that is still
+       up when the core leaves reset, also in the first cycle after it, is
+       answered with an error status and makes no access. The next request
+       after the response is served normally.
    * - RE beat while no slot is open
      - Accepted, dropped and counted.
    * - ``re_tlast`` beat while the sweep is busy or no queue entry can be
@@ -314,8 +323,8 @@ read as zero and ignore writes.
      - 0
      - reads as zero, writes are accepted and have no effect. In the change
        order revision, 9:0 is the limit ``L`` of the loop's proportional term
-       (see the specification's Change order revision section), and ``ID``
-       reads 0x4C50_0101.
+       (see the specification's Change order revision section), copied at
+       sweep start like ``LOOP_GAINS``, and ``ID`` reads 0x4C50_0101.
    * - 0x40 + u
      - ``USER[u]``, u = 0 to 63
      - read, write

@@ -580,6 +580,60 @@ acknowledge, each through a two-flop synchronizer, the core reset state into
 the ring domain, and the two reset inputs. Address and data are held stable
 while the request is up.
 
+Memory enables and clock gates
+------------------------------
+
+Every SRAM and every clock gate is enabled only where the block uses it, so
+that an idle block draws no SRAM or gated-clock power. The rules below are
+stated at the SRAM's chip enable and write enable pins and at the enable
+input of each clock gate, cycle by cycle, with ``T`` the last-RE handshake
+that starts a sweep. A sweep stops at a core reset, and its windows end there.
+While the core is in reset every clock gate is open, since its enable
+includes the reset (see Resets); the SRAMs' chip enables are low then.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro or gate
+     - Enabled only in
+     - Count
+   * - Symbol buffer SRAM, read (chip enable high, write enable low)
+     - the sweep's read of its group: SRAM ``4 b + (g mod 4)`` of the swept
+       bank ``b`` in cycles ``T + 24 + 112 g`` to ``T + 135 + 112 g``, for
+       ``g`` = 0 to 7
+     - exactly 224 cycles in each of the four SRAMs of the swept bank in each
+       sweep that runs to its end, none in the other bank's
+   * - Symbol buffer SRAM, write (chip enable and write enable high)
+     - an SRAM of the open slot's bank, within 18 cycles after the RE beat
+       that ends a used block of that slot (a block of an enabled user that
+       the despreader writes; see Buffer words)
+     - one cycle for each word of the Buffer words section: one for each
+       format 1 block, four for each format 0 block
+   * - Frequency and drift SRAMs of the lane (chip enables, both alike)
+     - cycles ``T + 25`` to ``T + 951`` of a sweep
+     - at most one read (write enable low) and one write for each format 1
+       user that is enabled in the slot and complete
+   * - Lane and detector context gates
+     - cycles ``T + 25`` to ``T + 951`` of a sweep: from the cycle in which
+       the sweep hands its first position to the lane until 31 cycles after
+       its last position, ``T + 920``
+     - open in every cycle of that window
+   * - Despreader gates (the DFT's stage, accumulate, hold and output gates,
+       and the energy gate)
+     - the 18 cycles after an RE beat handshake that finds an open slot
+     -
+   * - Register file gate of user entry ``u``
+     - the cycle in which an accepted ring write to ``USER[u]`` takes effect
+     - one cycle for each accepted write
+   * - Report queue gate of entry ``k``
+     - a cycle in which a report or marker is stored in entry ``k``, from
+       ``T + 25`` to the slot's marker handshake
+     - at most one cycle for each word of the slot
+
+Outside these windows and reset, the enables are low: an idle block, a block
+that takes only ring accesses to registers other than ``USER[u]``, and a block
+whose beats find no open slot keep every SRAM disabled and every gate closed.
+
 Floorplan
 ---------
 
@@ -677,13 +731,23 @@ subcarrier spacing one loop update can correct the frequency by at most about
 ``loop_prop_next_q``, so it has a whole cycle of its own (about 115 ps of
 compare and 100 ps of select at SS).
 
-The lane reads ``CLAMP_LIMIT`` directly, unlike the settings of the previous
-section, which the sweep copies at its start. A write that lands while a sweep
-is running can therefore take effect from any user of that sweep on, and the
-order is free. Software writes the limit between slots, after a slot's marker
-and before the next slot's last RE.
+``CLAMP_LIMIT`` follows the rule of Settings taken at sweep start: the sweep
+copies it with the other settings in cycle ``T + 24``, and the clamp stage
+takes the new copy only when the sweep's first position reaches it. A slot is
+therefore clamped as a whole with the limit that the register held at its
+sweep start, and a write that lands while a sweep runs takes effect from the
+next slot on. Software on the ring cannot see when a sweep runs, and needs no
+rule of its own: a ring access takes longer than the 24 cycles between the
+last RE and the copy, so a write sent after a slot's last RE applies from the
+next slot, and one whose response came before the last RE applies to that
+slot.
 
 The change is made on the routed database with the SRAMs, the clock tree and
-the placement frozen, except for at most 250 cells added or moved. The ten
-flops of ``CLAMP_LIMIT`` are clocked from the register file's existing clock
-net and are spliced into the nearest scan chain.
+the placement frozen, except for at most 250 cells added or moved. The change
+adds 30 flops: the ten of ``CLAMP_LIMIT``, the sweep's ten-bit copy and the
+lane's ten-bit copy for the clamp stage. Each group is clocked from an
+existing clock leaf of the registers it sits among (the limit's from a leaf
+near the register file that clocks no port register, the sweep copy from the
+leaf of the sweep's loop gains, the lane copy from the gated leaf of the
+lane's loop gains) and is spliced into the scan chain of that leaf, ahead of
+the nearest register on it.
