@@ -5,11 +5,27 @@ diff -ruN a/rtl/lander_lane.sv b/rtl/lander_lane.sv
    input  logic position_fresh,
    input  logic [3:0] sweep_kp,
    input  logic [3:0] sweep_ki,
-+  input  logic [9:0] clamp_limit,
++  input  logic [9:0] sweep_clamp,
  
    output logic [63:0] sample,
    output logic sample_first,
-@@ -274,17 +275,33 @@
+@@ -252,6 +253,7 @@
+   // first position reaches it, so the previous slot's last group keeps its own.
+   logic [3:0] kp_latched;
+   logic [3:0] ki_latched;
++  logic [9:0] clamp_latched;
+   logic [3:0] kp;
+   logic [3:0] ki;
+   logic signed [27:0] error_scaled;
+@@ -266,6 +268,7 @@
+     if (first_stage[7]) begin
+       kp_latched <= sweep_kp;
+       ki_latched <= sweep_ki;
++      clamp_latched <= sweep_clamp;
+     end
+   end
+ 
+@@ -274,17 +277,34 @@
      loop_intg_q <= error_scaled >>> ki;
    end
  
@@ -17,8 +33,9 @@ diff -ruN a/rtl/lander_lane.sv b/rtl/lander_lane.sv
 -  // The proportional term only moves on here, so that a clamp on it can later
 -  // take this stage with a whole cycle.
 +  // Stage 4: clamp and drift update
-+  // The limit is used straight from its register, without a sweep copy, and
-+  // software writes it only between slots. A limit of zero turns the clamp off.
++  // The clamp stage is one stage behind the gains, so the limit that the
++  // gains stage latches with them is already the new sweep's when the
++  // sweep's first position arrives here. A limit of zero turns the clamp off.
 +  logic signed [27:0] clamp_high;
 +  logic signed [27:0] clamp_low;
 +  logic signed [27:0] loop_prop_clamped;
@@ -26,15 +43,15 @@ diff -ruN a/rtl/lander_lane.sv b/rtl/lander_lane.sv
    logic [27:0] loop_sum;
    logic [27:0] drift_next;
  
-+  assign clamp_high = {8'd0, clamp_limit, 10'd0};
++  assign clamp_high = {8'd0, clamp_latched, 10'd0};
 +  assign clamp_low = -clamp_high;
 +
 +  always_comb begin
 +    loop_prop_clamped = loop_prop_q;
-+    if (clamp_limit != 10'd0 && loop_prop_q > clamp_high) begin
++    if (clamp_latched != 10'd0 && loop_prop_q > clamp_high) begin
 +      loop_prop_clamped = clamp_high;
 +    end
-+    if (clamp_limit != 10'd0 && loop_prop_q < clamp_low) begin
++    if (clamp_latched != 10'd0 && loop_prop_q < clamp_low) begin
 +      loop_prop_clamped = clamp_low;
 +    end
 +  end
@@ -50,19 +67,19 @@ diff -ruN a/rtl/lander_lane.sv b/rtl/lander_lane.sv
 diff -ruN a/rtl/lander_lane_detector.sv b/rtl/lander_lane_detector.sv
 --- a/rtl/lander_lane_detector.sv
 +++ b/rtl/lander_lane_detector.sv
-@@ -24,6 +24,7 @@
+@@ -22,6 +22,7 @@
+   input  logic [2:0] sweep_tag,
+   input  logic [3:0] sweep_kp,
    input  logic [3:0] sweep_ki,
++  input  logic [9:0] sweep_clamp,
    input  logic [7:0] sweep_coherence,
    input  logic [15:0] sweep_dtx,
-+  input  logic [9:0] clamp_limit,
  
-   output logic report_valid,
-   output logic [63:0] report_word,
 @@ -82,6 +83,7 @@
      .position_fresh(position_fresh),
      .sweep_kp(sweep_kp),
      .sweep_ki(sweep_ki),
-+    .clamp_limit(clamp_limit),
++    .sweep_clamp(sweep_clamp),
      .sample(sample),
      .sample_first(sample_first),
      .sample_used(sample_used),
@@ -77,15 +94,39 @@ diff -ruN a/rtl/lander_pucch.sv b/rtl/lander_pucch.sv
  
    // Slot close and banks
    logic slot_closed;
-@@ -229,6 +230,7 @@
+@@ -149,6 +150,7 @@
+   logic [2:0] sweep_tag;
+   logic [3:0] sweep_kp;
+   logic [3:0] sweep_ki;
++  logic [9:0] sweep_clamp;
+   logic [7:0] sweep_coherence;
+   logic [15:0] sweep_dtx;
+ 
+@@ -172,6 +174,7 @@
+     .reg_dtx(reg_dtx),
+     .reg_kp(reg_kp),
+     .reg_ki(reg_ki),
++    .clamp_limit(clamp_limit),
+     .reserve_ok(reserve_ok),
+     .last_ok(last_ok),
+     .bank_free(bank_free),
+@@ -195,6 +198,7 @@
+     .sweep_tag(sweep_tag),
+     .sweep_kp(sweep_kp),
      .sweep_ki(sweep_ki),
++    .sweep_clamp(sweep_clamp),
+     .sweep_coherence(sweep_coherence),
+     .sweep_dtx(sweep_dtx)
+   );
+@@ -227,6 +231,7 @@
+     .sweep_tag(sweep_tag),
+     .sweep_kp(sweep_kp),
+     .sweep_ki(sweep_ki),
++    .sweep_clamp(sweep_clamp),
      .sweep_coherence(sweep_coherence),
      .sweep_dtx(sweep_dtx),
-+    .clamp_limit(clamp_limit),
      .report_valid(report_valid),
-     .report_word(report_word),
-     .report_error(report_error),
-@@ -352,7 +354,8 @@
+@@ -352,7 +357,8 @@
      .reg_coherence(reg_coherence),
      .reg_dtx(reg_dtx),
      .reg_kp(reg_kp),
@@ -181,3 +222,30 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
        default: begin
          if (select_user) begin
            access_read_data = {3'd0, selected_entry};
+diff -ruN a/rtl/lander_sweep_controller.sv b/rtl/lander_sweep_controller.sv
+--- a/rtl/lander_sweep_controller.sv
++++ b/rtl/lander_sweep_controller.sv
+@@ -26,6 +26,7 @@
+   input  logic [15:0] reg_dtx,
+   input  logic [3:0] reg_kp,
+   input  logic [3:0] reg_ki,
++  input  logic [9:0] clamp_limit,
+ 
+   input  logic reserve_ok,
+   output logic last_ok,
+@@ -53,6 +54,7 @@
+   output logic [2:0] sweep_tag,
+   output logic [3:0] sweep_kp,
+   output logic [3:0] sweep_ki,
++  output logic [9:0] sweep_clamp,
+   output logic [7:0] sweep_coherence,
+   output logic [15:0] sweep_dtx
+ );
+@@ -137,6 +139,7 @@
+       sweep_tag <= pending_tag;
+       sweep_kp <= reg_kp;
+       sweep_ki <= reg_ki;
++      sweep_clamp <= clamp_limit;
+       sweep_coherence <= reg_coherence;
+       sweep_dtx <= reg_dtx;
+     end
