@@ -166,6 +166,7 @@ module lander_front_end (
   // Symbol buffer
   lander_symbol_buffer buffer (
     .clk(clk),
+    .rst(rst),
     .write_valid(write_valid),
     .write_bank(write_bank),
     .write_sram(write_sram),

@@ -1,6 +1,7 @@
 // Eight symbol buffer SRAMs in two banks, written by the despreader and read by the sweep
 module lander_symbol_buffer (
   input  logic clk,
+  input  logic rst,
 
   input  logic write_valid,
   input  logic write_bank,
@@ -35,9 +36,16 @@ module lander_symbol_buffer (
       .rdata(read_data[m])
     );
 
-    // The sweep never reads the bank that is being written
+    // The sweep never reads the bank that is being written. Checked only once
+    // the core has been in reset, since the enables come from registers that
+    // hold arbitrary values before that.
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (read_here) begin
+      if (rst) begin
+        reset_seen <= 1'b1;
+      end
+      if (reset_seen && !rst && read_here) begin
         assert (!write_here);
       end
     end
