@@ -155,3 +155,45 @@ and the last column names the test or run that covers the fault.
        bytes that arrive while it sends its response.
      - the rule is in the interface document. No test sends a second request
        while one is outstanding.
+
+Later findings
+--------------
+
+Two more faults came from a reading of the delivered revisions. The change
+to the change order was given to a reader with no part in it before it was
+accepted, who tried core resets between the copy and the lane's latch,
+writes landing at ``T + 22`` to ``T + 33`` and late in a sweep, and slots at
+the tightest pacing, in a directed simulation with broken copies of the RTL
+as controls, and found no failure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Change order revision. ``CLAMP_LIMIT`` was read by the lane directly,
+       so a write landing during a sweep clamped the users after it and not
+       those before. Software on the ring cannot see when a sweep runs, since
+       it starts at the slot's last RE, so it could not keep the rule of
+       writing between slots.
+     - medium
+     - ``CLAMP_LIMIT`` is copied with the other settings at sweep start, and
+       the lane takes the copy with the loop gains, one stage ahead of the
+       clamp, so a slot is clamped as a whole and a write applies from the
+       next slot.
+     - ``tracking`` run of the change order with a write in mid-sweep,
+       equivalence of the changed layout with the patched RTL
+   * - C2
+     - The symbol buffer's assertion that the sweep never reads the bank
+       being written was not guarded by reset, so an RTL simulation from
+       random register values could fire it before reset acts.
+     - low
+     - The assertion is checked only once the core has been in reset and
+       while it is not in reset. The synthesized netlist is unchanged.
+     - the assertion fires on a copy of the RTL whose sweep reads the other
+       bank, and all twelve runs pass without it
