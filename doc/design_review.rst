@@ -186,8 +186,10 @@ as controls, and found no failure.
        the lane takes the copy with the loop gains, one stage ahead of the
        clamp, so a slot is clamped as a whole and a write applies from the
        next slot.
-     - ``tracking`` run of the change order with a write in mid-sweep,
-       equivalence of the changed layout with the patched RTL
+     - ``tracking`` run of the change order, with a write sent right after a
+       last RE and users in groups 0 and 7 of both slots (fails on the
+       direct read), model tests of the timing mutants, equivalence of the
+       changed layout with the patched RTL
    * - C2
      - The symbol buffer's assertion that the sweep never reads the bank
        being written was not guarded by reset, so an RTL simulation from

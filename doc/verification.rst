@@ -186,10 +186,18 @@ until the first report, which the report path now resets.
 Change order revision
 ---------------------
 
-The change order's model, unit tests and cases are the patch
+The change order's model, unit tests and case generator are the patch
 ``eco/bench.patch``, which ``make eco-src`` applies with the RTL patch to a
-copy of the sources. The twelve runs stay the same. The patch adds stimulus to
-four of the cases and leaves the other eight byte for byte as they are.
+copy of the sources. The patch holds no case files, since ``make eco-src``
+writes every case again from the patched generator and model. The twelve runs
+stay the same.
+
+The patched model treats ``CLAMP_LIMIT`` as one of the settings that the sweep
+copies in cycle ``T + 24``, so every report of a slot uses the limit that the
+register held at that slot's sweep start. As with the other settings, the
+model refuses a write that could reach the core in the same window as a sweep
+start. A ring access takes longer than the 24 cycles from the last RE to the
+copy, so a write sent right after a last RE needs no ``WAIT`` in front of it.
 
 .. list-table::
    :header-rows: 1
@@ -197,28 +205,43 @@ four of the cases and leaves the other eight byte for byte as they are.
    * - Run
      - What the change order adds
    * - ``tracking``
-     - Four more slots in which users 0, 9 and 40 get a frequency step. Two
-       slots run with ``CLAMP_LIMIT`` at 0xA5 and one at 0x3FF, where the clamp
-       binds on 5 to 31 of the 51 loop updates and on both signs, and every
-       report differs from that of the unclamped loop. The last slot runs
-       with the limit back at 0. The limit is written and read back after
-       each marker.
+     - Four more slots in which users 0, 9 and 40 get a frequency step and
+       user 60 joins fresh at 0.006 turn a symbol. Two slots run with
+       ``CLAMP_LIMIT`` at 0xA5, one at 0x3FF and the last at 0. At 0xA5 the
+       clamp binds on 38 and 29 of the 57 loop updates, on both signs, and at
+       0x3FF on 6. The write of 0x3FF is sent right after the last RE of the
+       second 0xA5 slot, with no ``WAIT``, so it lands while that slot is
+       swept. That slot must keep 0xA5 and the next must use 0x3FF
+       throughout. Either limit would change reports of users in groups 0
+       and 7 in both slots. The run then writes 0xFFFF_FEAA and 0x155, which
+       read back as 0x2AA and 0x155, and ends with a core reset, after which
+       the limit reads 0.
    * - ``ring``
-     - ``ID`` reads 0x4C50_0101. ``CLAMP_LIMIT`` reads 0 after reset, and
-       writes of 0xFFFF_FFFF, 0xFFFF_FEAA, 0x155 and 0 read back as 0x3FF,
-       0x2AA, 0x155 and 0.
-   * - ``core_reset``
-     - ``CLAMP_LIMIT`` is set to 0x3FF before each core reset and reads 0
-       after it.
+     - ``ID`` reads 0x4C50_0101. Register 0x0B reads 0 after reset, and the
+       write of 0xFFFF_FFFF reads back as 0x3FF.
    * - ``ring_reset``
      - ``CLAMP_LIMIT`` keeps 0x2AA through a ring reset.
 
-The model refuses a write to ``CLAMP_LIMIT`` that could land between a slot's
-last RE and its marker, which keeps the cases to the rule that software
-writes the limit between slots. The new checks were seen to fail on the base
-RTL (``tracking``, ``ring`` and ``ring_reset``) and on models with a
-one-sided clamp, a limit of ``L * 512``, no clamp, bounds one step off, a
-limit kept through a core reset, an 11-bit limit and the old ``ID``.
+The other nine cases are the base revision's.
+
+The unit tests check the clamp, the register and the rule seen from the ring.
+A write sent after a slot's last RE must act as one sent after its marker,
+and a write answered before the last RE must apply to that slot. They also
+check that the ``tracking`` case catches a limit taken at the wrong time,
+whether applied to the swept slot at once, applied from any later group of
+it, or kept in the next slot through any group.
+
+The new checks were seen to fail. With the earlier RTL patch, in which the
+lane read ``CLAMP_LIMIT`` directly, ``tracking`` fails at user 0's report in
+the swept slot (``T_9 + 160``), because the write reached the lane during
+group 0. A model that applies the write to the slot being swept fails
+``tracking`` at the same report. The base RTL fails ``tracking``, ``ring`` and
+``ring_reset``, and models with a one-sided clamp, a limit of ``L * 512``, no
+clamp, bounds one step off, bit 9 of the limit lost or a limit kept through a
+core reset fail ``tracking``. No run changes the limit between slots paced
+back to back, so the lane's switch at the sweep's first position, rather
+than at the copy, is not exercised for the limit. The limit's reset is
+checked after a functional core reset only, not after the scan-mode reset.
 
 Reports carry bits 27:4 of the frequency, so a bound that is off by one unit
 of 2**-28 turn a symbol, rather than by one step of 1024, is not caught on
