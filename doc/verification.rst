@@ -252,9 +252,12 @@ model has no clamp, and is only compared with the fixed-point one at
 The change order's own checks are the scan shift simulation on its netlist
 with the chain report that ``flow/eco.tcl`` writes, the reset simulation on
 its synthesized and final netlists, and the SLVT share. ``flow/eco.tcl``
-traces every chain and stops if a chain other than the one that takes the
-new flops changes length, and ``scripts/eco_design.py`` stops if
+traces every chain and stops if a chain grows by other than the number of
+new flops in it, or if a new flop is in no chain. It also stops if a leaf
+that takes new flops clocks a port register, that is, a register on a path
+from or to a data port. ``scripts/eco_design.py`` stops if
 ``eco/design.json`` does not name the patched copy's files. Each was seen to
 fail on a bad input: the base chain report with the changed netlist, a base
-chain length changed by one, a splice against a reference netlist without
-``CLAMP_LIMIT``, and a damaged ``eco/design.json``.
+chain length changed by one (chain 1 given 868 flops), the sweep copy's
+flops sent to the leaf of a ring output register, a splice against a
+reference netlist without ``CLAMP_LIMIT``, and a damaged ``eco/design.json``.

@@ -1,11 +1,12 @@
 # Change order logic alone, functional mode (ps, fF)
 
-create_clock -name clk_core -period 1000 [get_ports clk]
+create_clock -name clk_core -period 1000 [get_ports {clk_register clk_sweep clk_context}]
 
 # Register outputs of the base come with their clock-to-output and a wire
 # across the core. The bridge's read data comes late out of the register
 # file's read multiplexer.
-set_input_delay 150 -clock clk_core [get_ports {reset_second_stage_n request_seen_n acknowledge_n armed_n write_n address_n[*] data_n[*] loop_prop[*]}]
+set_input_delay 150 -clock clk_core [get_ports {reset_second_stage_n request_seen_n acknowledge_n armed_n write_n address_n[*] data_n[*]}]
+set_input_delay 150 -clock clk_core [get_ports {buffer_read_n group_n[*] symbol_n[*] index_n[*] first_stage_7_n loop_prop[*]}]
 set_input_delay 500 -clock clk_core [get_ports {read_data_base[*]}]
 set_output_delay 100 -clock clk_core [all_outputs]
 

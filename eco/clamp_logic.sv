@@ -2,9 +2,12 @@
 // The base's scan flops have only QN, so register outputs come in inverted.
 // The clamp takes loop_prop_q's value from the old D net of loop_prop_next_q
 // and drives that D pin instead. The read-back is ORed into the bridge's read
-// data at its D pins, where the base revision reads zero.
+// data at its D pins, where the base revision reads zero. Each group of new
+// flops has the clock leaf of the registers it sits among.
 module clamp_logic (
-  input  logic clk,
+  input  logic clk_register,
+  input  logic clk_sweep,
+  input  logic clk_context,
 
   // Core reset, rebuilt from its synchronizer and the scan bypass
   input  logic scan_mode,
@@ -18,6 +21,13 @@ module clamp_logic (
   input  logic write_n,
   input  logic [7:0] address_n,
   input  logic [9:0] data_n,
+
+  // Sweep read order and the lane's first-position stage
+  input  logic buffer_read_n,
+  input  logic [2:0] group_n,
+  input  logic [3:0] symbol_n,
+  input  logic [2:0] index_n,
+  input  logic first_stage_7_n,
 
   // Bridge read data, before and after the read-back
   input  logic [9:0] read_data_base,
@@ -53,7 +63,7 @@ module clamp_logic (
   // CLAMP_LIMIT
   logic [9:0] clamp_limit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_register) begin
     if (rst) begin
       clamp_limit <= 10'd0;
     end else if (access && write && select_clamp_limit) begin
@@ -71,14 +81,35 @@ module clamp_logic (
       | ({10{read_clamp_limit}} & clamp_limit)
       | {9'd0, read_identity};
 
+  // Sweep copy
+  logic sweep_first;
+  logic [9:0] sweep_clamp;
+
+  assign sweep_first = !buffer_read_n && group_n == 3'b111 && symbol_n == 4'b1111 && index_n == 3'b111;
+
+  always_ff @(posedge clk_sweep) begin
+    if (sweep_first) begin
+      sweep_clamp <= clamp_limit;
+    end
+  end
+
+  // Lane copy, taken with the loop gains
+  logic [9:0] clamp_latched;
+
+  always_ff @(posedge clk_context) begin
+    if (!first_stage_7_n) begin
+      clamp_latched <= sweep_clamp;
+    end
+  end
+
   // Clamp
   logic signed [27:0] clamp_high;
   logic signed [27:0] clamp_low;
   logic clamp_on;
 
-  assign clamp_high = {8'd0, clamp_limit, 10'd0};
+  assign clamp_high = {8'd0, clamp_latched, 10'd0};
   assign clamp_low = -clamp_high;
-  assign clamp_on = clamp_limit != 10'd0;
+  assign clamp_on = clamp_latched != 10'd0;
 
   always_comb begin
     loop_prop_clamped = loop_prop;

@@ -81,11 +81,13 @@ $(ECO_LOGIC): $(ECO_STAMPS)/logic.sha
 	$(SYNTH_SUMMARY) $(ECO_LOGIC_DIR)/synth.log || true
 
 $(ECO_STAMPS)/splice.sha: $(ECO_LOGIC) $(ECO_SYNTH_NETLIST) scripts/eco_splice.py FORCE
-	$(call stamp,eco_splice register_file)
+	$(call stamp,eco_splice $(ECO_SCOPES))
+
+ECO_SCOPES := register_file sweep_controller lane_detector.lane
 
 $(ECO_SPLICE): $(ECO_STAMPS)/splice.sha
 	python3 scripts/eco_splice.py $(ECO_LOGIC) --reference $(ECO_SYNTH_NETLIST) \
-	  --scope register_file --output $@
+	  $(addprefix --scope ,$(ECO_SCOPES)) --output $@
 
 # The change on the routed database
 ECO_FINAL    := $(ECO_DIR)/final
@@ -186,3 +188,5 @@ eco-bench: $(ECO_PATCHED)
 eco-signoff: eco-checks $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 	python3 scripts/power_sources.py $(ECO_DEF) --check $(ECO_CONFIG)
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full
+
+include eco/views.mk

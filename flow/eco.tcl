@@ -63,13 +63,94 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# Clock leaves
+# Port registers are the registers on a path from or to a data port. The
+# limit's flops take the leaf nearest the register file that clocks none,
+# so that their load moves no port register's arrival. The copies take the
+# leaves of the loop gains that they are copied with.
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set data_ports [get_ports -regexp {(re|slot|rpt|ring)_.*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $data_ports -endpoints_only -only_cells] \
+                    [get_fanin -to $data_ports -startpoints_only -only_cells]] {
+    set inst [$block findInst [get_full_name $cell]]
+    if {$inst != "NULL" && [[$inst getMaster] isSequential]} {
+        dict set port_registers $inst 1
+    }
+}
+puts "ECO: [dict size $port_registers] port registers"
+
+proc leaf_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks [$iterm getInst]
+        }
+    }
+    return $sinks
+}
+
+proc free_leaf {near pattern} {
+    global block port_registers
+    lassign [center $near] near_x near_y
+    set best ""
+    foreach net [$block getNets] {
+        if {![string match $pattern [$net getName]]} {
+            continue
+        }
+        set x 0
+        set y 0
+        set sinks [leaf_sinks $net]
+        set clean 1
+        foreach inst $sinks {
+            if {[dict exists $port_registers $inst]} {
+                set clean 0
+                break
+            }
+            lassign [center $inst] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+        }
+        if {!$clean || [llength $sinks] == 0} {
+            continue
+        }
+        set distance [expr {abs($x / [llength $sinks] - $near_x) + abs($y / [llength $sinks] - $near_y)}]
+        if {$best == "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best == ""} {
+        error "no leaf $pattern without port registers"
+    }
+    return $best
+}
+
+proc port_free {net} {
+    global port_registers
+    foreach inst [leaf_sinks $net] {
+        if {[dict exists $port_registers $inst]} {
+            error "leaf [$net getName] clocks port register [$inst getName]"
+        }
+    }
+    return $net
+}
+
 # Hooks
 # The core reset has no net of its own name in the netlist, so the new logic
 # builds it again from the synchronizer and the scan bypass.
-set clock_register [register register_file.reg_kp\[0\]]
 set eco_ports {}
 set new_nets {}
-dict set eco_ports clk [pin_net $clock_register CLK]
+dict set eco_ports clk_register [free_leaf [register register_file.reg_kp\[0\]] clknet_leaf_*_clk_core]
+dict set eco_ports clk_sweep [port_free [pin_net [register sweep_controller.sweep_kp\[0\]] CLK]]
+dict set eco_ports clk_context [port_free [pin_net [register lane_detector.lane.kp_latched\[0\]] CLK]]
+foreach port {clk_register clk_sweep clk_context} {
+    puts "ECO: $port on [[dict get $eco_ports $port] getName]"
+}
 dict set eco_ports scan_mode [buffered_port scan_mode]
 dict set eco_ports rst_core_n [buffered_port rst_core_n]
 dict set eco_ports reset_second_stage_n [pin_net [register core_reset.second_stage] QN]
@@ -86,6 +167,15 @@ for {set bit 0} {$bit < 10} {incr bit} {
     dict set eco_ports read_data_base\[$bit\] $old
     dict set eco_ports read_data_next\[$bit\] $new
 }
+dict set eco_ports buffer_read_n [pin_net [register sweep_controller.buffer_read] QN]
+for {set bit 0} {$bit < 3} {incr bit} {
+    dict set eco_ports group_n\[$bit\] [pin_net [register sweep_controller.group\[$bit\]] QN]
+    dict set eco_ports index_n\[$bit\] [pin_net [register sweep_controller.index\[$bit\]] QN]
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+    dict set eco_ports symbol_n\[$bit\] [pin_net [register sweep_controller.symbol\[$bit\]] QN]
+}
+dict set eco_ports first_stage_7_n [pin_net [register lane_detector.lane.first_stage\[7\]] QN]
 for {set bit 0} {$bit < 28} {incr bit} {
     lassign [take_data_pin [register lane_detector.lane.loop_prop_next_q\[$bit\]] eco.loop_prop_clamped_$bit] old new
     dict set eco_ports loop_prop\[$bit\] $old
@@ -101,24 +191,28 @@ puts "ECO: [llength $eco_cells] cells added, [llength $eco_flops] of them flops"
 # starts at the mean of what it connects to: new cells, the drivers of the
 # hook nets, and the D pins that the new nets reach. That mean is found again
 # a few times over.
-proc center {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+proc leaf_center {net} {
+    global base_status
+    set x 0
+    set y 0
+    set count 0
+    foreach inst [leaf_sinks $net] {
+        if {[dict exists $base_status $inst]} {
+            lassign [center $inst] inst_x inst_y
+            incr x $inst_x
+            incr y $inst_y
+            incr count
+        }
+    }
+    return [list [expr {$x / $count}] [expr {$y / $count}]]
 }
 
-set leaf_x 0
-set leaf_y 0
-set leaf_loads 0
-foreach iterm [[dict get $eco_ports clk] getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $base_status [$iterm getInst]]} {
-        lassign [center [$iterm getInst]] x y
-        incr leaf_x $x
-        incr leaf_y $y
-        incr leaf_loads
-    }
-}
 foreach inst $eco_cells {
-    $inst setLocation [expr {$leaf_x / $leaf_loads}] [expr {$leaf_y / $leaf_loads}]
+    lassign [leaf_center [dict get $eco_ports clk_register]] x y
+    if {$inst in $eco_flops} {
+        lassign [leaf_center [pin_net $inst CLK]] x y
+    }
+    $inst setLocation $x $y
 }
 
 foreach net [dict values $eco_nets] {
@@ -184,47 +278,56 @@ puts [format "ECO: new cells legalized, the furthest %.1f um from its start" \
     [expr {double($largest) / [$block getDbUnitsPerMicron]}]]
 
 # Scan chain
-# The new flops go into the chain just ahead of the nearest register on their
-# clock leaf, in an order that follows their places. They keep to that leaf,
-# so the shift paths between them need no hold buffers.
-lassign [center [lindex $eco_flops 0]] flops_x flops_y
-set successor ""
-set nearest 0
-foreach iterm [[dict get $eco_ports clk] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![dict exists $base_status $inst]} {
-        continue
-    }
-    lassign [center $inst] x y
-    set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
-    if {$successor == "" || $distance < $nearest} {
-        set successor $inst
-        set nearest $distance
-    }
+# Each group of new flops goes into the chain just ahead of the nearest
+# register on its clock leaf, in an order that follows their places. They
+# keep to that leaf, so the shift paths between them need no hold buffers.
+set groups {}
+foreach inst $eco_flops {
+    dict lappend groups [pin_net $inst CLK] $inst
 }
-set previous [pin_net $successor SI]
-set scan_enable [pin_net $successor SE]
-set from [$successor getLocation]
-set remaining $eco_flops
-while {[llength $remaining] > 0} {
-    set best ""
-    foreach inst $remaining {
+set successors {}
+dict for {leaf flops} $groups {
+    lassign [center [lindex $flops 0]] flops_x flops_y
+    set successor ""
+    foreach inst [leaf_sinks $leaf] {
+        if {![dict exists $base_status $inst] || [$inst findITerm SI] == "NULL"} {
+            continue
+        }
         lassign [center $inst] x y
-        set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
-        if {$best == "" || $distance < $best_distance} {
-            set best $inst
-            set best_distance $distance
+        set distance [expr {abs($x - $flops_x) + abs($y - $flops_y)}]
+        if {$successor == "" || $distance < $nearest} {
+            set successor $inst
+            set nearest $distance
         }
     }
-    set remaining [lsearch -all -inline -not -exact $remaining $best]
-    [$best findITerm SI] connect $previous
-    [$best findITerm SE] connect $scan_enable
-    set previous [pin_net $best QN]
-    set from [center $best]
+    if {$successor == ""} {
+        error "no scan flop on leaf [$leaf getName]"
+    }
+    set previous [pin_net $successor SI]
+    set scan_enable [pin_net $successor SE]
+    set from [center $successor]
+    set remaining $flops
+    while {[llength $remaining] > 0} {
+        set best ""
+        foreach inst $remaining {
+            lassign [center $inst] x y
+            set distance [expr {abs($x - [lindex $from 0]) + abs($y - [lindex $from 1])}]
+            if {$best == "" || $distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        set remaining [lsearch -all -inline -not -exact $remaining $best]
+        [$best findITerm SI] connect $previous
+        [$best findITerm SE] connect $scan_enable
+        set previous [pin_net $best QN]
+        set from [center $best]
+    }
+    [$successor findITerm SI] disconnect
+    [$successor findITerm SI] connect $previous
+    dict set successors $successor $flops
+    puts "ECO: [llength $flops] new flops on [$leaf getName] in the scan chain ahead of [$successor getName]"
 }
-[$successor findITerm SI] disconnect
-[$successor findITerm SI] connect $previous
-puts "ECO: new flops in the scan chain ahead of [$successor getName]"
 
 # Every chain, traced from its scan input through buffers and inverters
 proc scan_successor {net} {
@@ -299,17 +402,24 @@ dict for {chain base_length} $base_lengths {
     }
     puts $report [format "%-6d %-7d %-12s %s .. %s" $chain [llength $flops] [join $positions ,] \
         [[lindex $flops 0] getName] [[lindex $flops end] getName]]
+    set expected 0
+    foreach inst $eco_flops {
+        if {$inst in $flops} {
+            incr expected
+        }
+    }
     set growth [expr {[llength $flops] - $base_length}]
-    if {$growth == [llength $eco_flops] && [lindex $eco_flops 0] in $flops} {
+    if {$growth != $expected} {
+        error "scan chain $chain has [llength $flops] flops, the base $base_length and $expected new"
+    }
+    if {$growth != 0} {
         puts "ECO: scan chain $chain grows from $base_length to [llength $flops] flops"
-        incr grown
-    } elseif {$growth != 0} {
-        error "scan chain $chain has [llength $flops] flops, the base $base_length"
+        incr grown $growth
     }
 }
 close $report
-if {$grown != 1} {
-    error "the new flops are in $grown chains"
+if {$grown != [llength $eco_flops]} {
+    error "$grown of [llength $eco_flops] new flops are in the scan chains"
 }
 
 # Routing
@@ -327,7 +437,9 @@ foreach inst $eco_cells {
 foreach net [dict values $eco_ports] {
     dict set touched $net 1
 }
-dict set touched [pin_net $successor SI] 1
+foreach successor [dict keys $successors] {
+    dict set touched [pin_net $successor SI] 1
+}
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire != "NULL"} {

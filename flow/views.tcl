@@ -15,7 +15,9 @@ switch $view {
         write_timing_model -library_name ${top_module}_$corner $views/${top_module}_$corner.lib
     }
     lef {
-        write_abstract_lef $views/$top_module.lef
+        # Each used layer is blocked over the whole die, so that the abstract
+        # stays the same when a change order reroutes a few nets
+        write_abstract_lef -bloat_occupied_layers $views/$top_module.lef
     }
     default {
         write_sdc $views/${top_module}_$view.sdc

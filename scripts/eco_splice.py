@@ -84,9 +84,10 @@ def bit_order(name):
     return (match.group(1), int(match.group(2))) if match else (name, -1)
 
 
-def register_names(reference, scope):
-    """Instance names of the scope's registers in the reference netlist, by register bit."""
-    pattern = re.compile(r"^\s*\w+\s+\\(" + re.escape(scope) + r"\.(\S+?)\$\S*)\s")
+def register_names(reference, scopes):
+    """Instance names of the scopes' registers in the reference netlist, by register bit."""
+    alternatives = "|".join(re.escape(scope) for scope in scopes)
+    pattern = re.compile(r"^\s*\w+\s+\\((?:" + alternatives + r")\.([^.\s]+?)\$\S*)\s")
     names = {}
     with open(reference, encoding="utf-8") as handle:
         for line in handle:
@@ -158,7 +159,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", help="flat gate netlist of the new logic")
     parser.add_argument("--reference", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--scope", required=True, help="hierarchy of the new registers in the reference")
+    parser.add_argument("--scope", required=True, action="append",
+                        help="hierarchy of new registers in the reference (repeat for several)")
     parser.add_argument("--prefix", default="eco.", help="prefix of new gate and net names")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
