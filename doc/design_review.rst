@@ -153,8 +153,8 @@ and the last column names the test or run that covers the fault.
      - medium
      - Rule: one outstanding request on the whole ring. A node discards
        bytes that arrive while it sends its response.
-     - the rule is in the interface document. No test sends a second request
-       while one is outstanding.
+     - ``ring`` run, with packets that arrive while the node sends its
+       response (``RINGOVER``)
 
 Later findings
 --------------

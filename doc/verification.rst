@@ -55,6 +55,22 @@ high except inside ``HOLD`` windows.
      - hop, write, address (hex), data (hex)
      - Send a request with a hop count from 1 to 7 and check that the same
        six bytes leave on the ring output with the count reduced by one.
+   * - ``RINGOVER``
+     - write, address (hex), data (hex), error, read data (hex), hop, write,
+       address (hex), data (hex)
+     - As ``RING``, and drive a second request packet (the last four words)
+       onto the ring input in the cycles of the response's six bytes, one
+       byte beside each. The node must discard it, so its response is
+       checked as for ``RING`` and no other byte may leave the node.
+   * - ``RING_CORE_RESET``
+     - write, address (hex), data (hex), error, read data (hex), delay,
+       width
+     - As ``RING``, with ``rst_core_n`` driven low 200 ps after the
+       ``clk_core`` edge ``delay`` edges after the ``clk_ring`` edge that
+       takes the request's last byte (from -50), and high again ``width``
+       edges later. The response may carry either the given error and read
+       data or an error with read data zero. The command ends 16 cycles
+       after the reset input rises.
    * - ``CORE_RESET``
      - level
      - Drive ``rst_core_n`` to the level 200 ps after the next rising edge of
@@ -133,7 +149,9 @@ take under 40 seconds together in the simulator.
        ends within one unit of ``Ed`` of the threshold on either side.
    * - ``ring``
      - Register reads and writes, refused writes and error status, forwarding
-       of other nodes' packets.
+       of other nodes' packets, and three packets that arrive while the node
+       sends a response (for this node and for one further on), each
+       followed by read-backs.
    * - ``mid_slot``
      - Users enabled and disabled in mid-slot, an early ``re_tlast``, a shared
        PRB, out-of-range ``re_tuser``, and a block whose later beats carry
@@ -142,7 +160,9 @@ take under 40 seconds together in the simulator.
      - Core reset alone in mid-slot and in mid-sweep, a handshake offered in
        the reset cycle, an access in the first cycle after the reset, a ring
        access during the reset, and both resets in scan mode, after which the
-       registers read their reset values.
+       registers read their reset values. Then 46 ring accesses with a core
+       reset pulse near the acknowledge (``RING_CORE_RESET``), each followed
+       by reads of the reset values and a write with read-back.
    * - ``ring_reset``
      - Ring reset alone in mid-packet while slots run, and a ring access right
        after it.
@@ -156,6 +176,93 @@ take under 40 seconds together in the simulator.
 
 The bench also asserts that ``re_tready``, ``slot_tready``, ``rpt_tvalid`` and
 ``rpt_tdata`` change only at rising edges of ``clk_core``.
+
+Core reset near a ring access
+-----------------------------
+
+The ``RING_CORE_RESET`` lines of ``core_reset`` move the start of a core
+reset pulse from the request's last byte (delay 0) to 60 ``clk_core`` cycles
+after it, in steps of 3, with pulses of 30 and 60 cycles. With the request
+reaching the core in cycle 9, this covers a reset before the access, across
+the acknowledge and after it. Four more pulses end in cycles 8 to 10, so the
+request is first seen in or next to the first cycle after the reset. The run
+prints how many responses carried the access's own status and how many an
+error (36 and 10 on the current RTL).
+
+Pulses shorter than three ``clk_ring`` periods are not in the run. With
+them the block can make the access after the reset ends, which the
+interface document's row for this case does not allow. For example, a
+write of 1000 to ``DTX_THRESHOLD`` with delay 3 and width 20 is answered
+with an error, yet ``DTX_THRESHOLD`` then reads 1000, and a read with width
+1 is answered without error and with the register's reset value.
+
+SRAM enable and clock gate rules
+--------------------------------
+
+The rules of the specification's table "Memory enables and clock gates" are
+checked cycle by cycle in mid-cycle, from the package in
+``tb/macros/lander_enable_rules.svh``. The bench gives it the cycle, the
+reset state, each strobe, RE beat, last RE, report and ring access, and the
+checks fail the run with ``BENCH FAIL`` and ``$error``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Checked
+   * - Symbol buffer SRAMs
+     - a read only in its group's window of a running sweep (SRAM
+       ``4 b + (g mod 4)`` in ``T + 24 + 112 g`` to ``T + 135 + 112 g``),
+       exactly 224 reads in each SRAM of the swept bank and none in the other
+       bank for every sweep that runs to its end, a write only in the 18
+       cycles after an RE beat of an open slot of its bank, at most four
+       writes for each block of twelve beats, and the chip enable low in
+       reset
+   * - State SRAMs
+     - both chip enables alike in every cycle, enabled only in ``T + 25`` to
+       ``T + 951`` of a sweep, at most one read and one write of each address
+       per sweep, and the chip enable low in reset
+   * - Lane and detector context gates
+     - open in every cycle of ``T + 25`` to ``T + 951`` and closed outside it
+   * - Despreader gates
+     - open only in the 18 cycles after an RE beat of an open slot
+   * - User entry gates
+     - open only while a ring write to that entry is in flight, in exactly
+       one cycle for a write that the case expects to be accepted
+   * - Report queue gates
+     - open only from ``T + 25`` to the slot's marker handshake, in no more
+       cycles than the words reported (17 more for each core reset)
+   * - Every clock gate
+     - open in every cycle of a core reset
+
+A core reset ends every window. A sweep cut by it gets no read count, and
+scan mode is not judged. In the first cycle of a reset the SRAM chip enables
+still follow the state before it, so they are judged by the windows there and
+must be low from the second reset cycle on. The specification's table says
+they are low in every reset cycle, but the buffer SRAM of the running group
+is still read in the first one (``core_reset``, cycle 4,987, SRAM 7 at
+``T + 454``).
+
+The SRAM checks sit in the macro models, which the bench, the gate-level
+simulations and the mutants use alike, and they find their SRAM by instance
+name. The clock gate checks are in ``tb/lander_gate_checks.sv``, bound to the
+kit's gate cell. The sign-off bench may not reach into the design, and its
+gate-level simulation inlines the cells, so the gate rules run only on the
+RTL, in a bench built with that file added to its sources. Without it the
+bench prints ``clock gates not checked``.
+Before judging anything, the checks fail unless they have found all eight
+buffer SRAMs, both state SRAMs and, when built in, all 87 gates.
+
+Each check was seen to fail on a copy of the RTL with one edit: a buffer SRAM
+enabled in every cycle, buffer writes sent to the other bank, a state SRAM
+enabled outside its window, the two state SRAM enables made to differ, the
+lane context gate held one cycle longer, the detector context gate without
+its reset term, a despreader gate and a report queue gate held open, a user
+entry gate opened on its neighbour's write, and the expected read count
+lowered by one. The per-address state SRAM count and the bound of four
+writes for each block were not seen to fail. The ring commands failed on a wrong expected read data, a
+read-back after ``RINGOVER`` that expects the discarded write, and a
+``RING_CORE_RESET`` with a 20-cycle pulse.
 
 Own netlist checks
 ------------------

@@ -881,7 +881,7 @@ class Bench:
         expect_slots = {}
         for command in commands:
             name = command[0]
-            if name in ("SLOT", "BEAT", "SLOTBEAT", "RING", "RINGFWD"):
+            if name in ("SLOT", "BEAT", "SLOTBEAT", "RING", "RINGFWD", "RINGOVER", "RING_CORE_RESET"):
                 self.refuse_in_scan_mode(name)
             if name == "SLOT":
                 self.offer(slot=command[1])
@@ -917,6 +917,19 @@ class Bench:
                     self.fail("forwarded hop count out of range")
                 block.idle(self.timing.ring_cycles)
                 lines.append(f"RINGFWD {hop} {write} {hex_word(address)} {hex_word(data)}")
+            elif name == "RINGOVER":
+                _, write, address, data, hop, other_write, other_address, other_data = command
+                error, value = self.ring(write, address, data)
+                rings.append((write, address, data, error, value))
+                lines.append(f"RINGOVER {write} {hex_word(address)} {hex_word(data)} {error} "
+                             f"{hex_word(value)} {hop} {other_write} {hex_word(other_address)} "
+                             f"{hex_word(other_data)}")
+            elif name == "RING_CORE_RESET":
+                _, write, address, data, delay, width = command
+                error, value = self.ring_core_reset(write, address, data, delay, width)
+                rings.append((write, address, data, error, value))
+                lines.append(f"RING_CORE_RESET {write} {hex_word(address)} {hex_word(data)} {error} "
+                             f"{hex_word(value)} {delay} {width}")
             elif name == "CORE_RESET":
                 delay = 0 if self.scan_mode else 2
                 block.reset_changes.append((block.cycle + delay + self.timing.reset_command_cycles,
@@ -974,6 +987,31 @@ class Bench:
         return CaseResult(lines, expects, rings, spacings, list(block.closes), block.cycle)
 
 
+    def ring_core_reset(self, write, address, data, delay, width):
+        """A ring access with a core reset pulse near its acknowledge, on an idle block.
+
+        The access is either made before the reset, and answered with its own
+        status and data, or refused with an error. Either way the reset then
+        puts every register back, so (error, read data) here is the first
+        outcome, and the state after the command is the reset state.
+        """
+        block = self.block
+        if block.ring_in_reset or self.scan_mode:
+            self.fail("RING_CORE_RESET while the ring is in reset or in scan mode")
+        if block.open is not None or block.pending_reports() or not block.core_running(block.cycle):
+            self.fail("RING_CORE_RESET while a slot is open, reports are pending or the core is in reset")
+        start = block.cycle
+        block.idle(self.timing.ring_effect)
+        error, value = block.register_access(write, address, data)
+        fall = block.cycle + max(delay, 0)
+        block.reset_changes.append((fall, 0))
+        block.reset_changes.append((fall + width, 1))
+        self.core_reset_command = fall + width
+        while block.cycle < max(start + self.timing.ring_cycles, fall + width + 20):
+            block.tick()
+        return error, value
+
+
 VARIANTS = (
     Timing(ring_cycles=250, ring_effect=40, reset_command_cycles=1, ring_reset_cycles=1,
            wait_extra=0),
@@ -1025,6 +1063,13 @@ def parse_case(text):
         elif name == "RINGFWD":
             commands.append(("RINGFWD", int(arguments[0]), int(arguments[1]), int(arguments[2], 16),
                              int(arguments[3], 16)))
+        elif name == "RINGOVER":
+            commands.append(("RINGOVER", int(arguments[0]), int(arguments[1], 16), int(arguments[2], 16),
+                             int(arguments[5]), int(arguments[6]), int(arguments[7], 16),
+                             int(arguments[8], 16)))
+        elif name == "RING_CORE_RESET":
+            commands.append(("RING_CORE_RESET", int(arguments[0]), int(arguments[1], 16),
+                             int(arguments[2], 16), int(arguments[5]), int(arguments[6])))
         elif name == "HOLD":
             commands.append(("HOLD",) + tuple(int(word) for word in arguments))
         elif name == "WAIT":

@@ -16,12 +16,15 @@ module lander_pucch_tb;
   localparam int COMMAND_WAIT = 9;
   localparam int COMMAND_END = 10;
   localparam int COMMAND_SCAN_MODE = 11;
+  localparam int COMMAND_RING_CORE_RESET = 12;
+  localparam int COMMAND_RINGOVER = 13;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_START_NS = 3.6;
   localparam real RESET_DELAY_NS = 0.2;
   localparam int RESET_CYCLES = 16;
   localparam int RING_RESPONSE_TIMEOUT = 64;
+  localparam int RING_RESET_LEAD = 50;
 
   typedef struct packed {
     int          code;
@@ -32,6 +35,8 @@ module lander_pucch_tb;
     int          mark;
     int          address;
     int          error;
+    int          span;
+    logic [47:0] packet;
     int          line;
   } command_t;
 
@@ -155,6 +160,7 @@ module lander_pucch_tb;
   logic ring_running = 1'b0;
   logic core_released_once = 1'b0;
   logic ring_released_once = 1'b0;
+  int   scan_mode_edge = -1;
 
   // A domain runs in cycle c when its reset input was high at edge c - 1,
   // which is what the two-flop synchronizer lets through.
@@ -166,6 +172,7 @@ module lander_pucch_tb;
       core_running = core_reset_at_previous_edge;
       core_reset_at_previous_edge = rst_core_n;
       if (core_running) core_released_once = 1'b1;
+      lander_enable_rules::start_cycle(core_edge, !core_running, scan_mode || scan_mode_edge == core_edge);
       core_rise_ns = $realtime;
       clk_core = 1'b1;
       #(period_ns / 2.0);
@@ -217,11 +224,15 @@ module lander_pucch_tb;
     int          number_a;
     int          number_b;
     int          number_c;
+    int          number_d;
+    int          number_e;
     int          estimate = 0;
     int          ring_cost;
     logic [63:0] hex_a;
     logic [63:0] hex_b;
     logic [63:0] hex_c;
+    logic [63:0] hex_d;
+    logic [63:0] hex_e;
     string       text;
     string       keyword;
     int          words;
@@ -282,6 +293,37 @@ module lander_pucch_tb;
         command.word = hex_b;
         command.error = number_b;
         command.data = hex_c;
+        estimate += ring_cost;
+      end else if (keyword == "RING_CORE_RESET") begin
+        items = $sscanf(text, "%s %d %h %h %d %h %d %d", keyword, number_a, hex_a, hex_b, number_b, hex_c,
+                        number_c, number_d);
+        if (items != 8 || words != 8 || number_a < 0 || number_a > 1 || number_b < 0 || number_b > 1
+            || number_c < -RING_RESET_LEAD || number_d < 1)
+          fail($sformatf("%s line %0d: RING_CORE_RESET takes write, address, data, error, read data, delay and width",
+                         path, line_number));
+        command.code = COMMAND_RING_CORE_RESET;
+        command.mark = number_a;
+        command.address = int'(hex_a[7:0]);
+        command.word = hex_b;
+        command.error = number_b;
+        command.data = hex_c;
+        command.count = number_c;
+        command.span = number_d;
+        estimate += 2 * ring_cost + number_c + number_d;
+      end else if (keyword == "RINGOVER") begin
+        items = $sscanf(text, "%s %d %h %h %d %h %d %d %h %h", keyword, number_a, hex_a, hex_b, number_b, hex_c,
+                        number_c, number_d, hex_d, hex_e);
+        if (items != 10 || words != 10 || number_a < 0 || number_a > 1 || number_b < 0 || number_b > 1
+            || number_c < 0 || number_c > 7 || number_d < 0 || number_d > 1)
+          fail($sformatf("%s line %0d: RINGOVER takes write, address, data, error, read data, and the hop, write, address and data of the packet that meets the response",
+                         path, line_number));
+        command.code = COMMAND_RINGOVER;
+        command.mark = number_a;
+        command.address = int'(hex_a[7:0]);
+        command.word = hex_b;
+        command.error = number_b;
+        command.data = hex_c;
+        command.packet = {hex_e[31:0], hex_d[7:0], 4'b0000, number_d[0], number_c[2:0]};
         estimate += ring_cost;
       end else if (keyword == "RINGFWD") begin
         items = $sscanf(text, "%s %d %d %h %h", keyword, number_a, number_b, hex_a, hex_b);
@@ -379,8 +421,20 @@ module lander_pucch_tb;
     end
   end
 
+  // Core reset pulse of a RING_CORE_RESET command
+  int pulse_fall_edge = -1;
+  int pulse_rise_edge = -1;
+
+  always @(posedge clk_core) begin
+    logic level;
+    if (core_edge == pulse_fall_edge || core_edge == pulse_rise_edge) begin
+      level = core_edge == pulse_rise_edge;
+      #(RESET_DELAY_NS);
+      rst_core_n = level;
+    end
+  end
+
   // Scan mode drive, with the same delay
-  int   scan_mode_edge = -1;
   logic scan_mode_level = 1'b0;
   real  scan_mode_change_ns = -1.0;
 
@@ -485,6 +539,9 @@ module lander_pucch_tb;
       $display("FIGURE sweep_cycles %0d", largest_spacing);
     end
 
+    if (!lander_enable_rules::finish()) return;
+    if (race_own + race_refused > 0)
+      $display("core reset near a ring access: %0d own responses, %0d error responses", race_own, race_refused);
     $display("%0d slots closed, %0d reports matched, %0d ring commands, %0d cycles",
              slot_close_cycles.size(), expectations_matched, ring_commands.size(), core_edge);
     $display("BENCH PASS");
@@ -597,7 +654,7 @@ module lander_pucch_tb;
             next_command();
           end
         end
-        COMMAND_RING, COMMAND_RINGFWD: begin
+        COMMAND_RING, COMMAND_RINGFWD, COMMAND_RINGOVER: begin
           if (!command_started) begin
             command_started = 1'b1;
             ring_commands.push_back(command);
@@ -605,6 +662,20 @@ module lander_pucch_tb;
           end
           if (ring_completed < ring_target) stalled = 1'b1;
           else next_command();
+        end
+        // The ring driver times the reset pulse from the request's last byte
+        COMMAND_RING_CORE_RESET: begin
+          if (!command_started) begin
+            command_started = 1'b1;
+            pulse_fall_edge = -1;
+            ring_commands.push_back(command);
+            ring_target = ring_commands.size();
+          end
+          if (ring_completed < ring_target || pulse_fall_edge < 0 || core_edge <= pulse_rise_edge + RESET_CYCLES) begin
+            stalled = 1'b1;
+          end else begin
+            next_command();
+          end
         end
         // Each reset command takes one cycle, as in the reference model
         COMMAND_RING_RESET: begin
@@ -711,6 +782,10 @@ module lander_pucch_tb;
     waiting_word = rpt_tdata;
     waiting_last = rpt_tlast;
 
+    // Handshakes for the enable rules, the strobe first
+    if (core_active && slot_tvalid && slot_tready === 1'b1) lander_enable_rules::note_slot();
+    if (core_active && re_tvalid && re_tready === 1'b1) lander_enable_rules::note_beat(cycle, offer_mark == 1);
+
     if (re_tvalid && re_tready === 1'b1) begin
       re_handshakes++;
       if (offer_mark == 1) begin
@@ -723,6 +798,7 @@ module lander_pucch_tb;
     // Nothing on the report port counts before the opening reset has acted
     if (core_released_once && rpt_tvalid === 1'b1 && rpt_tready) begin
       if (trace) $display("cycle %0d: report %h last %b", cycle, rpt_tdata, rpt_tlast);
+      lander_enable_rules::note_report(cycle, rpt_tlast === 1'b1);
       if (expectations_matched >= expectations.size()) begin
         fail($sformatf("cycle %0d: report %h last %b with no EXPECT left", cycle, rpt_tdata, rpt_tlast));
       end else begin
@@ -786,12 +862,17 @@ module lander_pucch_tb;
   command_t   ring_command;
   logic [7:0] ring_request[6];
   logic [7:0] ring_response[6];
+  logic [7:0] ring_refusal[6];
+  int         race_own = 0;
+  int         race_refused = 0;
+  logic       overlap_driving = 1'b0;
+  int         overlap_byte = 0;
   int         ring_byte = 0;
   logic       ring_gap_pending = 1'b0;
   int         ring_waited = 0;
 
   task automatic prepare_ring_access(input command_t command);
-    logic hop_zero = command.code == COMMAND_RING;
+    logic hop_zero = command.code != COMMAND_RINGFWD;
     ring_request[0] = {4'b0000, command.mark[0], hop_zero ? 3'd0 : command.count[2:0]};
     ring_request[1] = command.address[7:0];
     for (int i = 0; i < 4; i++) ring_request[2 + i] = command.word[8 * i +: 8];
@@ -804,9 +885,12 @@ module lander_pucch_tb;
       ring_response = ring_request;
       ring_response[0][2:0] = command.count[2:0] - 3'd1;
     end
+    ring_refusal = '{{3'b001, 1'b1, command.mark[0], 3'b000}, command.address[7:0], 8'h00, 8'h00, 8'h00, 8'h00};
+    overlap_byte = 0;
   endtask
 
   task automatic close_ring_access();
+    lander_enable_rules::note_ring_end();
     ring_in_valid <= 1'b0;
     ring_busy = 1'b0;
     ring_received.delete();
@@ -816,6 +900,7 @@ module lander_pucch_tb;
 
   task automatic abandon_ring_access();
     $display("ring access of line %0d cut by the ring reset", ring_command.line);
+    lander_enable_rules::ring_exact = 1'b0;
     close_ring_access();
   endtask
 
@@ -840,6 +925,11 @@ module lander_pucch_tb;
             if (ring_received.size() != 0) fail("ring output bytes left over from an earlier access");
             ring_busy = 1'b1;
             ring_byte = 0;
+            if (ring_command.code != COMMAND_RINGFWD && ring_command.mark && ring_command.address >= 'h40
+                && ring_command.address < 'h80 && (ring_command.error == 0 || ring_command.code == COMMAND_RING_CORE_RESET))
+              lander_enable_rules::note_ring_start(ring_command.address - 'h40, ring_command.code != COMMAND_RING_CORE_RESET);
+            else
+              lander_enable_rules::note_ring_start(-1, 1'b0);
             ring_gap_pending = ring_started % 2 == 0;
             ring_state = RING_SENDING;
           end else if (!ring_reset_target) begin
@@ -856,12 +946,21 @@ module lander_pucch_tb;
           end else if (ring_byte == 6) begin
             ring_in_valid <= 1'b0;
             ring_waited = 0;
+            overlap_driving = ring_command.code == COMMAND_RINGOVER;
             ring_state = RING_RESPONSE;
           end else if (ring_byte == 3 && ring_gap_pending) begin
             ring_gap_pending = 1'b0;
             ring_in_valid <= 1'b0;
             stalled = 1'b1;
           end else begin
+            // The delay counts clk_core edges from the clk_ring edge that
+            // takes the last byte, so it is set at the first byte to allow a
+            // reset that starts while the packet still arrives
+            if (ring_byte == 0 && ring_command.code == COMMAND_RING_CORE_RESET) begin
+              pulse_fall_edge = core_edge + int'((6 + ring_gap_pending) * RING_PERIOD_NS / period_ns) + 1
+                                + ring_command.count;
+              pulse_rise_edge = pulse_fall_edge + ring_command.span;
+            end
             ring_in_valid <= 1'b1;
             ring_in_data <= ring_request[ring_byte];
             ring_byte++;
@@ -871,6 +970,23 @@ module lander_pucch_tb;
 
         RING_RESPONSE: begin
           if (ring_received.size() >= 6) begin
+            // A core reset near the acknowledge may refuse the access instead
+            if (ring_command.code == COMMAND_RING_CORE_RESET) begin
+              logic own = 1'b1;
+              logic refused = 1'b1;
+              for (int i = 0; i < 6; i++) begin
+                if (ring_received[i] !== ring_response[i]) own = 1'b0;
+                if (ring_received[i] !== ring_refusal[i]) refused = 1'b0;
+              end
+              if (own) begin
+                race_own++;
+              end else if (refused) begin
+                race_refused++;
+                ring_response = ring_refusal;
+              end
+              if (trace) $display("ring cycle %0d: line %0d answered with error %b", ring_edge, ring_command.line,
+                                  ring_received[0][5]);
+            end
             for (int i = 0; i < 6; i++) begin
               if (ring_received[i] !== ring_response[i]) begin
                 fail($sformatf("line %0d: ring byte %0d is %h, expected %h (response %h %h %h %h %h %h)",
@@ -900,6 +1016,20 @@ module lander_pucch_tb;
 
   always @(posedge clk_ring) begin
     if (!finished) step_ring_driver();
+  end
+
+  // A RINGOVER packet goes in byte for byte beside the node's response
+  always @(negedge clk_ring) begin
+    if (overlap_driving) begin
+      if (ring_running && ring_out_valid === 1'b1 && overlap_byte < 6) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data <= ring_command.packet[8 * overlap_byte +: 8];
+        overlap_byte++;
+      end else if (overlap_byte > 0 || !ring_busy) begin
+        ring_in_valid <= 1'b0;
+        overlap_driving = 1'b0;
+      end
+    end
   end
 
 endmodule

@@ -1,4 +1,7 @@
 // Simulation model of the 64x28 single-port SRAM macro
+
+`include "tb/macros/lander_enable_rules.svh"
+
 module fakeram7_64x28 (
   output logic [27:0] rd_out,
   input  logic [5:0] addr_in,
@@ -19,5 +22,10 @@ module fakeram7_64x28 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // Enable rules
+  int rule_index;
+  initial rule_index = lander_enable_rules::add_state($sformatf("%m"));
+  always @(negedge clk) lander_enable_rules::check_state(rule_index, ce_in, we_in, addr_in);
 
 endmodule

@@ -1,4 +1,7 @@
 // Simulation model of the 256x64 single-port SRAM macro
+
+`include "tb/macros/lander_enable_rules.svh"
+
 module fakeram_256x64 (
   output logic [63:0] rd_out,
   input  logic [7:0] addr_in,
@@ -19,5 +22,10 @@ module fakeram_256x64 (
       rd_out <= memory[addr_in];
     end
   end
+
+  // Enable rules
+  int rule_index;
+  initial rule_index = lander_enable_rules::add_buffer($sformatf("%m"));
+  always @(negedge clk) lander_enable_rules::check_buffer(rule_index, ce_in, we_in);
 
 endmodule

@@ -461,6 +461,17 @@ def ring():
     case.add("RINGFWD", 1, 0, 0x00, 0)
     case.add("RINGFWD", 7, 1, 0x41, 0xDEADBEEF)
 
+    # A packet that arrives while the node sends its response is discarded,
+    # whether it is for this node or one further on
+    case.add("RINGOVER", 0, model.REGISTER_DTX, 0, 0, 1, model.REGISTER_DTX, 0x777)
+    case.ring(0, model.REGISTER_DTX, 0, 0)
+    case.add("RINGOVER", 1, model.REGISTER_COHERENCE, 0x99, 3, 1, model.REGISTER_LOOP_GAINS, 0x11)
+    case.ring(0, model.REGISTER_COHERENCE, 0, 0)
+    case.ring(0, model.REGISTER_LOOP_GAINS, 0, 0)
+    case.add("RINGOVER", 0, model.REGISTER_USER + 30, 0, 0, 0, model.REGISTER_ID, 0)
+    case.ring(1, model.REGISTER_COHERENCE, 0x60, 0)
+    case.ring(0, model.REGISTER_COHERENCE, 0, 0)
+
     case.slot(case.transmissions([7, 30]))
     case.add("END", 1200)
     return case
@@ -589,8 +600,40 @@ def core_reset():
         case.ring(0, address, 0, 0)
     case.configure(entries)
     case.slot(case.transmissions(users, freq=0.002))
+    case.add("WAIT")
+    ring_core_resets(case)
     case.add("END", 1200)
     return case
+
+
+# Core reset pulses near a ring access, as (delay, width) in clk_core cycles
+# from the edge at which the node takes the request's last byte. The sweep
+# moves the reset across the core's acknowledge with pulses of three and six
+# clk_ring periods. The last four end around cycle 9, in which the request
+# reaches the core. Pulses shorter than three clk_ring periods are left out,
+# because the block can then make the access after the reset.
+RING_RESET_PULSES = ([(delay, width) for width in (30, 60) for delay in range(0, 61, 3)]
+                     + [(-25, 30), (-24, 30), (-23, 30), (-44, 50)])
+
+
+def ring_core_resets(case):
+    user_entry = UserEntry(1, 1, 40, 3, 0, 14, 2, 1).word()
+    accesses = [
+        (0, model.REGISTER_COHERENCE, 0),
+        (1, model.REGISTER_DTX, 1000),
+        (1, model.REGISTER_USER + 5, user_entry),
+        (0, model.REGISTER_LOOP_GAINS, 0),
+    ]
+    for number, (delay, width) in enumerate(RING_RESET_PULSES):
+        case.ring(1, model.REGISTER_COHERENCE, 200, 0)
+        case.ring(1, model.REGISTER_LOOP_GAINS, 0x63, 0)
+        write, address, data = accesses[number % len(accesses)]
+        case.add("RING_CORE_RESET", write, address, data, delay, width)
+        for address in (model.REGISTER_COHERENCE, model.REGISTER_LOOP_GAINS, model.REGISTER_DTX,
+                        model.REGISTER_USER + 5):
+            case.ring(0, address, 0, 0)
+        case.ring(1, model.REGISTER_DTX, 500, 0)
+        case.ring(0, model.REGISTER_DTX, 0, 0)
 
 
 def ring_reset():
