@@ -101,13 +101,14 @@ ECO_CHAINS   := $(ECO_REPORTS)/4_scan_chains.rpt
 
 eco: $(ECO_DB)
 
-$(ECO_STAMPS)/eco.sha: $(FINAL_DB) $(ECO_SPLICE) $(FLOW_TIMED) tools/eco.mk flow/eco.tcl $(LAYOUT_REPORTS)/4_scan_chains.rpt FORCE
+$(ECO_STAMPS)/eco.sha: $(FINAL_DB) $(FINAL_SPEF) $(ECO_SPLICE) $(FLOW_TIMED) tools/eco.mk flow/eco.tcl $(LAYOUT_REPORTS)/4_scan_chains.rpt FORCE
 	$(call stamp,$(ECO_PNR_RUN) eco)
 
 $(ECO_DB): $(ECO_STAMPS)/eco.sha
 	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
 	rm -f $@
-	FLOW_BASE=$(FINAL_DB) FLOW_SPLICE=$(ECO_SPLICE) FLOW_BASE_CHAINS=$(LAYOUT_REPORTS)/4_scan_chains.rpt \
+	FLOW_BASE=$(FINAL_DB) FLOW_BASE_SPEF=$(FINAL_SPEF) FLOW_SPLICE=$(ECO_SPLICE) \
+	  FLOW_BASE_CHAINS=$(LAYOUT_REPORTS)/4_scan_chains.rpt \
 	  FLOW_RESULTS=$(ECO_DIR) FLOW_REPORTS=$(ECO_REPORTS) FLOW_THREADS=$(ECO_THREADS) \
 	  $(ECO_PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -n 40 $(ECO_LOGS)/eco.log; exit 1; }

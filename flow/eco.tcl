@@ -94,9 +94,28 @@ proc leaf_sinks {net} {
     return $sinks
 }
 
-proc free_leaf {near pattern} {
-    global block port_registers
+# Register clock arrivals of the base at the slow corner
+read_spef $::env(FLOW_BASE_SPEF)
+set arrivals {}
+dict for {scene pins} [::clock_arrival::sinks clk_core] {
+    if {[string match *slow* $scene]} {
+        set mean_arrival [::clock_arrival::mean $pins]
+        dict for {pin time} $pins {
+            dict set arrivals [$block findInst [get_full_name [$pin instance]]] $time
+        }
+    }
+}
+if {[dict size $arrivals] == 0} {
+    error "no clock arrivals at the slow corner"
+}
+
+# The limit's flops are reset through the scan bypass, so in shift they are
+# port registers themselves. Of the leaves within reach that clock no port
+# register, they take the earliest, since their load only delays it.
+proc free_leaf {near pattern reach} {
+    global block port_registers arrivals
     lassign [center $near] near_x near_y
+    set reach [expr {$reach * [$block getDbUnitsPerMicron]}]
     set best ""
     foreach net [$block getNets] {
         if {![string match $pattern [$net getName]]} {
@@ -104,6 +123,8 @@ proc free_leaf {near pattern} {
         }
         set x 0
         set y 0
+        set time 0.0
+        set timed 0
         set sinks [leaf_sinks $net]
         set clean 1
         foreach inst $sinks {
@@ -114,19 +135,25 @@ proc free_leaf {near pattern} {
             lassign [center $inst] inst_x inst_y
             incr x $inst_x
             incr y $inst_y
+            if {[dict exists $arrivals $inst]} {
+                set time [expr {$time + [dict get $arrivals $inst]}]
+                incr timed
+            }
         }
-        if {!$clean || [llength $sinks] == 0} {
+        if {!$clean || $timed == 0} {
             continue
         }
         set distance [expr {abs($x / [llength $sinks] - $near_x) + abs($y / [llength $sinks] - $near_y)}]
-        if {$best == "" || $distance < $best_distance} {
+        set time [expr {$time / $timed}]
+        if {$distance <= $reach && ($best == "" || $time < $best_time)} {
             set best $net
-            set best_distance $distance
+            set best_time $time
         }
     }
     if {$best == ""} {
-        error "no leaf $pattern without port registers"
+        error "no leaf $pattern without port registers within reach"
     }
+    puts [format "ECO: leaf [$best getName] arrives at %.1f ps, the mean %.1f ps" $best_time $::mean_arrival]
     return $best
 }
 
@@ -145,7 +172,7 @@ proc port_free {net} {
 # builds it again from the synchronizer and the scan bypass.
 set eco_ports {}
 set new_nets {}
-dict set eco_ports clk_register [free_leaf [register register_file.reg_kp\[0\]] clknet_leaf_*_clk_core]
+dict set eco_ports clk_register [free_leaf [register register_file.reg_kp\[0\]] clknet_leaf_*_clk_core 30]
 dict set eco_ports clk_sweep [port_free [pin_net [register sweep_controller.sweep_kp\[0\]] CLK]]
 dict set eco_ports clk_context [port_free [pin_net [register lane_detector.lane.kp_latched\[0\]] CLK]]
 foreach port {clk_register clk_sweep clk_context} {
