@@ -36,6 +36,14 @@ if {$mode == "func"} {
         -fields {slew cap fanout} >> $report
 }
 
+# Paths between the clocks in shift, where both come from the tester in phase
+if {$mode == "shift"} {
+    foreach {from to} {clk_core clk_ring clk_ring clk_core} {
+        report_checks -path_delay min_max -from [get_clocks $from] -to [get_clocks $to] \
+            -fields {slew cap} >> $report
+    }
+}
+
 # Clock pin slew
 set worst_slew 0
 set worst_pin ""
