@@ -186,15 +186,19 @@ Requests that meet
    * - Core reset while a ring access is in the bridge, from the request's
        last byte until its response, at any offset from the core's
        acknowledge
-     - The access gets exactly one response. It carries an error status and
-       read data zero, unless the core made the access before the reset and
-       its acknowledge reached the ring side before the reset did; the
-       response then carries that access's own status and read data, as read
-       before the reset. The reset then sets every register to its reset
-       value, so a write that was made does not last. A request that is still
-       up when the core leaves reset, also in the first cycle after it, is
-       answered with an error status and makes no access. The next request
-       after the response is served normally.
+     - The access gets exactly one response and is made at most once. A
+       response without error means the access was made, either before the
+       reset or after it: a read returns the register's value at that time
+       (its reset value if after), and a write made after the reset lasts.
+       A response with an error status carries read data zero and says
+       nothing of a write, which may have been made before or after the
+       reset or not at all. When ``rst_core_n`` stays low for at least 30
+       ``clk_core`` cycles (three ``clk_ring`` periods), the ring side always
+       sees the reset, and the access is never made after it: the response
+       then carries the access's own result only if the core acknowledged it
+       before the reset reached the ring side, and an error otherwise. The
+       next request after the response is served normally, so software
+       repeats an access that got an error.
    * - RE beat while no slot is open
      - Accepted, dropped and counted.
    * - ``re_tlast`` beat while the sweep is busy or no queue entry can be

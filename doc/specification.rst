@@ -589,7 +589,9 @@ stated at the SRAM's chip enable and write enable pins and at the enable
 input of each clock gate, cycle by cycle, with ``T`` the last-RE handshake
 that starts a sweep. A sweep stops at a core reset, and its windows end there.
 While the core is in reset every clock gate is open, since its enable
-includes the reset (see Resets); the SRAMs' chip enables are low then.
+includes the reset (see Resets). The SRAMs' chip enables are low from the
+second reset cycle on. In the first, a sweep that was running still reads
+its group's SRAM.
 
 .. list-table::
    :header-rows: 1

@@ -22,9 +22,9 @@ module lander_bridge_core (
     .q(request_seen)
   );
 
-  // A request that is already up when the core leaves reset may be left from
-  // before the reset, or the ring side may not have been reset yet, so it is
-  // acknowledged with an error and makes no access.
+  // The request synchronizer restarts from zero with the core, so armed is
+  // set in the first cycle after reset, and a request that is still up when
+  // the core leaves reset is served once the synchronizer passes it.
   assign respond = request_seen && !acknowledge;
   assign access = respond && armed;
 
