@@ -1,0 +1,663 @@
+Lander-PUCCH integration notes
+==============================
+
+``lander_pucch`` is a hard block in ASAP7, and the receiver chip places eight
+copies of it, one per beam group. Each copy takes resource elements on its
+west edge, reports on its east edge, sits on the register ring on its north
+edge, and has its clocks, resets and scan ports on its south edge. The block
+comes in two revisions with the same outline and pins: the base revision and
+the change order revision, which adds the clamp of the loop's proportional
+term and its ``CLAMP_LIMIT`` register (see the specification, Change order
+revision).
+
+Every figure comes from the release run 013 (``make signoff`` from a clean
+checkout of release 1.0), from the file of that build named beside it.
+Figures of the change order revision come from its build in ``build/eco``.
+
+Outline and placement
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (the LEF's ``SIZE``)
+     - 246.564 x 125.55 um, 30,956 um2
+   * - Core (rows)
+     - 242.244 x 121.23 um, 2.16 um inside the die on every side
+   * - Origin
+     - the south-west corner of the die, ``FOREIGN lander_pucch 0 0``
+   * - Class
+     - ``CLASS BLOCK``, no ``SYMMETRY`` statement
+
+Die and core sizes are from ``build/views/lander_pucch.lef`` and
+``build/signoff/full/report.json`` (run 013). The change
+order revision has the same outline, checked by ``make compare-lef``.
+
+Orientation
+~~~~~~~~~~~
+
+The views support R0 only. The LEF declares no symmetry, and the pin grid,
+the timing views and the drop figure below were all made and checked with the
+block in R0. Mirroring would move the interfaces to other edges (MY puts the
+RE pins on the east edge and the reports on the west, MX puts the ring pins
+on the south edge and the clock, reset and scan pins on the north). Under MY
+the chip's M9 straps would also cross the block at other places than the drop
+figure assumes, unless they sit at the mirrored offsets. Since neither 246.564 nor 125.55 um is a
+multiple of the 0.048 um pin track pitch, a mirrored copy would need an
+origin off the R0 grid to keep its pins on tracks.
+
+In R0 every signal pin's centre lies on the kit's M4 (horizontal) or M5
+(vertical) track grid, 0.048 um pitch and 0.012 um offset, counted from the
+block's origin. A copy whose origin lies on a multiple of 0.048 um in x and y
+keeps its pins on chip tracks of the same pitch and offset.
+
+Keep-outs
+~~~~~~~~~
+
+The whole outline is a placement blockage for the chip. The abstract blocks
+every layer that the block uses over the whole die: M1 to M8 and the
+threshold-voltage implant layers (LVTN, SLVTN, RVTN and their P twins). The
+chip reaches the signal pins at the die edge on M4 and M5 and the supply
+pins on M8, and may route over the block on M9 alone. Inside, the block
+keeps a margin of 2.16 um free of cells, so its own M1 and implant shapes
+start 2.15 um or more inside the edge, while its routing on M2 to M7 runs to
+within 0.03 to 0.08 um of the edge at the pins. The views carry no halo of
+their own, so a neighbour's cells may stand right outside the outline, and
+its wires on M2 to M8 must keep the kit's spacing to the block's edge. The
+west edge holds 146 pins within about 91 um and needs a routing channel to
+the RE and slot sources.
+
+The change order revision has the same abstract (``make compare-lef``), so
+one chip layout fits both revisions.
+
+Pins
+----
+
+Pins are 0.084 um deep and 0.024 um wide and sit on the die edge: on M4 on
+the west and east edges, on M5 on the north and south edges. Buses are not in
+bit order along the edge and several interleave, so the spans below overlap.
+Exact positions are in the LEF. Spans are measured from the south-west corner
+of the die, along y on the west and east edges and along x on the north and
+south edges (``build/views/lander_pucch.lef``, run 013, the
+same in ``build/eco/views``).
+
+West edge, M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Pins
+     - Span (um)
+   * - ``re_tdata[63:0]``
+     - in
+     - 64
+     - 21.996 to 99.660
+   * - ``re_tuser[12:0]``
+     - in
+     - 13
+     - 47.916 to 106.476
+   * - ``slot_tready``, ``slot_tvalid``
+     - out, in
+     - 2
+     - 78.540, 78.636
+   * - ``re_tlast``, ``re_tready``, ``re_tvalid``
+     - in, out, in
+     - 3
+     - 100.236, 100.332, 100.428
+   * - ``slot_tdata[63:0]``
+     - in
+     - 64
+     - 100.044 to 112.908
+
+East edge, M4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Pins
+     - Span (um)
+   * - ``rpt_tdata[63:0]``
+     - out
+     - 64
+     - 13.068 to 117.036
+   * - ``rpt_tvalid``, ``rpt_tready``
+     - out, in
+     - 2
+     - 99.948, 100.140
+   * - ``rpt_tlast``
+     - out
+     - 1
+     - 110.988
+
+North edge, M5, all within 144.012 to 145.836 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Pins
+     - Span (um)
+   * - ``ring_in_data[7:0]``
+     - in
+     - 8
+     - 144.012 to 144.780
+   * - ``clk_ring``
+     - in
+     - 1
+     - 144.108
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - 144.876
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - 9
+     - 144.972 to 145.740
+   * - ``rst_ring_n``
+     - in
+     - 1
+     - 145.836
+
+South edge, M5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Pins
+     - Span (um)
+   * - ``rst_core_n``, ``scan_mode``, ``clk_core``, ``scan_en``
+     - in
+     - 4
+     - 154.092, 154.188, 154.284, 154.380
+   * - ``scan_in[16:0]``, ``scan_out[16:0]``
+     - in, out
+     - 34
+     - 181.356 to 185.100, each chain's input and output on adjacent tracks
+
+Supplies
+--------
+
+The block's supply pins are its M8 straps, 1.6 um wide and running the width
+of the core (x = 2.16 to 244.404 um). Each net has a strap every 10.8 um:
+``VDD`` at strap centres y = 6.96 + 10.8 k um (11 straps) and ``VSS`` at
+y = 4.16 + 10.8 k um (12 straps). Below M8 the block has its own grid (rails
+on M1 and M2, straps on M5 to M7) and feeds the SRAMs through M5.
+
+The chip feeds the M8 straps from its M9 straps. The drop figure assumes M9
+straps every 25 um on each rail, ``VDD`` at x = 6.25 + 25 k um and ``VSS``
+at x = 18.75 + 25 k um from the block's origin, and takes their crossings
+with the M8 straps as ideal sources: 110 points on ``VDD`` (x = 6.25 to
+231.25 um on each of the 11 straps) and 120 on ``VSS`` (x = 18.75 to
+243.75 um on each of the 12 straps). ``scripts/power_sources.py`` derives
+these points from the final DEF and the sign-off configuration lists them.
+Other M9 offsets have not been analysed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (estimate)
+     - Base
+     - Change order
+   * - Static drop on ``VDD``, worst at the drift SRAM
+     - 2.06% (14.4 mV)
+     - 2.06% (14.4 mV)
+   * - Static drop on ``VSS``
+     - 1.80% (12.6 mV)
+     - 1.80% (12.6 mV)
+   * - Power at TT on the sustained workload
+     - 56.7 mW, 45.2 mW of it in the SRAMs
+     - 56.7 mW, 45.2 mW of it in the SRAMs
+
+The figures are from the ``ir`` items and ``power_mw`` figures of
+``build/signoff/full/report.json`` and ``build/eco/signoff/full/report.json``
+(run 013). They rest on the SRAMs' assumed power (2 mW per
+``fakeram_256x64``, 0.5 mW per ``fakeram7_64x28``) and their typical-only
+views, so they are estimates. This drop is the block's own, from the
+crossings to its cells. The drop of the chip's M9 straps, bumps and package
+up to the crossings adds to it. For example, if the chip holds each rail to
+3% in all, its own share at the crossings is 0.94% on ``VDD`` and 1.20% on
+``VSS``.
+
+Clocks
+------
+
+``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 100 MHz, asynchronous to
+each other in functional mode. Each enters on the south or north edge as one
+pin and has its own tree inside the block. The SRAM clock pins hang on the
+register tree of ``clk_core``. The table gives the insertion delay from the
+clock pin to the register clock pins, as the mean arrival and the earliest
+and latest rising arrival (SRAM clock pins included).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` mean (ps)
+     - ``clk_core`` range (ps)
+     - ``clk_ring`` mean (ps)
+     - ``clk_ring`` range (ps)
+   * - SS
+     - 250.3 (250.5)
+     - 221.7 to 289.2 (222.2 to 290.0)
+     - 268.6 (268.7)
+     - 250.5 to 286.8 (250.5 to 287.0)
+   * - TT
+     - 184.6 (184.7)
+     - 163.4 to 212.7 (163.4 to 212.8)
+     - 198.3 (198.4)
+     - 185.2 to 211.3 (185.2 to 211.5)
+   * - FF
+     - 148.1 (148.1)
+     - 130.3 to 171.9 (130.4 to 172.0)
+     - 157.2 (157.2)
+     - 146.8 to 167.4 (146.8 to 167.5)
+
+Base figures are from ``build/layout/reports/9_timing_func_*.rpt``, change
+order figures (in parentheses) from ``build/eco/reports/9_timing_func_*.rpt``
+(run 013). The sign-off command's own mean arrivals
+(``clock_arrival_*`` in ``report.json``) lie within 1 ps of these. The
+Liberty views carry the insertion delay as ``min_clock_tree_path`` and
+``max_clock_tree_path`` tables on both clock pins.
+
+Ring clock delay
+~~~~~~~~~~~~~~~~
+
+The ring domain has 70 registers, so its tree alone would be far shorter
+than the core's. In scan shift both clocks come from the tester in phase, and
+the bridge paths between the domains are timed as one clock. The clock tree
+step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
+``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
+core's. Run 005 brought this in and took shift hold at SS from -108 ps to
++1.2 ps. Run 013 has seven of them (``build/layout/logs/6_cts.log``), and the
+routed ring tree arrives 18.3 ps after the core's at SS, 13.7 ps at TT and
+9.1 ps at FF (means above).
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port budget is counted from the mean arrival of the block's registers,
+not from the clock pin. A chip register whose clock arrives with the block's
+mean arrival (the table above) has the whole outside budget for its
+clock-to-output and wire. The budgets are those of the constraints
+(``constraints/lander_pucch_func.sdc`` and ``_shift.sdc``), and every input
+and output has a minimum delay of 0 outside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block
+     - Inside the block
+   * - RE and slot inputs (``re_tdata``, ``re_tuser``, ``re_tvalid``,
+       ``re_tlast``, ``slot_tdata``, ``slot_tvalid``)
+     - ``clk_core``
+     - 400 ps
+     - 600 ps
+   * - ``re_tready``, ``slot_tready``
+     - ``clk_core``
+     - 400 ps
+     - 600 ps
+   * - ``rpt_tready``
+     - ``clk_core``
+     - 450 ps
+     - 550 ps
+   * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``
+     - ``clk_core``
+     - 450 ps
+     - 550 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 4 ns
+     - 6 ns
+   * - ``scan_in``, ``scan_out``, chains 0 to 15 (functional mode)
+     - ``clk_core``
+     - 400 ps
+     - 600 ps
+   * - ``scan_in[16]``, ``scan_out[16]`` (functional mode)
+     - ``clk_ring``
+     - 400 ps
+     - 9.6 ns
+   * - Every port in scan shift
+     - its domain's clock, 10 ns
+     - 2 ns
+     - 8 ns
+   * - ``rst_core_n``, ``rst_ring_n`` (functional mode)
+     - none
+     - asynchronous
+     - at most 1.0 ns to the first synchronizer stage, no hold check
+
+``re_tlast`` to ``re_tready`` is the only path from an input to an output in
+functional mode, and the only combinational arc of the Liberty views. Its
+400 ps in and 400 ps out leave 170 ps inside after the 30 ps uncertainty, and
+the pins are adjacent for that reason.
+
+The registers on port paths sit close to the mean arrival: at most 18.9 ps
+away in the base revision and 19.6 ps in the change order, against the 30 ps
+that the specification allows (``port_skew_ns`` in the two ``report.json``
+files, run 013). The change order's new flops sit on leaves that clock no
+port register, and ``CLAMP_LIMIT``'s flops, which the scan bypass of their
+reset makes port registers in shift, on the earliest such leaf near the
+register file.
+
+Scan shift phase
+~~~~~~~~~~~~~~~~
+
+In scan shift both clock pins must see the tester's 100 MHz edge in phase.
+With both edges at the pins at once, the bridge paths between the domains
+meet hold with these margins (8 ps uncertainty included), base revision
+first and the change order's in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Launched on ``clk_core``, captured on ``clk_ring`` (ps)
+     - Launched on ``clk_ring``, captured on ``clk_core`` (ps)
+   * - SS
+     - 27.7 (27.7)
+     - 66.0 (77.7)
+   * - TT
+     - 17.6 (17.5)
+     - 43.5 (51.2)
+   * - FF
+     - 12.7 (12.6)
+     - 30.3 (33.1)
+
+So at the pins ``clk_ring`` may arrive up to 12.6 ps after ``clk_core`` or up
+to 30.3 ps before it. Setup leaves more than 5 ns either way. The margins are
+the paths between the clocks at the end of
+``build/layout/reports/9_timing_shift_*.rpt`` and
+``build/eco/reports/9_timing_shift_*.rpt`` (run 013).
+
+Resets
+------
+
+Each domain has its own active-low reset, ``rst_core_n`` for the core and
+``rst_ring_n`` for the ring node and the ring side of the bridge (see the
+specification, Resets). Both are asynchronous at the pins and are sampled by
+a two-flop synchronizer on their own clock, for assertion and release alike,
+and every other flop takes the synchronized reset synchronously. If a reset
+is low at rising edge ``e``, its domain is in reset from cycle ``e + 1``.
+After it rises before edge ``r``, the last reset cycle is ``r`` and the domain
+runs from cycle ``r + 1``.
+
+The chip must keep these rules:
+
+- Both clocks run while either reset is low, because every flop resets
+  synchronously and every clock gate is opened by its domain's reset. The
+  block's own reset simulation holds each reset low for 16 cycles of its
+  clock (``tb/reset_x_tb.sv``).
+- A reset must be low at a rising edge of its clock with the synchronizer's
+  setup met. Holding it low across two rising edges makes sure of that at
+  any phase.
+- The resets need no order. Each alone has a defined outcome, and the own
+  reset simulation releases the ring first.
+- Every node of a ring counts bytes from its own reset, so the eight nodes of
+  a ring and the ring controller must be reset together, and no byte may be
+  sent while any node's ring domain is in reset. A packet that was in flight
+  must be sent again, and a write that was in the bridge may or may not have
+  been made.
+- ``scan_mode`` and ``scan_en`` are held low in functional operation.
+
+What the ports show:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - During a core reset
+     - After a core reset
+     - During a ring reset
+   * - ``re_tready``, ``slot_tready``
+     - low in every reset cycle
+     - high from the first running cycle, which can carry a slot strobe or an
+       RE beat
+     - unaffected
+   * - ``rpt_tvalid``, ``rpt_tlast``
+     - low, and a report not yet handshaken is withdrawn with the queue
+     - low until the next slot's reports
+     - unaffected
+   * - ``ring_out_valid``, ``ring_out_data``
+     - every request is answered at once with an error status and read data
+       zero
+     - normal
+     - ``ring_out_valid`` low
+
+A core reset alone also closes any open slot, stops the sweep, loses the
+reports of slots not yet sent, sets every register to its reset value (every
+user disabled) and leaves the SRAM contents unused. A ring reset alone leaves
+the core running with its registers as they were. In scan mode
+(``scan_mode`` high) the synchronizers are bypassed and the reset pins act
+directly. The interface document, Requests that meet, gives the outcome of a
+core reset during a ring access.
+
+Scan
+----
+
+The block has 17 mux-D scan chains, stitched by placement: 16 in the core
+domain on ``clk_core`` and one (chain 16) in the ring domain on
+``clk_ring``. Shift mode has ``scan_mode`` and ``scan_en`` high and both
+clocks at 10 ns in phase (see Scan shift phase). ``scan_mode`` bypasses the
+reset synchronizers and holds every clock gate open. Only shift is timed,
+and no capture mode is constrained. With ``scan_mode`` low, ``scan_en`` and
+``scan_in`` are ignored and ``scan_out`` is undefined.
+
+The scan flops (``SDFH``) have only an inverted output, so data inverts at
+every flop and a chain of odd length returns its pattern inverted at
+``scan_out``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Length, base
+     - Length, change order
+     - ``scan_out`` against ``scan_in``
+   * - 0, 2, 3, 13
+     - ``clk_core``
+     - 866
+     - 866
+     - same polarity
+   * - 4 to 6, 8 to 12, 14, 15
+     - ``clk_core``
+     - 867
+     - 867
+     - inverted
+   * - 1
+     - ``clk_core``
+     - 867
+     - 887
+     - inverted
+   * - 7
+     - ``clk_core``
+     - 867
+     - 877
+     - inverted
+   * - 16
+     - ``clk_ring``
+     - 70
+     - 70
+     - same polarity
+   * - All
+     -
+     - 13,938 flops
+     - 13,968 flops
+     -
+
+Lengths are from ``build/layout/reports/4_scan_chains.rpt`` and
+``build/eco/reports/4_scan_chains.rpt`` (run 013). The own
+scan shift simulation passed every chain of both revisions' final netlists
+with these lengths and polarities (``build/sim/scan_shift.log`` and
+``build/eco/sim/scan_shift.log``, run 013).
+
+Timing margins
+--------------
+
+The tables give the worst setup and hold slack of each mode and corner, with
+5% OCV, 30 ps setup and 8 ps hold uncertainty on ``clk_core`` (300 ps setup
+on ``clk_ring`` in functional mode) and the block's port budgets. Sign-off
+extracts the layout afresh. The flow's report reads the flow's SPEF, which is
+the one the hand-off views are written from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off (ps)
+     - Hold, sign-off (ps)
+     - Setup, flow report (ps)
+     - Hold, flow report (ps)
+   * - func SS
+     - +40.6 (+40.6)
+     - +20.0 (+20.0)
+     - +33.6 (+30.1)
+     - +20.0 (+20.0)
+   * - func TT
+     - +101.0 (+101.0)
+     - +12.4 (+12.4)
+     - +71.6 (+70.4)
+     - +12.3 (+12.3)
+   * - func FF
+     - +116.7 (+116.7)
+     - +6.7 (+6.8)
+     - +93.7 (+93.5)
+     - +7.3 (+7.4)
+   * - shift SS
+     - +5,493 (+5,480)
+     - +20.0 (+20.0)
+     - +5,452 (+5,436)
+     - +20.0 (+20.0)
+   * - shift TT
+     - +5,629 (+5,620)
+     - +12.4 (+12.4)
+     - +5,599 (+5,590)
+     - +12.3 (+12.3)
+   * - shift FF
+     - +5,706 (+5,700)
+     - +6.7 (+6.8)
+     - +5,683 (+5,677)
+     - +7.3 (+7.4)
+
+Base figures are from the ``setup_slack_*`` and ``hold_slack_*`` figures of
+``build/signoff/full/report.json`` and the first lines of
+``build/layout/reports/9_timing_*.rpt``, change order figures (in
+parentheses) from ``build/eco/signoff/full/report.json`` and
+``build/eco/reports/9_timing_*.rpt`` (run 013). The flow's
+worst functional setup path is ``re_tlast`` to ``re_tready`` at every corner.
+The worst hold at FF ends at an SRAM's write data pin, so, like every path
+that touches an SRAM, it is an estimate.
+
+Flat chip timing
+~~~~~~~~~~~~~~~~
+
+Flat timing of ASAP7 blocks with these tools has read hold inside a block 4
+to 6 ps worse than the block alone. No flat chip run has been made with this
+block, so the chip team should expect its worst hold inside a copy at about
+the block's figure less 6 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner, both modes
+     - Block alone, base (change order)
+     - What the chip may assume flat
+   * - SS
+     - +20.0 ps (+20.0 ps)
+     - +14.0 ps
+   * - TT
+     - +12.4 ps (+12.4 ps)
+     - +6.4 ps
+   * - FF
+     - +6.7 ps (+6.8 ps)
+     - +0.7 ps
+
+A flat reading at FF below about +0.7 ps inside the block is more than this
+effect explains and should be reported back. The timing views were written
+from constraints without ``set_driving_cell``, so the clock pin's driver is
+not counted into every arc. They leave out the exceptions that use
+``-through`` or ``-to`` (the bounds between ``clk_core`` and ``clk_ring``),
+which can make them tighter than the block's own timing.
+
+Views
+-----
+
+``make views`` writes the base revision's views into ``build/views`` and
+``make eco-views`` the change order's into ``build/eco/views``, with the same
+file names. Each timing view is written in a session of its own, one corner a
+session, so that each holds its own corner's delays alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Corners and modes
+   * - Layout
+     - ``lander_pucch.gds``
+     - one (the SRAMs are empty cells)
+   * - Abstract
+     - ``lander_pucch.lef``
+     - one
+   * - Timing model
+     - ``lander_pucch_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - SS, TT and FF of the kit's LVT, SLVT and RVT libraries
+   * - Netlist
+     - ``lander_pucch.v``
+     - one
+   * - Parasitics
+     - ``lander_pucch_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - one extraction, since ASAP7 has one set of rules
+   * - Constraints
+     - ``lander_pucch_func.sdc``, ``lander_pucch_shift.sdc``
+     - func and shift
+
+The SRAMs have typical-only timing views, which serve every corner with
+twice the cell derate. So every timing figure of a path that touches an SRAM
+is an estimate at every corner, in the Liberty views as in sign-off, and so
+are the power and the drop figures. Everything else is from the kit's corner
+libraries.
+
+The two revisions' views differ in the netlist, the parasitics, the timing
+models and the layout. Their abstracts are the same: ``make compare-lef``
+compares outline, pins and obstructions and fails on any difference but
+comments and date lines, and it passed in run 013. The constraints views are
+the same in both.
+
+Choosing and building a revision
+--------------------------------
+
+The revision can be read on the ring: ``ID`` (address 0x00) reads
+0x4C50_0100 in the base revision and 0x4C50_0101 in the change order
+revision, whose address 0x0B is ``CLAMP_LIMIT``. Both revisions have the same
+pins and timing budgets, so a chip can take either set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it builds
+   * - ``make route gds views``
+     - the base revision's routed database and GDS in ``build/layout``, and
+       its views in ``build/views``
+   * - ``make layout-reports``
+     - the base revision's timing, one mode and corner a session
+   * - ``make eco eco-gds eco-views``
+     - the change order made on the base's routed database in ``build/eco``,
+       its GDS and its views in ``build/eco/views``
+   * - ``make eco-reports``
+     - the change order's timing, one mode and corner a session
+   * - ``make compare-lef``
+     - the two abstracts compared
+   * - ``make signoff``
+     - both revisions from the RTL to GDS with their whole sign-off runs
