@@ -16,17 +16,17 @@ lander_pucch,timed_endpoints,57415
 lander_pucch,wire_length_um,434349
 lander_pucch_eco,bench_latency_cycles,952
 lander_pucch_eco,bench_sweep_cycles,896
-lander_pucch_eco,cell_area_um2,11836.9
+lander_pucch_eco,cell_area_um2,11848
 lander_pucch_eco,core_area_um2,29367.2
 lander_pucch_eco,die_area_um2,30956.1
-lander_pucch_eco,eco_cells,145
+lander_pucch_eco,eco_cells,203
 lander_pucch_eco,excepted_endpoints,4268
 lander_pucch_eco,exceptions,10
-lander_pucch_eco,hold_slack_ns,0.006835
+lander_pucch_eco,hold_slack_ns,0.006794
 lander_pucch_eco,max_delays_ns,1
 lander_pucch_eco,period_ns,1
-lander_pucch_eco,power_mw,56.7063
+lander_pucch_eco,power_mw,56.7215
 lander_pucch_eco,setup_slack_ns,0.040604
-lander_pucch_eco,synth_cells,64102
-lander_pucch_eco,timed_endpoints,57456
-lander_pucch_eco,wire_length_um,437898
+lander_pucch_eco,synth_cells,63974
+lander_pucch_eco,timed_endpoints,57536
+lander_pucch_eco,wire_length_um,437625

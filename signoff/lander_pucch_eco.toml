@@ -12,13 +12,13 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # Frozen from the base revision
-# The ten CLAMP_LIMIT flops join the register file's clock leaf, so that
-# leaf gains sinks and nothing else of the tree changes.
+# The 30 new flops join three existing clock leaves, which gain sinks while
+# nothing else of the tree changes.
 [frozen]
 start = "build/layout/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "outline"]
-except = ["register_file.clamp_limit*"]
-reason = "the change order adds the CLAMP_LIMIT flops to the clock leaf of the register file's settings"
+except = ["register_file.clamp_limit*", "sweep_controller.sweep_clamp*", "lane_detector.lane.clamp_latched*"]
+reason = "the change order adds the flops of CLAMP_LIMIT, its sweep copy and the lane's copy as sinks of existing clock leaves"
 
 [[goal]]
 figure = "eco_cells"
