@@ -121,6 +121,17 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,821 and 11,837
 
+   * - 012 change order taken at sweep start
+     - b8e0e6a, frozen list from 4f74f71
+     - whole sign-off of the change order, FAIL on the frozen list alone, then
+       frozen PASS
+     - +40.6 (sign-off)
+     - 0
+     - +6.8 (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,848
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 layout of runs 007 to 009, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
