@@ -104,7 +104,8 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
 	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+	  $(MAKE) eco-signoff || status=1; \
+	  $(MAKE) views eco-views compare-lef || status=1; exit $$status
 
 # Own scripts for what the sign-off command does not measure, on the final
 # layout
@@ -113,6 +114,7 @@ own-checks: check-floorplan $(FINAL_NETLIST)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
 	$(MAKE) scan-sim
 	$(MAKE) reset-sim
+	$(MAKE) gate-rules
 
 # Own checks
 checks: check-floorplan $(PLACED_NETLIST)
@@ -147,9 +149,31 @@ reset-sim: $(SIM_CELLS) $(RESET_NETLISTS)
 	  $(SIM_BENCH) $(SIM_DIR)/reset_$(basename $(notdir $(netlist))).log "RESET PASS" reset_x_tb \
 	    $(SIM_CELLS) $(SRAM_MODELS) $(netlist) tb/reset_x_tb.sv &&) true
 
+# Clock gate rules, on the RTL
+# The gate checks bind into the design, which the sign-off bench may not do,
+# so they run here on every case of the bench. A run passes only with the
+# bench's pass line and the gate summary, since a bench without the checks
+# still passes.
+GATE_RULES_DIR ?= $(SIM_DIR)/gate_rules
+GATE_RULES_RTL ?= $(RTL_FILES)
+BENCH_CASES     = $(shell python3 -c 'import json; print(" ".join(run.removeprefix("+case=") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+.PHONY: gate-rules
+gate-rules: $(SIM_CELLS)
+	test -n "$(BENCH_CASES)"
+	status=0; for case in $(BENCH_CASES); do \
+	  log=$(GATE_RULES_DIR)/$$case.log; \
+	  if $(SIM_BENCH) $$log "BENCH PASS" lander_pucch_tb $(SIM_CELLS) $(SRAM_MODELS) $(GATE_RULES_RTL) \
+	       tb/lander_pucch_tb.sv tb/lander_gate_checks.sv +case=$$case; then \
+	    grep -q 'gate cycles' $$log && ! grep -q 'clock gates not checked' $$log \
+	      || { echo "FAIL: $$case: clock gates not checked ($$log)"; status=1; }; \
+	  else status=1; fi; \
+	done; exit $$status
+
 # Continuous integration, on the placed netlist
 ci: bench
 	$(MAKE) mutants
+	$(MAKE) gate-rules
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early

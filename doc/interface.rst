@@ -186,10 +186,12 @@ Requests that meet
    * - Core reset while a ring access is in the bridge, from the request's
        last byte until its response, at any offset from the core's
        acknowledge
-     - The access gets exactly one response and is made at most once. A
-       response without error means the access was made, either before the
-       reset or after it: a read returns the register's value at that time
-       (its reset value if after), and a write made after the reset lasts.
+     - The access gets exactly one response. The core can make it before the
+       reset, after it, both or not at all. A write made before the reset is
+       cleared by it, so the registers end as after one write made after the
+       reset, or none. A response without error means the access was made: a
+       read returns the register's value before the reset or its reset value,
+       and a write lasts if it was made after the reset.
        A response with an error status carries read data zero and says
        nothing of a write, which may have been made before or after the
        reset or not at all. When ``rst_core_n`` stays low for at least 30

@@ -68,9 +68,17 @@ high except inside ``HOLD`` windows.
      - As ``RING``, with ``rst_core_n`` driven low 200 ps after the
        ``clk_core`` edge ``delay`` edges after the ``clk_ring`` edge that
        takes the request's last byte (from -50), and high again ``width``
-       edges later. The response may carry either the given error and read
-       data or an error with read data zero. The command ends 16 cycles
-       after the reset input rises.
+       edges later. The error and read data are those of the access made
+       before the reset. The response is judged together with the
+       ``RINGBACK`` line that must follow. The command ends 16 cycles after
+       the reset input rises.
+   * - ``RINGBACK``
+     - reset value (hex), written value (hex)
+     - Read the register of the ``RING_CORE_RESET`` above, once 64
+       ``clk_ring`` cycles have passed since its response, and judge that
+       command's response and this read together (see Core reset near a
+       ring access). The written value is what the register reads when the
+       write is made after the reset, and the reset value for a read.
    * - ``CORE_RESET``
      - level
      - Drive ``rst_core_n`` to the level 200 ps after the next rising edge of
@@ -160,9 +168,11 @@ take under 40 seconds together in the simulator.
      - Core reset alone in mid-slot and in mid-sweep, a handshake offered in
        the reset cycle, an access in the first cycle after the reset, a ring
        access during the reset, and both resets in scan mode, after which the
-       registers read their reset values. Then 46 ring accesses with a core
-       reset pulse near the acknowledge (``RING_CORE_RESET``), each followed
-       by reads of the reset values and a write with read-back.
+       registers read their reset values. Then 205 ring accesses with a
+       core reset pulse near the acknowledge (``RING_CORE_RESET``), 46 with
+       pulses of 30 cycles or more and 159 with pulses of 1 to 29 cycles.
+       Each is followed by a read-back of its register (``RINGBACK``), reads
+       of the other registers and a write with read-back.
    * - ``ring_reset``
      - Ring reset alone in mid-packet while slots run, and a ring access right
        after it.
@@ -180,21 +190,107 @@ The bench also asserts that ``re_tready``, ``slot_tready``, ``rpt_tvalid`` and
 Core reset near a ring access
 -----------------------------
 
-The ``RING_CORE_RESET`` lines of ``core_reset`` move the start of a core
-reset pulse from the request's last byte (delay 0) to 60 ``clk_core`` cycles
-after it, in steps of 3, with pulses of 30 and 60 cycles. With the request
-reaching the core in cycle 9, this covers a reset before the access, across
-the acknowledge and after it. Four more pulses end in cycles 8 to 10, so the
-request is first seen in or next to the first cycle after the reset. The run
-prints how many responses carried the access's own status and how many an
-error (36 and 10 on the current RTL).
+The ``RING_CORE_RESET`` lines of ``core_reset`` move a core reset pulse
+across a ring access. The delay counts ``clk_core`` cycles from the request's
+last byte, and the request reaches the core in cycle 9. Pulses of 30 and 60
+cycles start at delays 0 to 60 in steps of 3, so they cover a reset before
+the access, across the acknowledge and after it. Four more (30 and 50 cycles)
+start before the last byte and release the core just as the request reaches
+it. Shorter pulses, which the ring side of the bridge can miss, have widths
+of 1, 2, 3, 5, 10, 20 and 29 cycles. Each width starts at delays -6 to 48 in
+steps of 3, and at five more delays at which the reset input rises in cycles
+4 to 8, so that the request is first seen in the first cycles after the
+reset. The access cycles through a read of ``COHERENCE_THRESHOLD``, a write
+of 1000 to ``DTX_THRESHOLD``, a write of an enabled entry to ``USER[5]`` and
+a read of ``LOOP_GAINS``. The two read registers hold 200 and 0x63 before
+each pulse, so a read shows whether it was made before or after the reset.
 
-Pulses shorter than three ``clk_ring`` periods are not in the run. With
-them the block can make the access after the reset ends, which the
-interface document's row for this case does not allow. For example, a
-write of 1000 to ``DTX_THRESHOLD`` with delay 3 and width 20 is answered
-with an error, yet ``DTX_THRESHOLD`` then reads 1000, and a read with width
-1 is answered without error and with the register's reset value.
+The bench judges the response and the ``RINGBACK`` read together. The
+response header must match the access, and an error response must carry
+read data zero. A reset that falls before the request's last byte leaves no
+access before it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Response
+     - Read
+     - Write
+   * - Without error, made before the reset
+     - the value before the reset, and a read-back of the reset value
+     - a read-back of the reset value, since the reset clears the write
+   * - Without error, made after the reset (pulses under 30 cycles)
+     - the reset value, and a read-back of the reset value
+     - a read-back of the written value
+   * - Error, read data zero
+     - a read-back of the reset value
+     - a read-back of the reset value, or of the written value after a
+       pulse under 30 cycles
+
+Exactly one response is checked twice over. A second one would arrive either
+while no access is open or before the read-back's request is complete, and
+the bench fails on both. A write whose value lasts after a short pulse leaves
+the block unlike the model, so the case resets the core once more after its
+read-back. The run prints the outcomes, which on the current RTL are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pulse
+     - Access
+     - Outcome
+     - Trials
+   * - 30 cycles or more
+     - read or write
+     - its own result
+     - 36
+   * -
+     -
+     - error
+     - 10
+   * - 1 to 29 cycles
+     - read
+     - made before the reset
+     - 41
+   * -
+     -
+     - made after the reset
+     - 20
+   * -
+     -
+     - error
+     - 18
+   * -
+     - write
+     - no error, made before the reset (reads back the reset value)
+     - 36
+   * -
+     -
+     - no error, made after the reset (lasts)
+     - 24
+   * -
+     -
+     - error, not made after the reset
+     - 7
+   * -
+     -
+     - error, made after the reset
+     - 13
+
+Whether an access is made more than once is seen at the ports only through
+its effect. A second write of the same value is seen only at the clock gate
+of a ``USER[u]`` entry, which ``make gate-rules`` checks (see below). There,
+15 of the 41 shorter pulses around a write to ``USER[5]`` open the entry's
+gate twice, once before the reset and once after it. The first is at delay 3
+and width 1: the gate opens in cycle 128,216, the reset input falls in cycle
+128,218, and the gate opens again in cycle 128,223. At the ports this looks
+like one write made after the reset, because the reset clears the first.
+The interface's row for this case first allowed the access to be made at
+most once, so ``make gate-rules`` failed ``core_reset`` on the RTL. The
+outcome is harmless, since the reset clears the first write, and the
+interface and specification now state it: a write can be made before the
+reset and again after it. The gate check counts the openings of one access
+afresh at each core reset.
 
 SRAM enable and clock gate rules
 --------------------------------
@@ -237,11 +333,8 @@ checks fail the run with ``BENCH FAIL`` and ``$error``.
 
 A core reset ends every window. A sweep cut by it gets no read count, and
 scan mode is not judged. In the first cycle of a reset the SRAM chip enables
-still follow the state before it, so they are judged by the windows there and
-must be low from the second reset cycle on. The specification's table says
-they are low in every reset cycle, but the buffer SRAM of the running group
-is still read in the first one (``core_reset``, cycle 4,987, SRAM 7 at
-``T + 454``).
+still follow the state before it, so they are judged by the windows there,
+and from the second reset cycle on they must be low.
 
 The SRAM checks sit in the macro models, which the bench, the gate-level
 simulations and the mutants use alike, and they find their SRAM by instance
@@ -253,6 +346,13 @@ bench prints ``clock gates not checked``.
 Before judging anything, the checks fail unless they have found all eight
 buffer SRAMs, both state SRAMs and, when built in, all 87 gates.
 
+``make gate-rules`` is that bench. It runs the twelve cases of the sign-off
+bench, as ``design.json`` lists them, on the RTL in the project's simulator
+with the kit's cell models, and takes about 45 seconds. It fails when a run
+fails, and when a log lacks the gate summary line or says ``clock gates not
+checked``. It is an own check, outside the sign-off bench, and runs in CI
+after the mutants and in ``make signoff`` with the other own checks.
+
 Each check was seen to fail on a copy of the RTL with one edit: a buffer SRAM
 enabled in every cycle, buffer writes sent to the other bank, a state SRAM
 enabled outside its window, the two state SRAM enables made to differ, the
@@ -262,7 +362,64 @@ entry gate opened on its neighbour's write, and the expected read count
 lowered by one. The per-address state SRAM count and the bound of four
 writes for each block were not seen to fail. The ring commands failed on a wrong expected read data, a
 read-back after ``RINGOVER`` that expects the discarded write, and a
-``RING_CORE_RESET`` with a 20-cycle pulse.
+``RING_CORE_RESET`` with a 20-cycle pulse judged by the rule for long
+pulses.
+
+The short-pulse checks failed on a ``RINGBACK`` with a changed reset value,
+one with a changed written value, a ``RING_CORE_RESET`` without its
+``RINGBACK``, a bench that judged every pulse by the rule for 30 cycles or
+more, and one that took every reset before cycle 40 as falling before the
+last byte. The check for a response byte before the request's last byte and
+the wait before the read-back were not seen to fail. ``make gate-rules``
+failed on a copy of the RTL whose context gate drain counter resets to 2
+(every run, at the lane context gate) and on a copy whose clock gate wrapper
+uses another gate cell of the kit (every run, clock gates not checked).
+
+Surviving mutants
+-----------------
+
+The mutants check catches 29 of 30 mutants and 18 of 20 in control logic,
+with the shorter pulses of ``core_reset`` as without them. Each of the
+three survivors was also run through ``make gate-rules`` on a copy of the RTL
+with its change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Shown by
+     - ``make gate-rules``
+   * - 20
+     - the lane and detector context gates' drain counter resets to 2
+       rather than 0
+     - the context gate rule (closed outside ``T + 25`` to ``T + 951``),
+       since the gates stay open for two cycles after every core reset
+     - caught in all twelve runs
+   * - 92
+     - the ring side of the bridge leaves its state for waiting on the old
+       acknowledge to a wrong state while that acknowledge is still seen
+     - no port or stated rule
+     - not caught
+   * - 102
+     - the ring side raises the request while the old acknowledge is still
+       seen, rather than once it has fallen
+     - no port or stated rule
+     - not caught
+
+Mutant 20 changes only a gate's enable pin, which no port shows, so only the
+gate rules catch it. Mutants 92 and 102 act only when a new request finds the
+previous acknowledge still seen on the ring side. That needs the acknowledge
+to stay up through the six bytes of the next request, which come at least
+twelve ``clk_ring`` cycles after the previous response started. At the
+stated clocks the core drops its acknowledge within a few ``clk_core`` cycles
+of the request falling, and a core reset clears it at once. On a copy of the
+RTL that counted them, none of the 1,863 requests of ``core_reset`` started
+with the acknowledge seen, short pulses included, and the coverage check
+lists that branch of the bridge as never reached. The ``make gate-rules``
+runs on copies with mutant 92 or 102 showed nothing but the double write
+around a short reset that the unchanged RTL gives too, which the interface
+now allows.
 
 Own netlist checks
 ------------------

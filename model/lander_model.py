@@ -1,5 +1,6 @@
 """Bit- and cycle-exact reference model of lander_pucch."""
 
+import copy
 import dataclasses
 import pathlib
 import sys
@@ -800,6 +801,7 @@ class Bench:
         self.scan_mode = 0
         self.core_reset_command = None
         self.ring_reset_command = None
+        self.trial = None
 
     def refuse_in_scan_mode(self, name):
         if self.scan_mode:
@@ -881,8 +883,11 @@ class Bench:
         expect_slots = {}
         for command in commands:
             name = command[0]
-            if name in ("SLOT", "BEAT", "SLOTBEAT", "RING", "RINGFWD", "RINGOVER", "RING_CORE_RESET"):
+            if name in ("SLOT", "BEAT", "SLOTBEAT", "RING", "RINGFWD", "RINGOVER", "RING_CORE_RESET",
+                        "RINGBACK"):
                 self.refuse_in_scan_mode(name)
+            if (self.trial is None) != (name != "RINGBACK"):
+                self.fail("RINGBACK must follow RING_CORE_RESET, and only it")
             if name == "SLOT":
                 self.offer(slot=command[1])
                 lines.append(f"SLOT {hex_word(command[1])}")
@@ -930,6 +935,10 @@ class Bench:
                 rings.append((write, address, data, error, value))
                 lines.append(f"RING_CORE_RESET {write} {hex_word(address)} {hex_word(data)} {error} "
                              f"{hex_word(value)} {delay} {width}")
+                self.trial = (write, address, data)
+            elif name == "RINGBACK":
+                reset_value, written = self.ring_back()
+                lines.append(f"RINGBACK {hex_word(reset_value)} {hex_word(written)}")
             elif name == "CORE_RESET":
                 delay = 0 if self.scan_mode else 2
                 block.reset_changes.append((block.cycle + delay + self.timing.reset_command_cycles,
@@ -1011,6 +1020,27 @@ class Bench:
             block.tick()
         return error, value
 
+    def ring_back(self):
+        """Read back the register of the last RING_CORE_RESET.
+
+        Returns its reset value, which the read finds unless a write was made
+        after the reset, and the value that such a write would leave. The
+        state stays the reset state, so a case resets the core again before
+        it relies on a register that the write may have changed.
+        """
+        write, address, data = self.trial
+        self.trial = None
+        probe = copy.deepcopy(self.block)
+        error, reset_value = self.ring(0, address, 0)
+        if error:
+            self.fail(f"read-back of register {address:#x} refused")
+        written = reset_value
+        if write:
+            error, _ = probe.register_access(1, address, data)
+            if not error:
+                written = probe.register_access(0, address, 0)[1]
+        return reset_value, written
+
 
 VARIANTS = (
     Timing(ring_cycles=250, ring_effect=40, reset_command_cycles=1, ring_reset_cycles=1,
@@ -1070,6 +1100,8 @@ def parse_case(text):
         elif name == "RING_CORE_RESET":
             commands.append(("RING_CORE_RESET", int(arguments[0]), int(arguments[1], 16),
                              int(arguments[2], 16), int(arguments[5]), int(arguments[6])))
+        elif name == "RINGBACK":
+            commands.append(("RINGBACK",))
         elif name == "HOLD":
             commands.append(("HOLD",) + tuple(int(word) for word in arguments))
         elif name == "WAIT":

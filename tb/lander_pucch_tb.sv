@@ -18,6 +18,7 @@ module lander_pucch_tb;
   localparam int COMMAND_SCAN_MODE = 11;
   localparam int COMMAND_RING_CORE_RESET = 12;
   localparam int COMMAND_RINGOVER = 13;
+  localparam int COMMAND_RINGBACK = 14;
 
   localparam real RING_PERIOD_NS = 10.0;
   localparam real RING_START_NS = 3.6;
@@ -25,6 +26,7 @@ module lander_pucch_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RING_RESPONSE_TIMEOUT = 64;
   localparam int RING_RESET_LEAD = 50;
+  localparam int LONG_PULSE_CYCLES = 30;
 
   typedef struct packed {
     int          code;
@@ -237,6 +239,7 @@ module lander_pucch_tb;
     string       keyword;
     int          words;
     command_t    command;
+    command_t    trial = '0;
     logic        ended = 1'b0;
 
     fd = $fopen(path, "r");
@@ -250,6 +253,9 @@ module lander_pucch_tb;
       if (words == 0) continue;
       void'($sscanf(text, "%s", keyword));
       if (ended) fail($sformatf("%s line %0d: command after END", path, line_number));
+      if (trial.code == COMMAND_RING_CORE_RESET && keyword != "RINGBACK")
+        fail($sformatf("%s line %0d: RING_CORE_RESET of line %0d is not followed by RINGBACK", path, line_number,
+                       trial.line));
       command = '0;
       command.line = line_number;
 
@@ -310,6 +316,18 @@ module lander_pucch_tb;
         command.count = number_c;
         command.span = number_d;
         estimate += 2 * ring_cost + number_c + number_d;
+        trial = command;
+      end else if (keyword == "RINGBACK") begin
+        items = $sscanf(text, "%s %h %h", keyword, hex_a, hex_b);
+        if (items != 3 || words != 3) fail($sformatf("%s line %0d: RINGBACK takes reset value and written value", path, line_number));
+        if (trial.code != COMMAND_RING_CORE_RESET)
+          fail($sformatf("%s line %0d: RINGBACK does not follow a RING_CORE_RESET", path, line_number));
+        command.code = COMMAND_RINGBACK;
+        command.address = trial.address;
+        command.word = hex_a;
+        command.data = hex_b;
+        estimate += ring_cost + int'(RING_RESPONSE_TIMEOUT * RING_PERIOD_NS / period_ns);
+        trial = '0;
       end else if (keyword == "RINGOVER") begin
         items = $sscanf(text, "%s %d %h %h %d %h %d %d %h %h", keyword, number_a, hex_a, hex_b, number_b, hex_c,
                         number_c, number_d, hex_d, hex_e);
@@ -474,6 +492,17 @@ module lander_pucch_tb;
     rst_ring_n = 1'b1;
   end
 
+  // Outcomes of the RING_CORE_RESET trials
+  int long_own = 0;
+  int long_refused = 0;
+  int short_read_before = 0;
+  int short_read_after = 0;
+  int short_read_refused = 0;
+  int short_write_before = 0;
+  int short_write_after = 0;
+  int short_write_refused = 0;
+  int short_write_refused_after = 0;
+
   // End of case
   task automatic finish_case();
     int spacing;
@@ -540,8 +569,15 @@ module lander_pucch_tb;
     end
 
     if (!lander_enable_rules::finish()) return;
-    if (race_own + race_refused > 0)
-      $display("core reset near a ring access: %0d own responses, %0d error responses", race_own, race_refused);
+    if (long_own + long_refused > 0)
+      $display("core reset of 30 cycles or more near a ring access: %0d own responses, %0d error responses",
+               long_own, long_refused);
+    if (short_read_before + short_read_after + short_read_refused > 0)
+      $display("shorter core reset near a ring read: %0d read before the reset, %0d after it, %0d error responses",
+               short_read_before, short_read_after, short_read_refused);
+    if (short_write_before + short_write_after + short_write_refused + short_write_refused_after > 0)
+      $display("shorter core reset near a ring write: %0d made before the reset, %0d after it, %0d error responses without the write, %0d error responses with it",
+               short_write_before, short_write_after, short_write_refused, short_write_refused_after);
     $display("%0d slots closed, %0d reports matched, %0d ring commands, %0d cycles",
              slot_close_cycles.size(), expectations_matched, ring_commands.size(), core_edge);
     $display("BENCH PASS");
@@ -654,7 +690,7 @@ module lander_pucch_tb;
             next_command();
           end
         end
-        COMMAND_RING, COMMAND_RINGFWD, COMMAND_RINGOVER: begin
+        COMMAND_RING, COMMAND_RINGFWD, COMMAND_RINGOVER, COMMAND_RINGBACK: begin
           if (!command_started) begin
             command_started = 1'b1;
             ring_commands.push_back(command);
@@ -863,8 +899,9 @@ module lander_pucch_tb;
   logic [7:0] ring_request[6];
   logic [7:0] ring_response[6];
   logic [7:0] ring_refusal[6];
-  int         race_own = 0;
-  int         race_refused = 0;
+  command_t   trial;
+  logic [7:0] trial_received[6];
+  int         trial_response_edge = 0;
   logic       overlap_driving = 1'b0;
   int         overlap_byte = 0;
   int         ring_byte = 0;
@@ -904,6 +941,73 @@ module lander_pucch_tb;
     close_ring_access();
   endtask
 
+  // A RING_CORE_RESET is judged with its read-back. A read leaves the
+  // register at its reset value, and so does a write made before the reset.
+  // A write made after it lasts, which only a pulse shorter than
+  // LONG_PULSE_CYCLES allows. A reset that falls before the request's last
+  // byte leaves no access before it.
+  task automatic judge_trial(input command_t back, input logic [31:0] value);
+    logic [31:0] reset_value = back.word[31:0];
+    logic [31:0] written = back.data[31:0];
+    logic [31:0] data;
+    logic        write = trial.mark[0];
+    logic        error = trial_received[0][5];
+    logic        short = trial.span < LONG_PULSE_CYCLES;
+    logic        early = trial.count < 0;
+    logic        own;
+    string       where;
+
+    for (int i = 0; i < 4; i++) data[8 * i +: 8] = trial_received[2 + i];
+    own = error == trial.error[0] && data == ((write || trial.error[0]) ? 32'h0 : trial.data[31:0]);
+    where = $sformatf("line %0d (delay %0d, width %0d)", trial.line, trial.count, trial.span);
+
+    if ({trial_received[0][7:6], trial_received[0][4:0]} !== {2'b00, 1'b1, write, 3'b000}
+        || trial_received[1] !== trial.address[7:0])
+      fail($sformatf("%s: response header %h %h", where, trial_received[0], trial_received[1]));
+    if (error && data !== 0) fail($sformatf("%s: error response with read data %h", where, data));
+
+    if (!write) begin
+      if (value !== reset_value)
+        fail($sformatf("%s: register %h reads %h after a read, expected its reset value %h", where,
+                       trial.address, value, reset_value));
+      if (error) begin
+        if (short) short_read_refused++;
+        else long_refused++;
+      end else if (own && !early) begin
+        if (short) short_read_before++;
+        else long_own++;
+      end else if (data == reset_value && short) begin
+        short_read_after++;
+      end else if (own) begin
+        fail($sformatf("%s: read answered with %h from before a reset that came before the request's last byte",
+                       where, data));
+      end else begin
+        fail($sformatf("%s: read returned %h, expected %s", where, data,
+                       short ? $sformatf("%h from before the reset or %h after it", trial.data[31:0], reset_value)
+                             : $sformatf("%h from before the reset or an error", trial.data[31:0])));
+      end
+    end else begin
+      if (!error && !own) fail($sformatf("%s: write answered with status %b and data %h", where, error, data));
+      if (value === written && short && written != reset_value) begin
+        if (error) short_write_refused_after++;
+        else short_write_after++;
+      end else if (value !== reset_value) begin
+        fail($sformatf("%s: register %h reads %h after the write, expected %h%s", where, trial.address, value,
+                       reset_value, short ? $sformatf(" or %h", written) : ""));
+      end else if (error) begin
+        if (short) short_write_refused++;
+        else long_refused++;
+      end else if (early) begin
+        fail($sformatf("%s: write answered without error, but register %h kept its reset value %h", where,
+                       trial.address, reset_value));
+      end else begin
+        if (short) short_write_before++;
+        else long_own++;
+      end
+    end
+    if (trace) $display("%s: error %b, data %h, read-back %h", where, error, data, value);
+  endtask
+
   task automatic step_ring_driver();
     logic stalled = 1'b0;
     while (!stalled && !finished) begin
@@ -920,8 +1024,13 @@ module lander_pucch_tb;
         end
 
         // The node counts bytes from its reset, so start in a running cycle
+        // A read-back waits out the response timeout, so that a second
+        // response to the trial would find no access open
         RING_WAIT_RUNNING: begin
-          if (ring_running) begin
+          if (ring_command.code == COMMAND_RINGBACK && ring_running
+              && ring_edge < trial_response_edge + RING_RESPONSE_TIMEOUT) begin
+            stalled = 1'b1;
+          end else if (ring_running) begin
             if (ring_received.size() != 0) fail("ring output bytes left over from an earlier access");
             ring_busy = 1'b1;
             ring_byte = 0;
@@ -943,6 +1052,10 @@ module lander_pucch_tb;
         RING_SENDING: begin
           if (!ring_running) begin
             abandon_ring_access();
+          end else if (ring_command.code != COMMAND_RINGFWD && ring_received.size() != 0) begin
+            fail($sformatf("line %0d: ring byte %h before the request's last byte", ring_command.line,
+                           ring_received[0]));
+            stalled = 1'b1;
           end else if (ring_byte == 6) begin
             ring_in_valid <= 1'b0;
             ring_waited = 0;
@@ -970,30 +1083,26 @@ module lander_pucch_tb;
 
         RING_RESPONSE: begin
           if (ring_received.size() >= 6) begin
-            // A core reset near the acknowledge may refuse the access instead
             if (ring_command.code == COMMAND_RING_CORE_RESET) begin
-              logic own = 1'b1;
-              logic refused = 1'b1;
+              trial = ring_command;
+              foreach (trial_received[i]) trial_received[i] = ring_received[i];
+              trial_response_edge = ring_edge;
+            end else if (ring_command.code == COMMAND_RINGBACK) begin
+              logic [31:0] value;
+              for (int i = 0; i < 4; i++) value[8 * i +: 8] = ring_received[2 + i];
+              if (ring_received[0] !== ring_response[0] || ring_received[1] !== ring_response[1])
+                fail($sformatf("line %0d: read-back response header %h %h, expected %h %h", ring_command.line,
+                               ring_received[0], ring_received[1], ring_response[0], ring_response[1]));
+              judge_trial(ring_command, value);
+            end else begin
               for (int i = 0; i < 6; i++) begin
-                if (ring_received[i] !== ring_response[i]) own = 1'b0;
-                if (ring_received[i] !== ring_refusal[i]) refused = 1'b0;
-              end
-              if (own) begin
-                race_own++;
-              end else if (refused) begin
-                race_refused++;
-                ring_response = ring_refusal;
-              end
-              if (trace) $display("ring cycle %0d: line %0d answered with error %b", ring_edge, ring_command.line,
-                                  ring_received[0][5]);
-            end
-            for (int i = 0; i < 6; i++) begin
-              if (ring_received[i] !== ring_response[i]) begin
-                fail($sformatf("line %0d: ring byte %0d is %h, expected %h (response %h %h %h %h %h %h)",
-                               ring_command.line, i, ring_received[i], ring_response[i], ring_received[0],
-                               ring_received[1], ring_received[2], ring_received[3], ring_received[4],
-                               ring_received[5]));
-                break;
+                if (ring_received[i] !== ring_response[i]) begin
+                  fail($sformatf("line %0d: ring byte %0d is %h, expected %h (response %h %h %h %h %h %h)",
+                                 ring_command.line, i, ring_received[i], ring_response[i], ring_received[0],
+                                 ring_received[1], ring_received[2], ring_received[3], ring_received[4],
+                                 ring_received[5]));
+                  break;
+                end
               end
             end
             close_ring_access();

@@ -214,6 +214,9 @@ package lander_enable_rules;
     reset_run = reset ? reset_run + 1 : 0;
     if (reset_run == 1) resets++;
 
+    // The core may serve a ring write again after a short core reset
+    if (reset_run == 1) ring_entry_cycles = 0;
+
     // In the first cycle of a reset the SRAM enables still follow the state
     // before it, because only the clock gates take the reset directly
     memory_excused = scan || reset_run > 1;

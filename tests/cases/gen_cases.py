@@ -607,13 +607,16 @@ def core_reset():
 
 
 # Core reset pulses near a ring access, as (delay, width) in clk_core cycles
-# from the edge at which the node takes the request's last byte. The sweep
-# moves the reset across the core's acknowledge with pulses of three and six
-# clk_ring periods. The last four end around cycle 9, in which the request
-# reaches the core. Pulses shorter than three clk_ring periods are left out,
-# because the block can then make the access after the reset.
-RING_RESET_PULSES = ([(delay, width) for width in (30, 60) for delay in range(0, 61, 3)]
-                     + [(-25, 30), (-24, 30), (-23, 30), (-44, 50)])
+# from the edge at which the node takes the request's last byte. The request
+# reaches the core in cycle 9. Pulses of three and six clk_ring periods sweep
+# across the core's acknowledge, and four more end around cycle 9. Shorter
+# pulses, which the ring side can miss, sweep from before the last byte to
+# past the acknowledge, and some end just as the request reaches the core.
+LONG_PULSES = ([(delay, width) for width in (30, 60) for delay in range(0, 61, 3)]
+               + [(-25, 30), (-24, 30), (-23, 30), (-44, 50)])
+SHORT_WIDTHS = (1, 2, 3, 5, 10, 20, 29)
+SHORT_PULSES = [(delay, width) for width in SHORT_WIDTHS
+                for delay in sorted(set(range(-6, 49, 3)) | {end - width for end in range(4, 9)})]
 
 
 def ring_core_resets(case):
@@ -624,14 +627,23 @@ def ring_core_resets(case):
         (1, model.REGISTER_USER + 5, user_entry),
         (0, model.REGISTER_LOOP_GAINS, 0),
     ]
-    for number, (delay, width) in enumerate(RING_RESET_PULSES):
+    registers = [address for _, address, _ in accesses]
+    for number, (delay, width) in enumerate(LONG_PULSES + SHORT_PULSES):
         case.ring(1, model.REGISTER_COHERENCE, 200, 0)
         case.ring(1, model.REGISTER_LOOP_GAINS, 0x63, 0)
-        write, address, data = accesses[number % len(accesses)]
+        shift = width if width < 30 else 0
+        write, address, data = accesses[(number + shift) % len(accesses)]
         case.add("RING_CORE_RESET", write, address, data, delay, width)
-        for address in (model.REGISTER_COHERENCE, model.REGISTER_LOOP_GAINS, model.REGISTER_DTX,
-                        model.REGISTER_USER + 5):
-            case.ring(0, address, 0, 0)
+        case.add("RINGBACK")
+        for other in registers:
+            if other != address:
+                case.ring(0, other, 0, 0)
+
+        # A write made after a short pulse lasts, unlike in the model
+        if write and width < 30:
+            case.add("CORE_RESET", 0)
+            case.add("IDLE", 10)
+            case.add("CORE_RESET", 1)
         case.ring(1, model.REGISTER_DTX, 500, 0)
         case.ring(0, model.REGISTER_DTX, 0, 0)
 
