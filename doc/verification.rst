@@ -513,6 +513,19 @@ every side (an upper bound of ``L * 1024 + 1`` passes). The floating-point
 model has no clamp, and is only compared with the fixed-point one at
 ``L = 0``.
 
+In the change order's own mutant draw of run 013, 28 of 30 and 18 of 20 are
+caught. Besides mutants 20, 92 and 102 of the base, mutant 5 survives: bit 8
+of ``sweep_clamp`` with its register output inverted. The register holds its
+value through a multiplexer that takes the output back, so the inverted
+output makes the held bit toggle every cycle. The lane reads the copy only in
+the cycle in which the sweep's first position is at the gains stage, eight
+cycles after the copy is taken, and after an even number of toggles the bit
+has its own value again. A core reset in between clears the stage flags, so
+the copy is not read at all. No port or stated rule can show this mutant. The
+same change made as a constant flip of bit 8 of the copy fails ``tracking``,
+``mid_slot``, ``core_reset``, ``ring_reset``, ``markers``, ``backpressure``
+and ``random``.
+
 The change order's own checks are the scan shift simulation on its netlist
 with the chain report that ``flow/eco.tcl`` writes, the reset simulation on
 its synthesized and final netlists, and the SLVT share. ``flow/eco.tcl``

@@ -132,6 +132,17 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,848
 
+   * - 013 release 1.0
+     - 6606180
+     - whole sign-off of both revisions under the release bars, PASS, own
+       scripts and the abstract comparison pass
+     - +40.6 (sign-off, both)
+     - 0
+     - +6.7 base, +6.8 change order (fast)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,821 and 11,848
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 layout of runs 007 to 009, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
