@@ -27,9 +27,10 @@ goal of the frozen RTL's outline (at most 30,957 um2) passed at 30,956.1 um2
 in both, and the ``record`` check found every main figure within 2% of
 ``runs/signoff.csv``. The reset simulation passed on the RTL and on the
 synthesized, placed and final netlists of the base, and on the synthesized
-and final netlists of the change order. Every flow timing report equalled
-that of the working build behind runs 011 and 012, so the flow repeats
-exactly at a fixed thread count.
+and final netlists of the change order. The worst slacks, mean clock
+arrivals and path slacks of every flow timing report equalled those of the
+working build behind runs 011 and 012, so the flow repeats exactly at a
+fixed thread count.
 
 .. list-table::
    :header-rows: 1
