@@ -71,3 +71,5 @@ EOF
 
 cd "$work"
 eqcheck --config job.yaml
+cd - > /dev/null
+python3 tools/equiv_report.py "$work/report.json"
