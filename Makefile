@@ -44,7 +44,7 @@ define stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: all synth floorplan place equiv early checks bench mutants ci signoff clean FORCE
+.PHONY: all synth floorplan place equiv equiv-final early checks bench mutants ci signoff clean FORCE
 all: synth
 
 # Synthesis
@@ -68,18 +68,26 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 # Layout (floorplan, place, cts, global-route, route, gds, layout-reports, views)
 include flow/flow.mk
 
-# Equivalence of the placed netlist with the RTL
+# Equivalence with the RTL, staged by synthesis's own steps
+# CI proves the placed netlist, sign-off the final one. A run passes only
+# when every compare point is proved.
 EQUIV_DIR := $(BUILD)/equiv
 
-equiv: $(EQUIV_DIR)/passed
+equiv: $(EQUIV_DIR)/placed/passed
+equiv-final: $(EQUIV_DIR)/final/passed
 
-$(STAMPS)/equiv.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
+$(STAMPS)/equiv_placed.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
 	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
 
-$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
+$(STAMPS)/equiv_final.sha: $(RTL_FILES) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
+	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
+
+$(EQUIV_DIR)/placed/passed: NETLIST = $(PLACED_NETLIST)
+$(EQUIV_DIR)/final/passed: NETLIST = $(FINAL_NETLIST)
+$(EQUIV_DIR)/%/passed: $(STAMPS)/equiv_%.sha
 	rm -f $@
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	  $(EQUIV_RUN) $(EQUIV_DIR) $(PLACED_NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
+	  $(EQUIV_RUN) $(@D) $(NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
 	touch $@
 
 # Sign-off
@@ -112,6 +120,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 .PHONY: own-checks
 own-checks: check-floorplan $(FINAL_NETLIST)
 	python3 scripts/vt_share.py $(FINAL_NETLIST)
+	$(MAKE) equiv-final
 	$(MAKE) scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) gate-rules

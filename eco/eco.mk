@@ -124,7 +124,7 @@ ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV_DIR)/passed
 
-$(ECO_EQUIV_DIR)/passed: $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py
+$(ECO_EQUIV_DIR)/passed: $(ECO_PATCHED) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py
 	rm -f $@
 	package=$(ECO_SRC)/$(RTL_PACKAGE); \
 	  sources="$$package $$(ls $(ECO_SRC)/rtl/*.sv | grep -v -x $$package)"; \
@@ -176,7 +176,7 @@ eco-reset-sim: $(SIM_CELLS) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST)
 	  $(SIM_BENCH) $(ECO_DIR)/sim/reset_$(basename $(notdir $(netlist))).log "RESET PASS" reset_x_tb \
 	    $(SIM_CELLS) $(SRAM_MODELS) $(netlist) tb/reset_x_tb.sv &&) true
 
-eco-checks: eco-scan-sim eco-reset-sim
+eco-checks: eco-equiv eco-scan-sim eco-reset-sim
 	python3 scripts/vt_share.py $(ECO_NETLIST)
 
 # The change order's bench, on the patched sources alone, for CI
