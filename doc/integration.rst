@@ -219,13 +219,23 @@ Other M9 offsets have not been analysed.
 
 The figures are from the ``ir`` items and ``power_mw`` figures of
 ``build/signoff/full/report.json`` and ``build/eco/signoff/full/report.json``
-(run 013). They rest on the SRAMs' assumed power (2 mW per
-``fakeram_256x64``, 0.5 mW per ``fakeram7_64x28``) and their typical-only
-views, so they are estimates. This drop is the block's own, from the
-crossings to its cells. The drop of the chip's M9 straps, bumps and package
-up to the crossings adds to it. For example, if the chip holds each rail to
-3% in all, its own share at the crossings is 0.94% on ``VDD`` and 1.20% on
-``VSS``.
+(run 013). They rest on the SRAMs' typical-only views, so they are estimates.
+
+The sign-off command takes each SRAM's power from its view at the workload's
+activity and adds the specification's figure (2 mW per ``fakeram_256x64``,
+0.5 mW per ``fakeram7_64x28``) to every instance. Of the 45.2 mW in the SRAMs,
+28.2 mW are the views' own (26.9 mW internal and 1.3 mW leakage, from
+``build/signoff/full/power/instances.tsv``) and 17.0 mW the added figures.
+Each ``fakeram_256x64`` is therefore analysed at about 4.8 mW and each
+``fakeram7_64x28`` at about 3.3 mW, rather than at the specification's 2 mW
+and 0.5 mW alone. Static drop grows with every current in the grid, so the
+drop figures above are pessimistic for the specification's macro power. No
+run has analysed the drop with the specification's figures alone.
+
+This drop is the block's own, from the crossings to its cells. The drop of
+the chip's M9 straps, bumps and package up to the crossings adds to it. For
+example, if the chip holds each rail to 3% in all, its own share at the
+crossings is 0.94% on ``VDD`` and 1.20% on ``VSS``.
 
 Clocks
 ------
@@ -407,6 +417,11 @@ The chip must keep these rules:
   sent while any node's ring domain is in reset. A packet that was in flight
   must be sent again, and a write that was in the bridge may or may not have
   been made.
+- A core reset that may meet a ring access is held low for at least four
+  ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), so that the
+  access is never made after it (see the interface, Core reset during a ring
+  access). A shorter pulse is legal, but a write in the bridge can then be
+  made before the reset and again after it.
 - ``scan_mode`` and ``scan_en`` are held low in functional operation.
 
 What the ports show:
@@ -561,17 +576,18 @@ that touches an SRAM, it is an estimate.
 Flat chip timing
 ~~~~~~~~~~~~~~~~
 
-Flat timing of ASAP7 blocks with these tools has read hold inside a block 4
-to 6 ps worse than the block alone. No flat chip run has been made with this
-block, so the chip team should expect its worst hold inside a copy at about
-the block's figure less 6 ps:
+No flat chip run has been made with this block, and no run of this project
+has measured how flat timing reads hold inside it. As a budget for the chip,
+we assume that flat timing reads hold inside a copy up to 6 ps worse than the
+block alone, as has been reported for other ASAP7 blocks with these tools. On
+that assumption the chip can expect:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner, both modes
      - Block alone, base (change order)
-     - What the chip may assume flat
+     - Assumed flat budget
    * - SS
      - +20.0 ps (+20.0 ps)
      - +14.0 ps
@@ -583,7 +599,7 @@ the block's figure less 6 ps:
      - +0.7 ps
 
 A flat reading at FF below about +0.7 ps inside the block is more than this
-effect explains and should be reported back. The timing views were written
+assumption allows and should be reported back. The timing views were written
 from constraints without ``set_driving_cell``, so the clock pin's driver is
 not counted into every arc. They leave out the exceptions that use
 ``-through`` or ``-to`` (the bounds between ``clk_core`` and ``clk_ring``),

@@ -194,9 +194,10 @@ Requests that meet
        and a write lasts if it was made after the reset.
        A response with an error status carries read data zero and says
        nothing of a write, which may have been made before or after the
-       reset or not at all. When ``rst_core_n`` stays low for at least 30
-       ``clk_core`` cycles (three ``clk_ring`` periods), the ring side always
-       sees the reset, and the access is never made after it: the response
+       reset or not at all. When ``rst_core_n`` stays low for at least four
+       ``clk_ring`` periods (40 ns, which is 40 ``clk_core`` cycles at
+       1.0 GHz), the ring side always sees the reset, and the access is never
+       made after it (see Core reset during a ring access): the response
        then carries the access's own result only if the core acknowledged it
        before the reset reached the ring side, and an error otherwise. The
        next request after the response is served normally, so software
@@ -267,6 +268,45 @@ cycle when it sees the request, holds the read data and status with the
 acknowledge, and drops the acknowledge when the request falls. The node sends
 its response after the acknowledge has fallen again. A response normally
 arrives within 8 ``clk_ring`` cycles of the request's last byte.
+
+Core reset during a ring access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ring side learns of a core reset through a two-flop synchronizer on
+``clk_ring``, and drops a request that the core has not yet acknowledged at
+the edge after the synchronizer shows the reset. The core samples the request
+again one ``clk_core`` cycle after it leaves reset. For the access never to be
+made after the reset, the dropped request must reach the core's synchronizer
+before that first sample.
+
+With the core's internal reset rising at ``t``, the ring side drops the
+request by ``t + d1 + 3 Tr``. One ring period is lost to phase, two go to the
+synchronizer and the drop comes at the third edge. The low request reaches
+the core by ``d2`` later. Here ``Tr`` is the ``clk_ring`` period, and ``d1``
+and ``d2`` are the two crossing bounds of 1 ns each in the constraints. A
+pulse of length ``P`` on ``rst_core_n`` holds the internal reset for at least
+``P - Tc``, since the pin is sampled on ``clk_core``, and the first sample of
+the request comes one ``Tc`` after release, so no earlier than ``t + P``.
+The rule therefore needs ``P > 3 Tr + d1 + d2`` plus the synchronizer's setup
+time. We require ``P`` of at least ``4 Tr``, which leaves
+``Tr - d1 - d2``, about 8 ns, at any core clock period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_core`` period
+     - Shortest long pulse
+   * - 1.0 ns (1.0 GHz)
+     - 40 cycles
+   * - 0.909 ns (1.1 GHz)
+     - 44 cycles
+
+A pulse of three ring periods is not enough. At a 0.909 ns core period, a
+reset rising 0.3 ns after a ``clk_ring`` edge and held 30 cycles is seen by
+the ring side at 20 ns, which drops the request at 30 ns, while the core
+leaves reset at 27.6 ns, samples the request at 28.5 ns and makes the access
+at 30.3 ns. At 1.0 ns the same pulse leaves only about 1 ns, which the two
+crossing bounds can use up in silicon.
 
 Register map
 ------------

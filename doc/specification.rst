@@ -678,7 +678,10 @@ whose straps are the block's supply pins. The chip is taken to feed that mesh
 from M9 straps at a 25 um pitch, and sign-off feeds the grid at their
 crossings with the M8 straps. Each macro's M4 supply pins are crossed by M5
 straps. Static drop is held to 3% per rail, with 2 mW per ``fakeram_256x64``
-and 0.5 mW per ``fakeram7_64x28``.
+and 0.5 mW per ``fakeram7_64x28``. Sign-off adds these figures to the power
+that each macro's own view gives at the workload's activity, so the drop is
+analysed at about 4.8 mW and 3.3 mW a macro, which is pessimistic (see the
+integration notes, Power).
 
 Timing budgets
 --------------
