@@ -15,16 +15,17 @@ module lander_bridge_core (
   logic respond;
   logic armed;
 
+  // The request synchronizer has no reset. A request that is still up when
+  // the core leaves reset keeps armed low until it falls, so it is answered
+  // with an error and never served again with data that the ring node may
+  // already have replaced by its response.
   lander_sync_bit request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(1'b0),
     .d(request),
     .q(request_seen)
   );
 
-  // The request synchronizer restarts from zero with the core, so armed is
-  // set in the first cycle after reset, and a request that is still up when
-  // the core leaves reset is served once the synchronizer passes it.
   assign respond = request_seen && !acknowledge;
   assign access = respond && armed;
 
