@@ -1,7 +1,7 @@
 diff -ruN a/model/lander_model.py b/model/lander_model.py
 --- a/model/lander_model.py
 +++ b/model/lander_model.py
-@@ -87,6 +87,7 @@
+@@ -88,6 +88,7 @@
      dtx: int = 64
      kp: int = 2
      ki: int = 5
@@ -9,7 +9,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
  
  
  @dataclasses.dataclass(frozen=True)
-@@ -196,6 +197,20 @@
+@@ -197,6 +198,20 @@
      return sat(18, (product[1] * tables.NCO_COS[k2] - product[0] * tables.NCO_SIN[k2]) >> 12)
  
  
@@ -30,7 +30,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
  def track_user(rows, entry, settings, state):
      """Run the lane over one format 1 user's rows.
  
-@@ -221,10 +236,7 @@
+@@ -222,10 +237,7 @@
  
          if m % 2 == 0 and m >= 2:
              error = loop_error(discriminator(previous, zc), freq)
@@ -42,7 +42,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
  
          if m % 2 == 0:
              previous = zc
-@@ -365,7 +377,11 @@
+@@ -366,7 +378,11 @@
  REGISTER_RESERVED = 0x0B
  REGISTER_USER = 0x40
  
@@ -55,7 +55,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
  
  SWEEP_START = 24
  SWEEP_CYCLES = 896
-@@ -460,6 +476,7 @@
+@@ -477,6 +493,7 @@
          self.coherence = 128
          self.dtx = 64
          self.loop_gains = 0x52
@@ -63,7 +63,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
          self.status = 0
          self.report_drops = 0
          self.beat_drops = 0
-@@ -496,7 +513,7 @@
+@@ -513,7 +530,7 @@
  
      def settings(self):
          return Settings(coherence=self.coherence, dtx=self.dtx, kp=self.loop_gains & 0xF,
@@ -72,7 +72,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
  
      def note(self, kind, argument=None):
          self.events.append((self.cycle, kind, argument))
-@@ -539,7 +556,7 @@
+@@ -556,7 +573,7 @@
              REGISTER_COHERENCE: self.coherence,
              REGISTER_DTX: self.dtx,
              REGISTER_LOOP_GAINS: self.loop_gains,
@@ -81,7 +81,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
          }
          if address not in readable:
              return 1, 0
-@@ -559,6 +576,8 @@
+@@ -576,6 +593,8 @@
              self.dtx = data & 0xFFFF
          elif address == REGISTER_LOOP_GAINS:
              self.loop_gains = data & 0xFF
@@ -90,7 +90,7 @@ diff -ruN a/model/lander_model.py b/model/lander_model.py
          return 0, 0
  
      # Report path
-@@ -759,7 +778,7 @@
+@@ -776,7 +795,7 @@
      REGISTER_BEAT_DROPS: ("beat_drops",),
      REGISTER_SLOT_COUNT: ("slot_count",),
  }
@@ -162,7 +162,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      case.add("END", 1200)
      return case
  
-@@ -625,6 +671,13 @@
+@@ -698,6 +744,13 @@
      case.slot(case.transmissions(users))
      case.add("WAIT")
      case.ring(0, model.REGISTER_SLOT_COUNT, 0, 0)

@@ -376,6 +376,22 @@ GROUP_CYCLES = 112
 MARKER_PUSH = 951
 QUEUE_DEPTH = 16
 
+# Pipeline windows of the SRAM enables and clock gates, in cycles from the
+# last-RE handshake T, from an RE beat (WRITE_REACH) or in report words
+# (QUEUE_WORDS), as the specification gives them in "Slot timing", "Report
+# path" and "Memory enables and clock gates". Every case file carries this
+# table, and the testbench judges the RTL by the case's copy.
+PIPELINE_WINDOWS = {
+    "READ_START": SWEEP_START,
+    "GROUP_CYCLES": GROUP_CYCLES,
+    "GROUP_READS": 112,
+    "SWEEP_GROUPS": SWEEP_CYCLES // GROUP_CYCLES,
+    "CONTEXT_FIRST": 25,
+    "CONTEXT_LAST": 951,
+    "WRITE_REACH": 18,
+    "QUEUE_WORDS": QUEUE_DEPTH + 1,
+}
+
 
 class CaseError(Exception):
     """A case that the block cannot run as written, or whose outcome is not fixed."""
@@ -876,7 +892,7 @@ class Bench:
 
     def run(self, commands):
         block = self.block
-        lines = []
+        lines = [f"WINDOW {name} {value}" for name, value in PIPELINE_WINDOWS.items()]
         expects = []
         rings = []
         spacings = {}
@@ -1109,6 +1125,10 @@ def parse_case(text):
         elif name == "SPACING":
             commands.append(("SPACING", int(arguments[0])))
         elif name == "EXPECT":
+            continue
+        elif name == "WINDOW":
+            if len(arguments) != 2 or arguments[0] not in PIPELINE_WINDOWS or not arguments[1].isdigit():
+                raise CaseError(f"bad window line '{line}'")
             continue
         else:
             raise CaseError(f"unknown command {name}")

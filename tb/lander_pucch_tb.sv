@@ -26,7 +26,13 @@ module lander_pucch_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RING_RESPONSE_TIMEOUT = 64;
   localparam int RING_RESET_LEAD = 50;
-  localparam int LONG_PULSE_CYCLES = 30;
+
+  // A core reset that stays low this long always reaches the ring side of
+  // the bridge before the core can sample the request again, at any core
+  // period. The ring side drops the request within three ring periods of the
+  // reset (phase and its synchronizer), and the fourth covers both 1 ns
+  // crossing bounds.
+  localparam int LONG_PULSE_RING_PERIODS = 4;
 
   typedef struct packed {
     int          code;
@@ -152,6 +158,7 @@ module lander_pucch_tb;
 
   // Clocks
   real  period_ns = 1.0;
+  int   long_pulse_cycles = 0;
   real  core_rise_ns = -1.0;
   real  ring_rise_ns = -1.0;
   int   core_edge = 0;
@@ -166,10 +173,13 @@ module lander_pucch_tb;
 
   // A domain runs in cycle c when its reset input was high at edge c - 1,
   // which is what the two-flop synchronizer lets through.
+  // Edges are timed from zero rather than from the previous edge, because
+  // half of a period such as 0.909 ns rounds up to the picosecond and the
+  // clock would run at 0.910 ns.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      #((core_edge + 0.5) * period_ns - $realtime);
       core_edge++;
       core_running = core_reset_at_previous_edge;
       core_reset_at_previous_edge = rst_core_n;
@@ -177,7 +187,7 @@ module lander_pucch_tb;
       lander_enable_rules::start_cycle(core_edge, !core_running, scan_mode || scan_mode_edge == core_edge);
       core_rise_ns = $realtime;
       clk_core = 1'b1;
-      #(period_ns / 2.0);
+      #(core_edge * period_ns - $realtime);
       clk_core = 1'b0;
     end
   end
@@ -203,6 +213,14 @@ module lander_pucch_tb;
       if (text[i] == "#") return text.substr(0, i - 1);
     end
     return text;
+  endfunction
+
+  function automatic bit is_decimal(input string text);
+    if (text.len() == 0) return 1'b0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text[i] < "0" || text[i] > "9") return 1'b0;
+    end
+    return 1'b1;
   endfunction
 
   function automatic int count_words(input string text);
@@ -237,6 +255,8 @@ module lander_pucch_tb;
     logic [63:0] hex_e;
     string       text;
     string       keyword;
+    string       window_name;
+    string       window_value;
     int          words;
     command_t    command;
     command_t    trial = '0;
@@ -258,6 +278,20 @@ module lander_pucch_tb;
                        trial.line));
       command = '0;
       command.line = line_number;
+
+      // Pipeline windows of the enable rules, ahead of every command
+      if (keyword == "WINDOW") begin
+        items = $sscanf(text, "%s %s %s", keyword, window_name, window_value);
+        if (items != 3 || words != 3 || !is_decimal(window_value))
+          fail($sformatf("%s line %0d: WINDOW takes a name and a decimal cycle count", path, line_number));
+        if (commands.size() != 0 || expectations.size() != 0 || holds.size() != 0 || spacings.size() != 0)
+          fail($sformatf("%s line %0d: WINDOW after the first command", path, line_number));
+        if (lander_enable_rules::window_given.exists(window_name))
+          fail($sformatf("%s line %0d: window %s given twice", path, line_number, window_name));
+        if (!lander_enable_rules::set_window(window_name, window_value.atoi()))
+          fail($sformatf("%s line %0d: unknown window %s", path, line_number, window_name));
+        continue;
+      end
 
       if (keyword == "SLOT") begin
         items = $sscanf(text, "%s %h", keyword, hex_a);
@@ -411,6 +445,9 @@ module lander_pucch_tb;
     $fclose(fd);
 
     if (!ended) fail($sformatf("%s has no END", path));
+    if (lander_enable_rules::window_fault() != "")
+      fail($sformatf("%s: %s, so the enable rules cannot be judged", path, lander_enable_rules::window_fault()));
+    $display("pipeline windows: %s", lander_enable_rules::window_text());
 
     // Three times the case's own length, plus the opening resets
     watchdog_cycles = 3 * estimate + int'((RESET_CYCLES + 4) * RING_PERIOD_NS / period_ns) + 1000;
@@ -475,6 +512,11 @@ module lander_pucch_tb;
     trace = $test$plusargs("trace");
     if (!$value$plusargs("case_path=%s", case_path)) case_path = {"tests/cases/", case_name, ".case"};
     read_case(case_path);
+
+    // The 1 fs allowance keeps 40 cycles of 1.0 ns from rounding up to 41
+    long_pulse_cycles = int'($ceil(LONG_PULSE_RING_PERIODS * RING_PERIOD_NS / period_ns - 1.0e-6));
+    $display("clk_core period %.4f ns: a core reset of %0d cycles or more (%0d clk_ring periods) is long",
+             period_ns, long_pulse_cycles, LONG_PULSE_RING_PERIODS);
 
     // The core leaves reset only after the ring side of the bridge has been
     // reset, so that the core never samples an unknown request at power-up.
@@ -570,8 +612,8 @@ module lander_pucch_tb;
 
     if (!lander_enable_rules::finish()) return;
     if (long_own + long_refused > 0)
-      $display("core reset of 30 cycles or more near a ring access: %0d own responses, %0d error responses",
-               long_own, long_refused);
+      $display("core reset of %0d cycles or more near a ring access: %0d own responses, %0d error responses",
+               long_pulse_cycles, long_own, long_refused);
     if (short_read_before + short_read_after + short_read_refused > 0)
       $display("shorter core reset near a ring read: %0d read before the reset, %0d after it, %0d error responses",
                short_read_before, short_read_after, short_read_refused);
@@ -944,7 +986,7 @@ module lander_pucch_tb;
   // A RING_CORE_RESET is judged with its read-back. A read leaves the
   // register at its reset value, and so does a write made before the reset.
   // A write made after it lasts, which only a pulse shorter than
-  // LONG_PULSE_CYCLES allows. A reset that falls before the request's last
+  // long_pulse_cycles allows. A reset that falls before the request's last
   // byte leaves no access before it.
   task automatic judge_trial(input command_t back, input logic [31:0] value);
     logic [31:0] reset_value = back.word[31:0];
@@ -952,7 +994,7 @@ module lander_pucch_tb;
     logic [31:0] data;
     logic        write = trial.mark[0];
     logic        error = trial_received[0][5];
-    logic        short = trial.span < LONG_PULSE_CYCLES;
+    logic        short = trial.span < long_pulse_cycles;
     logic        early = trial.count < 0;
     logic        own;
     string       where;
@@ -991,9 +1033,12 @@ module lander_pucch_tb;
       if (value === written && short && written != reset_value) begin
         if (error) short_write_refused_after++;
         else short_write_after++;
+      end else if (value !== reset_value && !short) begin
+        fail($sformatf("%s: write made after a long core reset, register %h reads %h, expected its reset value %h",
+                       where, trial.address, value, reset_value));
       end else if (value !== reset_value) begin
-        fail($sformatf("%s: register %h reads %h after the write, expected %h%s", where, trial.address, value,
-                       reset_value, short ? $sformatf(" or %h", written) : ""));
+        fail($sformatf("%s: register %h reads %h after the write, expected %h or %h", where, trial.address, value,
+                       reset_value, written));
       end else if (error) begin
         if (short) short_write_refused++;
         else long_refused++;

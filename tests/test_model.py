@@ -326,6 +326,21 @@ def test_case_check_reports_a_wrong_expectation(tmp_path):
     assert len(model.check_case(bad)) == 1
 
 
+def test_case_check_reports_a_wrong_window(tmp_path):
+    text = (gen_cases.CASES_DIR / "ring_reset.case").read_text()
+    reach = model.PIPELINE_WINDOWS["WRITE_REACH"]
+    line = f"WINDOW WRITE_REACH {reach}\n"
+    assert text.splitlines()[1:len(model.PIPELINE_WINDOWS) + 1] == [
+        f"WINDOW {name} {value}" for name, value in model.PIPELINE_WINDOWS.items()]
+    bad = tmp_path / "bad.case"
+    bad.write_text(text.replace(line, f"WINDOW WRITE_REACH {reach + 1}\n"))
+    assert len(model.check_case(bad)) == 1
+    for wrong in (f"WINDOW WRITE_REACH {reach}x\n", f"WINDOW WRITE_BACK {reach}\n", "WINDOW WRITE_REACH\n"):
+        bad.write_text(text.replace(line, wrong))
+        with pytest.raises(CaseError, match="bad window line"):
+            model.check_case(bad)
+
+
 # Cycle model
 
 def slot_commands(entries, slot_number, rng):

@@ -7,16 +7,23 @@
 package lander_enable_rules;
 
   localparam int BUFFER_SRAMS = 8;
+  localparam int BANK_SRAMS = 4;
   localparam int STATE_SRAMS = 2;
-  localparam int READ_START = 24;
-  localparam int GROUP_CYCLES = 112;
-  localparam int GROUP_READS = 112;
-  localparam int SWEEP_GROUPS = 8;
-  localparam int CONTEXT_FIRST = 25;
-  localparam int CONTEXT_LAST = 951;
-  localparam int WRITE_REACH = 18;
-  localparam int QUEUE_WORDS = 17;
   localparam int NEVER = 32'h7fff_ffff;
+
+  // Pipeline windows, which the bench takes from the case file
+  localparam int WINDOWS = 8;
+  localparam string WINDOW_NAMES[WINDOWS] = '{"READ_START", "GROUP_CYCLES", "GROUP_READS", "SWEEP_GROUPS",
+                                              "CONTEXT_FIRST", "CONTEXT_LAST", "WRITE_REACH", "QUEUE_WORDS"};
+  int    read_start;
+  int    group_cycles;
+  int    group_reads;
+  int    sweep_groups;
+  int    context_first;
+  int    context_last;
+  int    write_reach;
+  int    queue_words;
+  bit    window_given[string];
 
   localparam int KIND_CONTEXT = 0;
   localparam int KIND_DESPREADER = 1;
@@ -147,9 +154,44 @@ package lander_enable_rules;
     return gate_kind.size() - 1;
   endfunction
 
-  // Every instance must have been found before anything is judged
+  // Windows
+  function automatic bit set_window(input string name, input int value);
+    case (name)
+      "READ_START": read_start = value;
+      "GROUP_CYCLES": group_cycles = value;
+      "GROUP_READS": group_reads = value;
+      "SWEEP_GROUPS": sweep_groups = value;
+      "CONTEXT_FIRST": context_first = value;
+      "CONTEXT_LAST": context_last = value;
+      "WRITE_REACH": write_reach = value;
+      "QUEUE_WORDS": queue_words = value;
+      default: return 1'b0;
+    endcase
+    window_given[name] = 1'b1;
+    return 1'b1;
+  endfunction
+
+  function automatic string window_fault();
+    foreach (WINDOW_NAMES[i]) begin
+      if (!window_given.exists(WINDOW_NAMES[i])) return {"no window ", WINDOW_NAMES[i]};
+    end
+    if (group_cycles < 1 || sweep_groups < 1 || sweep_groups % BANK_SRAMS != 0)
+      return $sformatf("GROUP_CYCLES %0d and SWEEP_GROUPS %0d make no sweep", group_cycles, sweep_groups);
+    if (context_first > context_last)
+      return $sformatf("CONTEXT_FIRST %0d comes after CONTEXT_LAST %0d", context_first, context_last);
+    return "";
+  endfunction
+
+  function automatic string window_text();
+    return $sformatf("READ_START %0d, GROUP_CYCLES %0d, GROUP_READS %0d, SWEEP_GROUPS %0d, CONTEXT_FIRST %0d, CONTEXT_LAST %0d, WRITE_REACH %0d, QUEUE_WORDS %0d",
+                     read_start, group_cycles, group_reads, sweep_groups, context_first, context_last, write_reach,
+                     queue_words);
+  endfunction
+
+  // Every instance and window must be known before anything is judged
   function automatic void check_instances();
     int found[KINDS] = '{0, 0, 0, 0};
+    if (window_fault() != "") fail({"pipeline windows: ", window_fault(), ", so no enable rule can be judged"});
     foreach (gate_kind[i]) found[gate_kind[i]]++;
     if (buffer_ids != BUFFER_SRAMS || state_ids != STATE_SRAMS)
       fail($sformatf("found %0d buffer SRAMs and %0d state SRAMs, expected 8 and 2", buffer_ids, state_ids));
@@ -169,12 +211,12 @@ package lander_enable_rules;
   endfunction
 
   function automatic bit in_context_window();
-    return sweep_at(CONTEXT_FIRST, CONTEXT_LAST) >= 0;
+    return sweep_at(context_first, context_last) >= 0;
   endfunction
 
   function automatic bit beat_reaches(input int bank);
     foreach (beat_cycle[i]) begin
-      if (cycle > beat_cycle[i] && cycle <= beat_cycle[i] + WRITE_REACH && (bank < 0 || beat_bank[i] == bank))
+      if (cycle > beat_cycle[i] && cycle <= beat_cycle[i] + write_reach && (bank < 0 || beat_bank[i] == bank))
         return 1'b1;
     end
     return 1'b0;
@@ -192,12 +234,12 @@ package lander_enable_rules;
     int expected;
     int last_read;
     foreach (sweep_start[s]) begin
-      last_read = sweep_start[s] + READ_START + SWEEP_GROUPS * GROUP_CYCLES - 1;
+      last_read = sweep_start[s] + read_start + sweep_groups * group_cycles - 1;
       if (sweep_counted[s] || cycle <= last_read + 1) continue;
       sweep_counted[s] = 1'b1;
       if (sweep_stop[s] <= last_read) continue;
       for (int m = 0; m < BUFFER_SRAMS; m++) begin
-        expected = m / 4 == sweep_bank[s] ? 2 * GROUP_READS : 0;
+        expected = m / BANK_SRAMS == sweep_bank[s] ? sweep_groups / BANK_SRAMS * group_reads : 0;
         if (sweep_reads[8 * s + m] != expected)
           fail($sformatf("buffer SRAM %0d was read in %0d cycles of the sweep from T = %0d, expected %0d",
                          m, sweep_reads[8 * s + m], sweep_start[s], expected));
@@ -240,7 +282,7 @@ package lander_enable_rules;
       slot_open = 1'b0;
       if (reset) next_bank = 0;
     end
-    while (beat_cycle.size() > 0 && beat_cycle[0] + WRITE_REACH < cycle) begin
+    while (beat_cycle.size() > 0 && beat_cycle[0] + write_reach < cycle) begin
       void'(beat_cycle.pop_front());
       void'(beat_bank.pop_front());
     end
@@ -267,7 +309,7 @@ package lander_enable_rules;
     sweep_stop.push_back(NEVER);
     sweep_counted.push_back(1'b0);
     for (int m = 0; m < BUFFER_SRAMS; m++) sweep_reads.push_back(0);
-    queue_start.push_back(number + CONTEXT_FIRST);
+    queue_start.push_back(number + context_first);
     queue_stop.push_back(NEVER);
     slot_open = 1'b0;
   endfunction
@@ -314,18 +356,19 @@ package lander_enable_rules;
     if (enable !== 1'b1 || $isunknown(write))
       fail($sformatf("buffer SRAM %0d chip enable %b, write enable %b", index, enable, write));
     if (write) begin
-      if (!beat_reaches(index / 4))
+      if (!beat_reaches(index / BANK_SRAMS))
         fail($sformatf("buffer SRAM %0d written with no RE beat of an open slot of its bank in the %0d cycles before",
-                       index, WRITE_REACH));
+                       index, write_reach));
       buffer_writes++;
       return;
     end
-    s = sweep_at(READ_START, READ_START + SWEEP_GROUPS * GROUP_CYCLES - 1);
+    s = sweep_at(read_start, read_start + sweep_groups * group_cycles - 1);
     if (s < 0) fail($sformatf("buffer SRAM %0d read outside every sweep's read window", index));
-    group = (cycle - sweep_start[s] - READ_START) / GROUP_CYCLES;
-    if (index != 4 * sweep_bank[s] + group % 4)
+    group = (cycle - sweep_start[s] - read_start) / group_cycles;
+    if (index != BANK_SRAMS * sweep_bank[s] + group % BANK_SRAMS)
       fail($sformatf("buffer SRAM %0d read at T + %0d of the sweep of bank %0d, in the window of group %0d (SRAM %0d)",
-                     index, cycle - sweep_start[s], sweep_bank[s], group, 4 * sweep_bank[s] + group % 4));
+                     index, cycle - sweep_start[s], sweep_bank[s], group,
+                     BANK_SRAMS * sweep_bank[s] + group % BANK_SRAMS));
     sweep_reads[8 * s + index]++;
     buffer_reads++;
   endfunction
@@ -349,11 +392,13 @@ package lander_enable_rules;
     if (enable === 1'b0) return;
     if (enable !== 1'b1 || $isunknown(write) || $isunknown(address))
       fail($sformatf("state SRAM %0d chip enable %b, write enable %b, address %h", index, enable, write, address));
-    if (!in_context_window()) fail($sformatf("state SRAM %0d enabled outside T + 25 to T + 951 of every sweep", index));
+    if (!in_context_window())
+      fail($sformatf("state SRAM %0d enabled outside T + %0d to T + %0d of every sweep", index, context_first,
+                     context_last));
 
     // At most one read and one write of each user per sweep
     foreach (sweep_start[s]) begin
-      if (cycle >= sweep_start[s] + CONTEXT_FIRST) started++;
+      if (cycle >= sweep_start[s] + context_first) started++;
     end
     if (write) state_writes[index][address]++;
     else state_reads[index][address]++;
@@ -377,15 +422,15 @@ package lander_enable_rules;
       KIND_CONTEXT: begin
         wanted = in_context_window();
         if (enable != wanted)
-          fail($sformatf("%s context gate enable %b, %s T + 25 to T + 951 of a sweep",
+          fail($sformatf("%s context gate enable %b, %s T + %0d to T + %0d of a sweep",
                          index == 0 ? string'("lane") : string'("detector"), enable,
-                         wanted ? string'("inside") : string'("outside")));
+                         wanted ? string'("inside") : string'("outside"), context_first, context_last));
         if (enable) context_cycles++;
       end
       KIND_DESPREADER: begin
         if (enable && !beat_reaches(-1))
           fail($sformatf("despreader clock gate %s open with no RE beat of an open slot in the %0d cycles before",
-                         gate_name[id], WRITE_REACH));
+                         gate_name[id], write_reach));
       end
       KIND_ENTRY: begin
         if (enable) begin
@@ -400,7 +445,8 @@ package lander_enable_rules;
       default: begin
         if (enable) begin
           if (!in_queue_window())
-            fail($sformatf("report queue entry %0d clock gate open outside T + 25 to the marker of every slot", index));
+            fail($sformatf("report queue entry %0d clock gate open outside T + %0d to the marker of every slot", index,
+                           context_first));
           queue_cycles++;
         end
       end
@@ -413,7 +459,7 @@ package lander_enable_rules;
     if (!judged) fail("the opening reset was never seen, so no enable rule was checked");
     if (buffer_writes > 4 * blocks)
       fail($sformatf("%0d buffer writes for %0d RE blocks, at most 4 each", buffer_writes, blocks));
-    if (queue_cycles > words + QUEUE_WORDS * resets)
+    if (queue_cycles > words + queue_words * resets)
       fail($sformatf("report queue gates open in %0d cycles for %0d words and %0d core resets", queue_cycles,
                      words, resets));
     if (!failed && gate_kind.size() == 0)

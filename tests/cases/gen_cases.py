@@ -607,16 +607,24 @@ def core_reset():
 
 
 # Core reset pulses near a ring access, as (delay, width) in clk_core cycles
-# from the edge at which the node takes the request's last byte. The request
-# reaches the core in cycle 9. Pulses of three and six clk_ring periods sweep
-# across the core's acknowledge, and four more end around cycle 9. Shorter
+# from the edge at which the node takes the request's last byte. The ring side
+# raises the request at that edge, and the core makes the access two cycles
+# later. Pulses of four and six clk_ring periods sweep across the core's
+# acknowledge, and four more end just after the request is raised. Shorter
 # pulses, which the ring side can miss, sweep from before the last byte to
-# past the acknowledge, and some end just as the request reaches the core.
-LONG_PULSES = ([(delay, width) for width in (30, 60) for delay in range(0, 61, 3)]
-               + [(-25, 30), (-24, 30), (-23, 30), (-44, 50)])
-SHORT_WIDTHS = (1, 2, 3, 5, 10, 20, 29)
+# past the acknowledge, and some end just after the request is raised. Widths
+# 30 to 39 are short at 1.0 GHz, 30 being the long width of the earlier rule
+# in clk_core cycles. The last pulses start as the request is raised, before
+# the core has seen it, which leaves the ring side least time to see the reset.
+# Their widths include 44 and 45, either side of four clk_ring periods at a
+# 0.909 ns core clock.
+LONG_WIDTH = 40
+LONG_PULSES = ([(delay, width) for width in (LONG_WIDTH, 60) for delay in range(0, 61, 3)]
+               + [(-35, 40), (-34, 40), (-33, 40), (-44, 50)])
+SHORT_WIDTHS = (1, 2, 3, 5, 10, 20, 29, 30, 33, 36, 39)
 SHORT_PULSES = [(delay, width) for width in SHORT_WIDTHS
                 for delay in sorted(set(range(-6, 49, 3)) | {end - width for end in range(4, 9)})]
+RAISE_PULSES = [(delay, width) for width in (30, 33, 36, 39, LONG_WIDTH, 44, 45, 60) for delay in (-2, -1)]
 
 
 def ring_core_resets(case):
@@ -628,19 +636,29 @@ def ring_core_resets(case):
         (0, model.REGISTER_LOOP_GAINS, 0),
     ]
     registers = [address for _, address, _ in accesses]
+    trials = []
     for number, (delay, width) in enumerate(LONG_PULSES + SHORT_PULSES):
+        shift = width if width < LONG_WIDTH else 0
+        trials.append((delay, width, accesses[(number + shift) % len(accesses)]))
+
+    # Only a write shows an access made after the reset, since the ring side
+    # answers it with an error
+    writes = [access for access in accesses if access[0]]
+    trials += [(delay, width, access) for delay, width in RAISE_PULSES for access in writes]
+
+    for delay, width, (write, address, data) in trials:
         case.ring(1, model.REGISTER_COHERENCE, 200, 0)
         case.ring(1, model.REGISTER_LOOP_GAINS, 0x63, 0)
-        shift = width if width < 30 else 0
-        write, address, data = accesses[(number + shift) % len(accesses)]
         case.add("RING_CORE_RESET", write, address, data, delay, width)
         case.add("RINGBACK")
         for other in registers:
             if other != address:
                 case.ring(0, other, 0, 0)
 
-        # A write made after a short pulse lasts, unlike in the model
-        if write and width < 30:
+        # A write made after a short pulse lasts, unlike in the model. We
+        # reset after every write, long pulses included, because a pulse that
+        # is long at 1.0 GHz can be short at a faster core clock.
+        if write:
             case.add("CORE_RESET", 0)
             case.add("IDLE", 10)
             case.add("CORE_RESET", 1)
