@@ -186,22 +186,22 @@ Requests that meet
    * - Core reset while a ring access is in the bridge, from the request's
        last byte until its response, at any offset from the core's
        acknowledge
-     - The access gets exactly one response. The core can make it before the
-       reset, after it, both or not at all. A write made before the reset is
-       cleared by it, so the registers end as after one write made after the
-       reset, or none. A response without error means the access was made: a
-       read returns the register's value before the reset or its reset value,
-       and a write lasts if it was made after the reset.
-       A response with an error status carries read data zero and says
-       nothing of a write, which may have been made before or after the
-       reset or not at all. When ``rst_core_n`` stays low for at least four
-       ``clk_ring`` periods (40 ns, which is 40 ``clk_core`` cycles at
-       1.0 GHz), the ring side always sees the reset, and the access is never
-       made after it (see Core reset during a ring access): the response
-       then carries the access's own result only if the core acknowledged it
-       before the reset reached the ring side, and an error otherwise. The
-       next request after the response is served normally, so software
-       repeats an access that got an error.
+     - The access gets exactly one response and is made at most once: before
+       the reset, or after it only if its request reaches the core after the
+       reset has ended. A request that is still up when the core leaves
+       reset is answered with an error and not made. A write made before the
+       reset is cleared by it. A response without error means the access was
+       made: a read returns the register's value before the reset, or its
+       reset value if it was made after the reset. A response with an error
+       status carries read data zero, and no write of that access is in
+       effect after the reset. When ``rst_core_n`` stays low for at least
+       four ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), the ring
+       side always sees the reset before the core leaves it (see Core reset
+       during a ring access). The response then carries the access's own
+       result only if the core acknowledged it before the reset reached the
+       ring side, and an error otherwise. The next request after the
+       response is served normally, so software repeats an access that got
+       an error.
    * - RE beat while no slot is open
      - Accepted, dropped and counted.
    * - ``re_tlast`` beat while the sweep is busy or no queue entry can be
@@ -272,24 +272,28 @@ arrives within 8 ``clk_ring`` cycles of the request's last byte.
 Core reset during a ring access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring side learns of a core reset through a two-flop synchronizer on
-``clk_ring``, and drops a request that the core has not yet acknowledged at
-the edge after the synchronizer shows the reset. The core samples the request
-again one ``clk_core`` cycle after it leaves reset. For the access never to be
-made after the reset, the dropped request must reach the core's synchronizer
-before that first sample.
+The core's request synchronizer is not reset, and after a core reset the core
+serves requests only once it has seen the request low. A request that is
+still up when the core leaves reset is acknowledged with an error and not
+made, so it can't be served again with the ring node's data register already
+holding the response. The ring side learns of a core reset through a
+two-flop synchronizer on ``clk_ring``. At the edge after the synchronizer
+shows the reset, it drops a request that the core has not acknowledged and
+answers with an error.
 
-With the core's internal reset rising at ``t``, the ring side drops the
-request by ``t + d1 + 3 Tr``. One ring period is lost to phase, two go to the
-synchronizer and the drop comes at the third edge. The low request reaches
-the core by ``d2`` later. Here ``Tr`` is the ``clk_ring`` period, and ``d1``
-and ``d2`` are the two crossing bounds of 1 ns each in the constraints. A
-pulse of length ``P`` on ``rst_core_n`` holds the internal reset for at least
-``P - Tc``, since the pin is sampled on ``clk_core``, and the first sample of
-the request comes one ``Tc`` after release, so no earlier than ``t + P``.
-The rule therefore needs ``P > 3 Tr + d1 + d2`` plus the synchronizer's setup
-time. We require ``P`` of at least ``4 Tr``, which leaves
-``Tr - d1 - d2``, about 8 ns, at any core clock period:
+For the ring side to see the reset before the core leaves it, the pulse must
+outlast the ring side's reaction. With the core's internal reset rising at
+``t``, the ring side drops the request by ``t + d1 + 3 Tr``. One ring period
+is lost to phase, two go to the synchronizer and the drop comes at the third
+edge. The low request then reaches the core by ``d2`` later and passes its
+synchronizer in two core cycles. Here ``Tr`` and ``Tc`` are the ``clk_ring``
+and ``clk_core`` periods, and ``d1`` and ``d2`` are the two crossing bounds
+of 1 ns each in the constraints. A pulse of length ``P`` on ``rst_core_n``
+holds the internal reset for at least ``P - Tc``, since the pin is sampled on
+``clk_core``. The core therefore finds the request low when it leaves reset
+if ``P > 3 Tr + d1 + d2 + 3 Tc``. We require ``P`` of at least ``4 Tr``,
+which leaves ``Tr - d1 - d2 - 3 Tc``, 5 ns at 1.0 GHz and more than 5 ns at
+any faster core clock:
 
 .. list-table::
    :header-rows: 1
@@ -299,14 +303,15 @@ time. We require ``P`` of at least ``4 Tr``, which leaves
    * - 1.0 ns (1.0 GHz)
      - 40 cycles
    * - 0.909 ns (1.1 GHz)
-     - 44 cycles
+     - 45 cycles (44 cycles are 39.996 ns)
 
-A pulse of three ring periods is not enough. At a 0.909 ns core period, a
-reset rising 0.3 ns after a ``clk_ring`` edge and held 30 cycles is seen by
-the ring side at 20 ns, which drops the request at 30 ns, while the core
-leaves reset at 27.6 ns, samples the request at 28.5 ns and makes the access
-at 30.3 ns. At 1.0 ns the same pulse leaves only about 1 ns, which the two
-crossing bounds can use up in silicon.
+A pulse of 30 cycles, which is three ring periods at 1.0 GHz, is not enough
+at 0.909 ns. A reset rising 0.3 ns after a ``clk_ring`` edge and held 30
+cycles is seen by the ring side at 20 ns, which drops the request at 30 ns,
+while the core leaves reset at 27.6 ns and samples the still-high request at
+28.5 ns. The core then answers the request with an error and does not make
+it. Before the synchronizer kept running through the reset, the core made
+the access at 30.3 ns, with the data register already cleared.
 
 Register map
 ------------
