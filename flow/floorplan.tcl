@@ -21,7 +21,7 @@ if {[llength $unmapped] > 0} {
     error "no Liberty cell for [lsort -unique $unmapped]"
 }
 
-# Core size from the netlist
+# Cell and macro area of the netlist
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -33,18 +33,18 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [expr {sqrt($core_area / $aspect_ratio)}]
-set core_rows [expr {int(round($core_width * $aspect_ratio / $row_height))}]
-set core_sites [expr {int(round($core_width / $site_width))}]
 set core_width [expr {$core_sites * $site_width}]
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $die_margin}]
 set die_height [expr {$core_height + 2 * $die_margin}]
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um (%.1f um2)" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
-puts [format "Floorplan: utilization at start %.1f%%" \
-    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: utilization at start %.1f%%" [expr {100.0 * $utilization}]]
+if {$utilization > $start_utilization + 0.005} {
+    error [format "the netlist fills %.1f%% of the frozen core, more than %.1f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $start_utilization}]]
+}
 
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

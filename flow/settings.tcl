@@ -43,7 +43,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQN* DFFHQx4* ICG*
 # Floorplan
 set top_module lander_pucch
 set start_utilization 0.53
-set aspect_ratio 0.5
+# The outline was frozen with the RTL at 53% and is kept, since the die area
+# is a limit. Later netlists are checked against start_utilization.
+set core_sites 4486
+set core_rows 449
 set die_margin 2.16
 set row_height 0.27
 set site_width 0.054
