@@ -33,15 +33,15 @@ proc pin_net {inst pin} {
     return $net
 }
 
-# The net behind an input port's buffer
+# The net behind a buffer of an input port
 proc buffered_port {name} {
     global block
-    set loads [[[$block findBTerm $name] getNet] getITerms]
-    set master [[[lindex $loads 0] getInst] getMaster]
-    if {[llength $loads] != 1 || ![string match BUF* [$master getName]]} {
-        error "port $name does not drive a single buffer"
+    foreach load [[[$block findBTerm $name] getNet] getITerms] {
+        if {[string match BUF* [[[$load getInst] getMaster] getName]]} {
+            return [pin_net [$load getInst] Y]
+        }
     }
-    return [pin_net [[lindex $loads 0] getInst] Y]
+    error "port $name drives no buffer"
 }
 
 # Takes a register's D pin onto a new net, and returns its old net
