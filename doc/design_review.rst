@@ -159,7 +159,8 @@ and the last column names the test or run that covers the fault.
 Later findings
 --------------
 
-Two more faults came from a reading of the delivered revisions. The change
+Three more faults came from a reading and from the benches of the delivered
+revisions. The change
 to the change order was given to a reader with no part in it before it was
 accepted, who tried core resets between the copy and the lane's latch,
 writes landing at ``T + 22`` to ``T + 33`` and late in a sweep, and slots at
@@ -199,3 +200,19 @@ as controls, and found no failure.
        while it is not in reset. The synthesized netlist is unchanged.
      - the assertion fires on a copy of the RTL whose sweep reads the other
        bank, and all twelve runs pass without it
+   * - C3
+     - Register bridge. After a core reset shorter than the ring side's
+       reaction, the core's request synchronizer started again from zero and
+       the core was armed at once, so it could take the ring's old request
+       for two more cycles after the ring side had dropped it. The ring node
+       had by then loaded its data register with the response, so a write
+       was made again with zero (``DTX_THRESHOLD`` read back zero, neither
+       its reset value nor the written value).
+     - medium
+     - The core's request synchronizer runs through a core reset, so a
+       request still up when the core leaves reset keeps the bridge unarmed
+       until it falls and is answered with an error. An access is made at
+       most once, and never after a reset that it overlaps.
+     - ``core_reset`` run, with short pulses at every delay across a write
+       (fails on the earlier RTL at 1.0 ns and at 0.909 ns), equivalence of
+       both final netlists with their RTL
