@@ -212,7 +212,8 @@ as controls, and found no failure.
      - The core's request synchronizer runs through a core reset, so a
        request still up when the core leaves reset keeps the bridge unarmed
        until it falls and is answered with an error. An access is made at
-       most once, and never after a reset that it overlaps.
+       most once, and after the reset only if its request reached the core
+       after the reset had ended.
      - ``core_reset`` run, with short pulses at every delay across a write
        (fails on the earlier RTL at 1.0 ns and at 0.909 ns), equivalence of
        both final netlists with their RTL

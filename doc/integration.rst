@@ -418,10 +418,12 @@ The chip must keep these rules:
   must be sent again, and a write that was in the bridge may or may not have
   been made.
 - A core reset that may meet a ring access is held low for at least four
-  ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), so that the
-  access is never made after it (see the interface, Core reset during a ring
-  access). A shorter pulse is legal, but a write in the bridge can then be
-  made before the reset and again after it.
+  ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), so that the ring
+  side sees the reset before the core leaves it and the access is never made
+  after it (see the interface, Core reset during a ring access). A shorter
+  pulse is legal, but a write can then be made just after the reset while
+  the ring answers it with an error. Software repeats an access that got an
+  error, so that write is only made twice with the same data.
 - ``scan_mode`` and ``scan_en`` are held low in functional operation.
 
 What the ports show:

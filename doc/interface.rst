@@ -193,8 +193,10 @@ Requests that meet
        reset is cleared by it. A response without error means the access was
        made: a read returns the register's value before the reset, or its
        reset value if it was made after the reset. A response with an error
-       status carries read data zero, and no write of that access is in
-       effect after the reset. When ``rst_core_n`` stays low for at least
+       status carries read data zero. Its write is not in effect, unless the
+       request reached the core after the reset had ended: the core then
+       makes the write while the ring side, which sees the reset later,
+       still answers with an error. When ``rst_core_n`` stays low for at least
        four ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), the ring
        side always sees the reset before the core leaves it (see Core reset
        during a ring access). The response then carries the access's own

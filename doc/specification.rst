@@ -626,9 +626,9 @@ its group's SRAM.
      -
    * - Register file gate of user entry ``u``
      - the cycle in which an accepted ring write to ``USER[u]`` takes effect
-     - one cycle for each write that the core makes. A ring write that meets
-       a short core reset can be made before the reset and again after it
-       (see the interface document, Requests that meet)
+     - one cycle for each write that the core makes. A ring write is made at
+       most once, also when it meets a core reset (see the interface
+       document, Core reset during a ring access)
    * - Report queue gate of entry ``k``
      - a cycle in which a report or marker is stored in entry ``k``, from
        ``T + 25`` to the slot's marker handshake
