@@ -17,7 +17,9 @@ Case files
 
 A case is one text file ``tests/cases/NAME.case``, one command a line. Words
 are separated by spaces and ``#`` starts a comment. Numbers marked hex are
-hexadecimal without a prefix, all others are decimal. The bench starts every
+hexadecimal without a prefix, all others are decimal. The file opens with the
+pipeline windows of the model, one ``WINDOW`` line each, ahead of every other
+command (see SRAM enable and clock gate rules). The bench starts every
 case with both resets low, releases ``rst_ring_n`` after 16 ``clk_ring``
 cycles and ``rst_core_n`` 16 ``clk_core`` cycles later, waits 16 ``clk_core``
 cycles, and then runs the commands in order. ``rpt_tready`` is
@@ -29,6 +31,10 @@ high except inside ``HOLD`` windows.
    * - Command
      - Words
      - Action
+   * - ``WINDOW``
+     - name, cycles
+     - Set one pipeline window of the enable rules. All eight must be given,
+       each once, before the first other command.
    * - ``SLOT``
      - word (hex)
      - Offer the slot strobe and hold it until its handshake.
@@ -168,11 +174,11 @@ take under 40 seconds together in the simulator.
      - Core reset alone in mid-slot and in mid-sweep, a handshake offered in
        the reset cycle, an access in the first cycle after the reset, a ring
        access during the reset, and both resets in scan mode, after which the
-       registers read their reset values. Then 205 ring accesses with a
-       core reset pulse near the acknowledge (``RING_CORE_RESET``), 46 with
-       pulses of 30 cycles or more and 159 with pulses of 1 to 29 cycles.
-       Each is followed by a read-back of its register (``RINGBACK``), reads
-       of the other registers and a write with read-back.
+       registers read their reset values. Then 796 ring accesses with a
+       core reset pulse near the acknowledge (``RING_CORE_RESET``), each
+       followed by a read-back of its register (``RINGBACK``): 333 mixed
+       reads and writes, 62 of them with pulses of 40 cycles or more, and
+       463 writes with pulses of 1 to 7 cycles.
    * - ``ring_reset``
      - Ring reset alone in mid-packet while slots run, and a ring access right
        after it.
@@ -191,24 +197,51 @@ Core reset near a ring access
 -----------------------------
 
 The ``RING_CORE_RESET`` lines of ``core_reset`` move a core reset pulse
-across a ring access. The delay counts ``clk_core`` cycles from the request's
-last byte, and the request reaches the core in cycle 9. Pulses of 30 and 60
-cycles start at delays 0 to 60 in steps of 3, so they cover a reset before
-the access, across the acknowledge and after it. Four more (30 and 50 cycles)
-start before the last byte and release the core just as the request reaches
-it. Shorter pulses, which the ring side of the bridge can miss, have widths
-of 1, 2, 3, 5, 10, 20 and 29 cycles. Each width starts at delays -6 to 48 in
-steps of 3, and at five more delays at which the reset input rises in cycles
-4 to 8, so that the request is first seen in the first cycles after the
-reset. The access cycles through a read of ``COHERENCE_THRESHOLD``, a write
-of 1000 to ``DTX_THRESHOLD``, a write of an enabled entry to ``USER[5]`` and
-a read of ``LOOP_GAINS``. The two read registers hold 200 and 0x63 before
-each pulse, so a read shows whether it was made before or after the reset.
+across a ring access. The delay counts ``clk_core`` cycles from the
+``clk_ring`` edge at which the node takes the request's last byte. The ring
+side raises the request at that edge, and the core makes the access two
+cycles later.
 
-The bench judges the response and the ``RINGBACK`` read together. The
-response header must match the access, and an error response must carry
-read data zero. A reset that falls before the request's last byte leaves no
-access before it.
+The case has 796 of them. The first 333 are mixed trials. Long pulses, of
+four and six ``clk_ring`` periods (40 and 60 cycles), start at delays 0 to 60
+in steps of 3, so they cover a reset before the access, across the
+acknowledge and after it. Four more (40 and 50 cycles) start before the last
+byte and release the core just after the request is raised. Shorter pulses
+have widths of 1, 2, 3, 5, 10, 20, 29, 30, 33, 36 and 39 cycles. Each width
+starts at delays -6 to 48 in steps of 3, and at five more delays at which the
+reset input rises in cycles 4 to 8, so that the request is first seen in the
+first cycles after the reset. The access cycles through a read of
+``COHERENCE_THRESHOLD``, a write of 1000 to ``DTX_THRESHOLD``, a write of an
+enabled entry to ``USER[5]`` and a read of ``LOOP_GAINS``. The two read
+registers hold 200 and 0x63 before each pulse, so a read shows whether it was
+made before or after the reset. The last 32 of these start at delays -2 and
+-1, with widths of 30, 33, 36, 39, 40, 44, 45 and 60 cycles, and each of the
+two writes. Their reset reaches the core just after the request is raised and
+before the core has seen it, which leaves the ring side the least time to see
+the reset. Each of the 333 is followed by reads of the other three
+registers and a write with read-back, and a write trial also by one more
+core reset, since a write that lasts leaves the block unlike the model.
+
+The other 463 are writes with nothing but their read-back between them. The
+write to ``DTX_THRESHOLD`` meets pulses of 1 to 7 cycles at every delay from 0
+to 39 (280 trials), and the write to ``USER[5]`` pulses of 1 to 3 cycles at
+the same delays (120 trials). The ring side often misses these pulses, so
+they find the core's handling of a request that is still up after the reset.
+A second write to ``USER[5]`` would open its entry gate twice, which
+``make gate-rules`` catches. The last 63 write ``DTX_THRESHOLD`` with pulses
+of 1 to 7 cycles at delays -9 to -1, which end on both sides of the last
+edge at which the core can still see the request low. The dense trials come
+after the mixed ones, so that those keep their clock phases at a faster core
+clock.
+
+Judging a trial
+~~~~~~~~~~~~~~~
+
+The bench judges the response and the ``RINGBACK`` read together, against
+the interface's row for a core reset while a ring access is in the bridge.
+The response header must match the access, an error response must carry read
+data zero, and a read must leave its register at the reset value. The
+outcome must then be one of these:
 
 .. list-table::
    :header-rows: 1
@@ -216,22 +249,58 @@ access before it.
    * - Response
      - Read
      - Write
+     - Allowed when
    * - Without error, made before the reset
-     - the value before the reset, and a read-back of the reset value
+     - the value before the reset
      - a read-back of the reset value, since the reset clears the write
-   * - Without error, made after the reset (pulses under 30 cycles)
-     - the reset value, and a read-back of the reset value
+     - ``n <= f`` (delay 0 or more at 1.0 ns)
+   * - Without error, made after the reset
+     - the reset value
      - a read-back of the written value
+     - ``n >= r + 2`` (delay plus width -2 or less at 1.0 ns)
    * - Error, read data zero
+     - the reset value on read-back
      - a read-back of the reset value
-     - a read-back of the reset value, or of the written value after a
-       pulse under 30 cycles
+     - always
+   * - Error, read data zero, write made after the reset
+     - not told apart from the row above
+     - a read-back of the written value
+     - ``n >= r + 2``, as for a write made after the reset without error
 
-Exactly one response is checked twice over. A second one would arrive either
+Here ``n`` is the first ``clk_core`` edge after the ``clk_ring`` edge that
+takes the last byte, the one at which the core's synchronizer first samples
+the request, and ``rst_core_n`` falls 200 ps after edge ``f`` and rises 200 ps
+after edge ``r``. The core's reset synchronizer holds the core in reset at
+edges ``f + 3`` to ``r + 2``. An access made before the reset comes at edge
+``n + 2``, so it must come before ``f + 3``. The core's request synchronizer
+runs through the reset, and the core serves a request again only once it has
+seen it low. At edge ``r + 3``, the first out of reset, it sees the request as
+sampled at edge ``r + 1``, so a request that is first sampled at ``r + 2`` or
+later is the only one that can be made after the reset. The bench takes ``n``
+from the time of the ``clk_ring`` edge, and lets a core edge that falls on it
+count either way. The crossings have no delay in the simulation.
+
+The last row is the interface's case of a request that reaches the core after
+the reset has ended, while the ring side has not yet seen the reset. The core
+makes the write, and the ring side then drops the request and answers with an
+error (see Error response with a write made after the reset). The bench
+counts these trials apart and prints their number on a line of their own.
+
+Any other outcome fails the run. In particular a write that lasts although
+its request was sampled before the reset ended (``n <= r + 1``) fails, with
+or without an error response, since the core has then made it again after
+the reset. Exactly one response is checked twice over. A second one would arrive either
 while no access is open or before the read-back's request is complete, and
-the bench fails on both. A write whose value lasts after a short pulse leaves
-the block unlike the model, so the case resets the core once more after its
-read-back. The run prints the outcomes, which on the current RTL are:
+the bench fails on both.
+
+The interface's rule of four ``clk_ring`` periods (40 cycles at 1.0 ns, 45 at
+0.909 ns) decides when the ring side must see the reset before the core
+leaves it. The bench prints that threshold for the period it runs at, and
+counts long and shorter pulses apart. The rule above holds for every width,
+so the threshold no longer decides whether a trial passes.
+
+On the current RTL at 1.0 GHz, ``core_reset`` passes with these outcomes for
+its 796 trials:
 
 .. list-table::
    :header-rows: 1
@@ -240,57 +309,189 @@ read-back. The run prints the outcomes, which on the current RTL are:
      - Access
      - Outcome
      - Trials
-   * - 30 cycles or more
+   * - 40 cycles or more
      - read or write
-     - its own result
-     - 36
-   * -
-     -
-     - error
-     - 10
-   * - 1 to 29 cycles
-     - read
-     - made before the reset
-     - 41
-   * -
-     -
-     - made after the reset
-     - 20
-   * -
-     -
-     - error
-     - 18
-   * -
-     - write
-     - no error, made before the reset (reads back the reset value)
-     - 36
-   * -
-     -
-     - no error, made after the reset (lasts)
+     - its own result, made before the reset
      - 24
    * -
      -
-     - error, not made after the reset
-     - 7
+     - error
+     - 38
+   * - 1 to 39 cycles
+     - read
+     - made before the reset
+     - 44
    * -
      -
-     - error, made after the reset
-     - 13
+     - made after the reset
+     - 1
+   * -
+     -
+     - error
+     - 82
+   * -
+     - write
+     - no error, made before the reset (reads back the reset value)
+     - 184
+   * -
+     -
+     - no error, made after the reset (lasts)
+     - 23
+   * -
+     -
+     - error
+     - 393
+   * -
+     -
+     - error, made after the reset (lasts)
+     - 7
 
-Whether an access is made more than once is seen at the ports only through
-its effect. A second write of the same value is seen only at the clock gate
-of a ``USER[u]`` entry, which ``make gate-rules`` checks (see below). There,
-15 of the 41 shorter pulses around a write to ``USER[5]`` open the entry's
-gate twice, once before the reset and once after it. The first is at delay 3
-and width 1: the gate opens in cycle 128,216, the reset input falls in cycle
-128,218, and the gate opens again in cycle 128,223. At the ports this looks
-like one write made after the reset, because the reset clears the first.
-The interface's row for this case first allowed the access to be made at
-most once, so ``make gate-rules`` failed ``core_reset`` on the RTL. The
-outcome is harmless, since the reset clears the first write, and the
-interface and specification now state it: a write can be made before the
-reset and again after it. The gate check counts the openings of one access
-afresh at each core reset.
+No pulse of 40 cycles or more led to an access made after the reset. Every
+access made after it comes from a pulse that ends before the last byte.
+
+Double write after a short core reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Before the bridge fix, the core's request synchronizer was reset with the
+core and the core served requests again from the first cycle after a reset.
+After a short reset that the ring side missed, the core could still see a
+request that it had already served, and make it again once the synchronizer
+passed it. If the ring side had dropped the request in the meantime, the ring
+node's register, which holds the write data and then the response, already
+held the response (zero for a write), and the second write stored zero. This
+was first seen at 0.909 ns, in ``core_reset`` at line 2896 (delay 27, width
+1) and five more trials (lines 4201, 4243, 4441, 5431 and 5455), and at
+1.0 ns only in a separate sweep of short pulses, at delay 24 and width 1.
+Where the ring side had not yet dropped the request, the write was made twice
+with its own data, which showed at the ports as one write made after the
+reset, and at the entry gate of ``USER[5]`` as two openings.
+
+The fix keeps the request synchronizer running through a core reset and
+holds the core off until it has seen the request low, so a request that is
+still up when the core leaves reset is acknowledged with an error and not
+made. Since then the bench holds the RTL to the table above, and the gate
+check allows one opening of an entry gate for each access, across a reset.
+
+The trials and checks were run on a copy of the RTL before the fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench
+     - 1.0 ns
+     - 0.909 ns
+   * - earlier judgement, current case
+     - fails at line 5861 (delay 24, width 1)
+     - fails at line 2896 (delay 27, width 1)
+   * - current judgement and case
+     - fails at line 2770 (delay 0, width 1)
+     - fails at line 2770
+   * - earlier judgement with the gate checks
+     - fails at cycle 128,453
+     - not run
+
+.. code-block:: text
+
+   BENCH FAIL: line 5861 (delay 24, width 1): register 00000009 reads 00000000 after the write, expected 00000040 or 000003e8
+   BENCH FAIL: line 2770 (delay 0, width 1): write made after the reset, but its request reached the core before the reset ended, register 00000009 reads 000003e8, expected its reset value 00000040
+   BENCH FAIL: cycle 128453: user entry 5 clock gate open in 2 cycles of one ring write
+
+The copy of the bench that goes on, with the current judgement, found 319
+failed trials at 1.0 ns and 364 at 0.909 ns on that RTL. At 1.0 ns, 14 of
+the dense writes to ``DTX_THRESHOLD`` store zero (widths 1 to 7, with the
+pulse ending at delay 25 or 26), 228 writes last although their request was
+sampled before the reset ended, 19 reads are made after the reset in the same
+way, and 58 writes last after an error response although their request was
+sampled before the reset ended. At 0.909 ns the six trials above store zero
+again, with 14 dense ones.
+
+Error response with a write made after the reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seven dense trials with delay plus width -2 (delays -3 to -9, widths 1
+to 7, lines 6625 to 6721) get an error response while their write is in
+effect, at 1.0 ns and at 0.909 ns alike. Their pin pulse ends before the last
+byte, but the core's synchronized reset is still high at the ``clk_ring``
+edge that takes it, from 0.1 ns before that edge to 0.9 ns after it at
+1.0 ns. The ring side raises the request at that edge, since its own
+synchronizer does not show the reset yet. The core leaves reset, sees the
+request low and then high, and makes the write 1.9 ns after the edge. Two
+ring edges later the ring side's synchronizer shows the reset before the
+acknowledge, so the ring side drops the request and answers with an error.
+The interface states this outcome for a request that reaches the core after
+the reset has ended. The RTL before the bridge fix gives the same outcome
+there.
+
+The bench allows it only where a write made after the reset without error is
+allowed (``n >= r + 2``). One edge later the core still sees the request when
+it leaves reset and must refuse it, so a write that lasts at delay plus width
+-1 or 0 fails the run, error or not. On the current RTL the 16 writes at delay
+plus width -1 or 0 (14 dense, and lines 3223 and 3454 to ``USER[5]``) all get
+an error and leave the reset value, at both periods. On the RTL before the
+bridge fix, 13 of them keep their write after an error response (11 dense,
+and both writes to ``USER[5]``), and the copy that goes on fails each one.
+With the case cut down to its ``WINDOW`` lines and one trial, the bench
+passes a pulse of width 2 at delay -4 on both RTLs, and at delay -3 passes it
+on the current RTL and fails it on the RTL before the fix:
+
+.. code-block:: text
+
+   BENCH FAIL: line 10 (delay -3, width 2): error response, but the write lasts although its request reached the core before the reset ended, register 00000009 reads 000003e8, expected its reset value 00000040
+
+Lines 3223 and 3454, cut down in the same way, fail there with the same
+message for register ``00000045``. The cut-down cases were not committed.
+
+Faster core clock
+~~~~~~~~~~~~~~~~~
+
+The bench runs at another core period with ``+period_ns``. It places the
+clock edges at multiples of half the period from time zero, because a half
+period such as 0.4545 ns rounds to the picosecond and would otherwise run the
+clock at 0.910 ns. Every wait and time-out of the bench that spans ring
+cycles is converted with the given period.
+
+All twelve runs were made at ``+period_ns=0.909`` on the current RTL and
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - At 0.909 ns
+   * - ``workload``, ``back_to_back``
+     - pass, with ``latency_cycles`` 952 and ``sweep_cycles`` 896 as at 1.0 ns
+   * - ``format0``, ``cover``, ``tracking``, ``ring``, ``mid_slot``,
+       ``core_reset``, ``ring_reset``, ``markers``, ``backpressure``,
+       ``random``
+     - pass
+
+At 0.909 ns ``core_reset`` counts 11 own and 19 error responses for pulses of
+45 cycles or more, 44 reads before the reset, 2 after it and 94 errors, and
+154 writes before the reset, 23 after it and 442 errors for shorter pulses,
+with the same seven writes made after the reset and answered with an error.
+The runs at 0.909 ns are not among the sign-off bench's runs, which
+``design.json`` lists at the default period.
+
+The long-pulse rule of the earlier judgement, which failed a write made
+after a pulse at or above the threshold, was seen to fail on the RTL before
+the fix, with the threshold fixed at the earlier 30 cycles, at 0.909 ns. A
+case of the 32 trials at delays -2 and -1 alone failed as the interface's
+worked case at 0.909 ns predicts:
+
+.. code-block:: text
+
+   BENCH FAIL: line 12 (delay -2, width 30): write made after a long core reset, register 00000009 reads 00000000, expected its reset value 00000040
+
+The core's internal reset rose 0.43 ns after a ``clk_ring`` edge and ended
+27.3 ns later. The ring side dropped the request 29.6 ns after the rise, but
+the core had already taken the request through its synchronizer and made
+the write at 30.0 ns, which stored zero by the fault above. On the whole of
+``core_reset`` of that time, with the zero stores printed rather than
+failed, the same copy failed at line 4441 (delay -24, width 30). With the
+threshold at three ring periods (34 cycles at 0.909 ns, and also with 33)
+nothing failed, because the simulation has no delay on the crossings and
+three periods are just enough there. The current judgement fails such a
+write at any width.
 
 SRAM enable and clock gate rules
 --------------------------------
@@ -324,7 +525,9 @@ checks fail the run with ``BENCH FAIL`` and ``$error``.
      - open only in the 18 cycles after an RE beat of an open slot
    * - User entry gates
      - open only while a ring write to that entry is in flight, in exactly
-       one cycle for a write that the case expects to be accepted
+       one cycle for a write that the case expects to be accepted, and in at
+       most one for a write that a core reset meets, counted across the
+       reset
    * - Report queue gates
      - open only from ``T + 25`` to the slot's marker handshake, in no more
        cycles than the words reported (17 more for each core reset)
@@ -335,6 +538,71 @@ A core reset ends every window. A sweep cut by it gets no read count, and
 scan mode is not judged. In the first cycle of a reset the SRAM chip enables
 still follow the state before it, so they are judged by the windows there,
 and from the second reset cycle on they must be low.
+
+Pipeline windows
+~~~~~~~~~~~~~~~~
+
+The cycle figures of the table are pipeline depths of the RTL, so the bench
+does not fix them. The model keeps them in one table,
+``PIPELINE_WINDOWS`` in ``model/lander_model.py``, with the values of the
+specification, and the generator writes them at the top of every case file.
+The bench reads them before the run and hands them to the package. A
+retimed design changes the model and the specification, and its cases then
+carry the new windows to the bench. A case without all eight windows, or
+with an unknown, repeated, malformed or late ``WINDOW`` line, fails before
+the run starts, and the package refuses to judge anything without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Value
+     - How the rules hold the RTL to it
+   * - ``READ_START``, ``GROUP_CYCLES``, ``GROUP_READS``, ``SWEEP_GROUPS``
+     - 24, 112, 112, 8
+     - exactly, since every read must lie in its group's window and each SRAM
+       must be read in all 224 cycles of its windows
+   * - ``CONTEXT_FIRST``, ``CONTEXT_LAST``
+     - 25, 951
+     - exactly by the context gates, which must be open in every cycle of the
+       window and closed outside it, but only in ``make gate-rules``. The
+       state SRAMs and the report queue gates need only stay inside it.
+   * - ``WRITE_REACH``
+     - 18
+     - a bound, as the specification states it (within 18 cycles after a
+       beat), for buffer writes and despreader gates
+   * - ``QUEUE_WORDS``
+     - 17
+     - a bound on the report queue gate cycles allowed for each core reset
+
+Each window was changed by one on a case that the generator wrote again with
+the model's table changed. These cases were run in this run of the bench and
+not committed. ``WRITE_REACH`` 17 fails ``format0``:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 2523: buffer SRAM 2 written with no RE beat of an open slot of its bank in the 17 cycles before
+
+and 19 passes, as a bound does. ``CONTEXT_LAST`` 952 fails ``markers`` with
+the gate checks built in:
+
+.. code-block:: text
+
+   BENCH FAIL: cycle 3599: lane context gate enable 0, inside T + 25 to T + 952 of a sweep
+
+``CONTEXT_LAST`` 950 fails there at cycle 3598 with the gate open outside the
+window. Without the gate checks both pass. ``CONTEXT_FIRST`` 24 and 26 fail
+the same way, and ``READ_START`` 23 and 25, ``GROUP_CYCLES`` 111,
+``GROUP_READS`` 111 and 113 and ``SWEEP_GROUPS`` 4 fail ``markers`` in the
+sign-off bench too. ``QUEUE_WORDS`` 16 passes. Only ``backpressure`` stores
+words in the report queue, and it has no core reset, so the allowance is
+never used. A case without its ``WINDOW`` lines fails with ``no window
+READ_START, so the enable rules cannot be judged``, and a missing window, an
+unknown name, a value with a letter or a sign, a third word, a repeated name,
+a ``WINDOW`` line after a command and ``CONTEXT_FIRST`` after
+``CONTEXT_LAST`` each failed with their own message. A copy of the bench
+without its own check failed in the package at cycle 3, with ``pipeline
+windows: no window QUEUE_WORDS, so no enable rule can be judged``.
 
 The SRAM checks sit in the macro models, which the bench, the gate-level
 simulations and the mutants use alike, and they find their SRAM by instance
@@ -348,7 +616,7 @@ buffer SRAMs, both state SRAMs and, when built in, all 87 gates.
 
 ``make gate-rules`` is that bench. It runs the twelve cases of the sign-off
 bench, as ``design.json`` lists them, on the RTL in the project's simulator
-with the kit's cell models, and takes about 45 seconds. It fails when a run
+with the kit's cell models, and takes about 100 seconds. It fails when a run
 fails, and when a log lacks the gate summary line or says ``clock gates not
 checked``. It is an own check, outside the sign-off bench, and runs in CI
 after the mutants and in ``make signoff`` with the other own checks.
@@ -360,20 +628,20 @@ lane context gate held one cycle longer, the detector context gate without
 its reset term, a despreader gate and a report queue gate held open, a user
 entry gate opened on its neighbour's write, and the expected read count
 lowered by one. The per-address state SRAM count and the bound of four
-writes for each block were not seen to fail. The ring commands failed on a wrong expected read data, a
-read-back after ``RINGOVER`` that expects the discarded write, and a
-``RING_CORE_RESET`` with a 20-cycle pulse judged by the rule for long
-pulses.
+writes for each block were not seen to fail. The ring commands failed on a
+wrong expected read data and on a read-back after ``RINGOVER`` that expects
+the discarded write.
 
-The short-pulse checks failed on a ``RINGBACK`` with a changed reset value,
-one with a changed written value, a ``RING_CORE_RESET`` without its
-``RINGBACK``, a bench that judged every pulse by the rule for 30 cycles or
-more, and one that took every reset before cycle 40 as falling before the
-last byte. The check for a response byte before the request's last byte and
-the wait before the read-back were not seen to fail. ``make gate-rules``
-failed on a copy of the RTL whose context gate drain counter resets to 2
-(every run, at the lane context gate) and on a copy whose clock gate wrapper
-uses another gate cell of the kit (every run, clock gates not checked).
+The trial checks failed on a ``RINGBACK`` with a changed reset value, one
+with a changed written value, a ``RING_CORE_RESET`` without its
+``RINGBACK``, and the RTL before the bridge fix (see Double write after a
+short core reset and Error response with a write made after the reset). The
+check for a response byte before the request's last byte and the wait before
+the read-back were not seen to fail. ``make gate-rules`` failed on a copy of the RTL whose context gate drain counter
+resets to 2 (every run, at the lane context gate) and on a copy whose clock
+gate wrapper uses another gate cell of the kit (every run, clock gates not
+checked). The entry gate count across a reset failed on the RTL before the
+fix, in a bench with the earlier judgement, which passes that trial.
 
 Surviving mutants
 -----------------
@@ -414,12 +682,14 @@ to stay up through the six bytes of the next request, which come at least
 twelve ``clk_ring`` cycles after the previous response started. At the
 stated clocks the core drops its acknowledge within a few ``clk_core`` cycles
 of the request falling, and a core reset clears it at once. On a copy of the
-RTL that counted them, none of the 1,863 requests of ``core_reset`` started
-with the acknowledge seen, short pulses included, and the coverage check
-lists that branch of the bridge as never reached. The ``make gate-rules``
-runs on copies with mutant 92 or 102 showed nothing but the double write
-around a short reset that the unchanged RTL gives too, which the interface
-now allows.
+RTL that counted them, none of the 1,863 requests of the earlier
+``core_reset`` started with the acknowledge seen, short pulses included, and
+the coverage check lists that branch of the bridge as never reached. A
+monitor bound into the bench found the same on the case before the dense
+trials, for the 2,996 requests that the ring side raised at 1.0 ns and the
+3,000 at 0.909 ns. The ``make gate-rules`` runs on copies with mutant 92 or 102
+showed nothing but the double write around a short reset that the RTL
+before the bridge fix gave too. These mutant runs were made on that RTL.
 
 Own netlist checks
 ------------------

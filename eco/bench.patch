@@ -162,7 +162,7 @@ diff -ruN a/tests/cases/gen_cases.py b/tests/cases/gen_cases.py
      case.add("END", 1200)
      return case
  
-@@ -698,6 +744,13 @@
+@@ -723,6 +769,13 @@
      case.slot(case.transmissions(users))
      case.add("WAIT")
      case.ring(0, model.REGISTER_SLOT_COUNT, 0, 0)

@@ -543,7 +543,8 @@ module lander_pucch_tb;
   int short_write_before = 0;
   int short_write_after = 0;
   int short_write_refused = 0;
-  int short_write_refused_after = 0;
+  int long_after = 0;
+  int refused_write_after = 0;
 
   // End of case
   task automatic finish_case();
@@ -611,15 +612,17 @@ module lander_pucch_tb;
     end
 
     if (!lander_enable_rules::finish()) return;
-    if (long_own + long_refused > 0)
-      $display("core reset of %0d cycles or more near a ring access: %0d own responses, %0d error responses",
-               long_pulse_cycles, long_own, long_refused);
+    if (long_own + long_after + long_refused > 0)
+      $display("core reset of %0d cycles or more near a ring access: %0d own responses, %0d made after the reset, %0d error responses",
+               long_pulse_cycles, long_own, long_after, long_refused);
     if (short_read_before + short_read_after + short_read_refused > 0)
       $display("shorter core reset near a ring read: %0d read before the reset, %0d after it, %0d error responses",
                short_read_before, short_read_after, short_read_refused);
-    if (short_write_before + short_write_after + short_write_refused + short_write_refused_after > 0)
-      $display("shorter core reset near a ring write: %0d made before the reset, %0d after it, %0d error responses without the write, %0d error responses with it",
-               short_write_before, short_write_after, short_write_refused, short_write_refused_after);
+    if (short_write_before + short_write_after + short_write_refused > 0)
+      $display("shorter core reset near a ring write: %0d made before the reset, %0d after it, %0d error responses",
+               short_write_before, short_write_after, short_write_refused);
+    if (refused_write_after > 0)
+      $display("write made after a core reset but answered with an error: %0d", refused_write_after);
     $display("%0d slots closed, %0d reports matched, %0d ring commands, %0d cycles",
              slot_close_cycles.size(), expectations_matched, ring_commands.size(), core_edge);
     $display("BENCH PASS");
@@ -944,6 +947,10 @@ module lander_pucch_tb;
   command_t   trial;
   logic [7:0] trial_received[6];
   int         trial_response_edge = 0;
+  real        request_ns = 0.0;
+  real        trial_request_ns = 0.0;
+  int         trial_fall_edge = 0;
+  int         trial_rise_edge = 0;
   logic       overlap_driving = 1'b0;
   int         overlap_byte = 0;
   int         ring_byte = 0;
@@ -983,11 +990,20 @@ module lander_pucch_tb;
     close_ring_access();
   endtask
 
-  // A RING_CORE_RESET is judged with its read-back. A read leaves the
-  // register at its reset value, and so does a write made before the reset.
-  // A write made after it lasts, which only a pulse shorter than
-  // long_pulse_cycles allows. A reset that falls before the request's last
-  // byte leaves no access before it.
+  // A RING_CORE_RESET is judged with its read-back. A reset clears a write
+  // made before it, and the access is made at most once. An error response
+  // leaves no write in effect, except one made after the reset, because the
+  // ring side can see the reset only after the core has left it and served
+  // the request.
+  //
+  // The request synchronizer runs through the core reset, which holds the
+  // core in reset at edges fall + 3 to rise + 2. At rise + 3 the core sees
+  // the request as sampled at rise + 1 and serves it only if that was low,
+  // so only a request first sampled at rise + 2 or later can be made after
+  // the reset (delay + width <= -2 at 1.0 ns). One made before it comes two
+  // edges after its first sample, ahead of fall + 3 (delay >= 0 at 1.0 ns).
+  // The crossings have no delay here, and a core edge level with the ring
+  // edge may sample either value.
   task automatic judge_trial(input command_t back, input logic [31:0] value);
     logic [31:0] reset_value = back.word[31:0];
     logic [31:0] written = back.data[31:0];
@@ -995,7 +1011,11 @@ module lander_pucch_tb;
     logic        write = trial.mark[0];
     logic        error = trial_received[0][5];
     logic        short = trial.span < long_pulse_cycles;
-    logic        early = trial.count < 0;
+    real         sample = trial_request_ns / period_ns + 0.5;
+    int          first_sample = int'($ceil(sample - 1.0e-3));
+    int          last_sample = int'($floor(sample + 1.0e-3)) + 1;
+    logic        possible_before = first_sample <= trial_fall_edge;
+    logic        possible_after = last_sample >= trial_rise_edge + 2;
     logic        own;
     string       where;
 
@@ -1015,42 +1035,54 @@ module lander_pucch_tb;
       if (error) begin
         if (short) short_read_refused++;
         else long_refused++;
-      end else if (own && !early) begin
+      end else if (own && possible_before) begin
         if (short) short_read_before++;
         else long_own++;
-      end else if (data == reset_value && short) begin
-        short_read_after++;
+      end else if (data == reset_value && possible_after) begin
+        if (short) short_read_after++;
+        else long_after++;
       end else if (own) begin
-        fail($sformatf("%s: read answered with %h from before a reset that came before the request's last byte",
+        fail($sformatf("%s: read answered with %h from before the reset, which reached the core before the request",
                        where, data));
+      end else if (data == reset_value) begin
+        fail($sformatf("%s: read made after the reset, but its request reached the core before the reset ended",
+                       where));
       end else begin
-        fail($sformatf("%s: read returned %h, expected %s", where, data,
-                       short ? $sformatf("%h from before the reset or %h after it", trial.data[31:0], reset_value)
-                             : $sformatf("%h from before the reset or an error", trial.data[31:0])));
+        fail($sformatf("%s: read returned %h, expected %h from before the reset, %h after it, or an error", where,
+                       data, trial.data[31:0], reset_value));
       end
     end else begin
       if (!error && !own) fail($sformatf("%s: write answered with status %b and data %h", where, error, data));
-      if (value === written && short && written != reset_value) begin
-        if (error) short_write_refused_after++;
-        else short_write_after++;
-      end else if (value !== reset_value && !short) begin
-        fail($sformatf("%s: write made after a long core reset, register %h reads %h, expected its reset value %h",
-                       where, trial.address, value, reset_value));
-      end else if (value !== reset_value) begin
+      if (value === reset_value) begin
+        if (error) begin
+          if (short) short_write_refused++;
+          else long_refused++;
+        end else if (possible_before) begin
+          if (short) short_write_before++;
+          else long_own++;
+        end else begin
+          fail($sformatf("%s: write answered without error, but register %h kept its reset value %h", where,
+                         trial.address, reset_value));
+        end
+      end else if (value !== written) begin
         fail($sformatf("%s: register %h reads %h after the write, expected %h or %h", where, trial.address, value,
                        reset_value, written));
+      end else if (error && possible_after) begin
+        refused_write_after++;
       end else if (error) begin
-        if (short) short_write_refused++;
-        else long_refused++;
-      end else if (early) begin
-        fail($sformatf("%s: write answered without error, but register %h kept its reset value %h", where,
-                       trial.address, reset_value));
+        fail($sformatf("%s: error response, but the write lasts although its request reached the core before the reset ended, register %h reads %h, expected its reset value %h",
+                       where, trial.address, value, reset_value));
+      end else if (!possible_after) begin
+        fail($sformatf("%s: write made after the reset, but its request reached the core before the reset ended, register %h reads %h, expected its reset value %h",
+                       where, trial.address, value, reset_value));
       end else begin
-        if (short) short_write_before++;
-        else long_own++;
+        if (short) short_write_after++;
+        else long_after++;
       end
     end
-    if (trace) $display("%s: error %b, data %h, read-back %h", where, error, data, value);
+    if (trace)
+      $display("%s: error %b, data %h, read-back %h, request first sampled at edge %0d, reset edges %0d to %0d",
+               where, error, data, value, first_sample, trial_fall_edge + 3, trial_rise_edge + 2);
   endtask
 
   task automatic step_ring_driver();
@@ -1102,6 +1134,7 @@ module lander_pucch_tb;
                            ring_received[0]));
             stalled = 1'b1;
           end else if (ring_byte == 6) begin
+            request_ns = $realtime;
             ring_in_valid <= 1'b0;
             ring_waited = 0;
             overlap_driving = ring_command.code == COMMAND_RINGOVER;
@@ -1132,6 +1165,9 @@ module lander_pucch_tb;
               trial = ring_command;
               foreach (trial_received[i]) trial_received[i] = ring_received[i];
               trial_response_edge = ring_edge;
+              trial_request_ns = request_ns;
+              trial_fall_edge = pulse_fall_edge;
+              trial_rise_edge = pulse_rise_edge;
             end else if (ring_command.code == COMMAND_RINGBACK) begin
               logic [31:0] value;
               for (int i = 0; i < 4; i++) value[8 * i +: 8] = ring_received[2 + i];

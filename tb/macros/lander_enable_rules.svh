@@ -256,9 +256,6 @@ package lander_enable_rules;
     reset_run = reset ? reset_run + 1 : 0;
     if (reset_run == 1) resets++;
 
-    // The core may serve a ring write again after a short core reset
-    if (reset_run == 1) ring_entry_cycles = 0;
-
     // In the first cycle of a reset the SRAM enables still follow the state
     // before it, because only the clock gates take the reset directly
     memory_excused = scan || reset_run > 1;
@@ -326,8 +323,8 @@ package lander_enable_rules;
   endfunction
 
   // A ring access that may open the gate of one user entry, exactly once
-  // when the bench expects it to be accepted, at most once when a core reset
-  // meets it
+  // when the bench expects it to be accepted, and at most once when a core
+  // reset meets it, counted across the reset
   function automatic void note_ring_start(input int entry, input bit exact);
     ring_entry = entry;
     ring_exact = exact;

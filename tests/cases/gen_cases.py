@@ -625,10 +625,24 @@ SHORT_WIDTHS = (1, 2, 3, 5, 10, 20, 29, 30, 33, 36, 39)
 SHORT_PULSES = [(delay, width) for width in SHORT_WIDTHS
                 for delay in sorted(set(range(-6, 49, 3)) | {end - width for end in range(4, 9)})]
 RAISE_PULSES = [(delay, width) for width in (30, 33, 36, 39, LONG_WIDTH, 44, 45, 60) for delay in (-2, -1)]
+TRIAL_ENTRY = UserEntry(1, 1, 40, 3, 0, 14, 2, 1)
+
+# Pulses of up to seven cycles, which the ring side of the bridge often
+# misses, at every delay from the request's last byte to past the core's
+# acknowledge. Writes to DTX_THRESHOLD then start up to nine cycles earlier,
+# so that their pulses end on both sides of the last edge at which the core
+# can still see the request low.
+DENSE_DELAYS = range(40)
+DENSE_WRITES = [
+    (model.REGISTER_DTX, 1000, range(1, 8)),
+    (model.REGISTER_USER + 5, TRIAL_ENTRY.word(), range(1, 4)),
+]
+EARLY_DELAYS = range(-9, 0)
+EARLY_WIDTHS = range(1, 8)
 
 
 def ring_core_resets(case):
-    user_entry = UserEntry(1, 1, 40, 3, 0, 14, 2, 1).word()
+    user_entry = TRIAL_ENTRY.word()
     accesses = [
         (0, model.REGISTER_COHERENCE, 0),
         (1, model.REGISTER_DTX, 1000),
@@ -664,6 +678,17 @@ def ring_core_resets(case):
             case.add("CORE_RESET", 1)
         case.ring(1, model.REGISTER_DTX, 500, 0)
         case.ring(0, model.REGISTER_DTX, 0, 0)
+
+    # Dense sweep of short pulses
+    # These come last, so that the trials above keep their clock phases at a
+    # faster core clock. A write made after the reset lasts only until the
+    # next trial's pulse, and no read-back of another register follows.
+    pulses = [(address, data, delay, width) for address, data, widths in DENSE_WRITES
+              for width in widths for delay in DENSE_DELAYS]
+    pulses += [(model.REGISTER_DTX, 1000, delay, width) for width in EARLY_WIDTHS for delay in EARLY_DELAYS]
+    for address, data, delay, width in pulses:
+        case.add("RING_CORE_RESET", 1, address, data, delay, width)
+        case.add("RINGBACK")
 
 
 def ring_reset():
