@@ -294,10 +294,18 @@ while no access is open or before the read-back's request is complete, and
 the bench fails on both.
 
 The interface's rule of four ``clk_ring`` periods (40 cycles at 1.0 ns, 45 at
-0.909 ns) decides when the ring side must see the reset before the core
-leaves it. The bench prints that threshold for the period it runs at, and
-counts long and shorter pulses apart. The rule above holds for every width,
-so the threshold no longer decides whether a trial passes.
+0.909 ns) is checked as well. The bench prints that threshold for the period
+it runs at and counts long and shorter pulses apart. A pulse at or above the
+threshold that meets the access, which the bench takes as ``rst_core_n``
+still low at edge ``n`` (``r >= n``), must keep the access from being made
+after the reset. A read made after it, or a write that lasts with or without
+an error, then fails the run with a message that names the rule, the width
+and the threshold. A long pulse that ended before the request was raised is
+judged as an earlier reset, by the table alone. Every long pulse of
+``core_reset`` ends at delay plus width 4 or later, so all of them (62 at
+1.0 ns, 30 at 0.909 ns) come under the rule. Note that ``r >= n`` already
+excludes ``n >= r + 2``, so the rule fails no trial that the table would
+pass. It fails the same trials first, with its own message.
 
 On the current RTL at 1.0 GHz, ``core_reset`` passes with these outcomes for
 its 796 trials:
@@ -472,26 +480,29 @@ with the same seven writes made after the reset and answered with an error.
 The runs at 0.909 ns are not among the sign-off bench's runs, which
 ``design.json`` lists at the default period.
 
-The long-pulse rule of the earlier judgement, which failed a write made
-after a pulse at or above the threshold, was seen to fail on the RTL before
-the fix, with the threshold fixed at the earlier 30 cycles, at 0.909 ns. A
-case of the 32 trials at delays -2 and -1 alone failed as the interface's
-worked case at 0.909 ns predicts:
+The long-pulse rule was seen to fail on the RTL before the bridge fix at
+0.909 ns, with the threshold fixed at 30 cycles in a copy of the bench. A
+case of the 32 trials at delays -2 and -1 alone (the ``WINDOW`` lines and
+lines 5427 to 5810 of ``core_reset``) failed as the interface's worked case
+predicts:
 
 .. code-block:: text
 
-   BENCH FAIL: line 12 (delay -2, width 30): write made after a long core reset, register 00000009 reads 00000000, expected its reset value 00000040
+   BENCH FAIL: line 14 (delay -2, width 30): write made after a long core reset (width 30, threshold 30 cycles), which the ring side must see before the core leaves it so that the access is never made after it. Response error 1, register 00000009 reads 00000000, expected its reset value 00000040
 
-The core's internal reset rose 0.43 ns after a ``clk_ring`` edge and ended
-27.3 ns later. The ring side dropped the request 29.6 ns after the rise, but
-the core had already taken the request through its synchronizer and made
-the write at 30.0 ns, which stored zero by the fault above. On the whole of
-``core_reset`` of that time, with the zero stores printed rather than
-failed, the same copy failed at line 4441 (delay -24, width 30). With the
-threshold at three ring periods (34 cycles at 0.909 ns, and also with 33)
-nothing failed, because the simulation has no delay on the crossings and
-three periods are just enough there. The current judgement fails such a
-write at any width.
+The ring side answered with an error, but the core had already taken the
+request through its synchronizer and made the write, which stored zero by
+the fault above. The whole of ``core_reset`` with that copy stops at line
+2770 by the table. With every trial judged and none stopping the run, the
+rule failed three writes there, at lines 4441 (delay -24), 5431 (delay -2)
+and 5455 (delay -1), all of width 30 and stored as zero after an error. With
+the threshold at 33 or 34 cycles (three ring periods) or left at 45, the rule
+failed nothing on that RTL, because the simulation has no delay on the
+crossings and three periods are just enough there. Nor did it at 1.0 ns with
+30 cycles. The current RTL passes ``core_reset`` and the cut-down case with
+30 cycles at 0.909 ns, since its core refuses a request that is still up
+when it leaves reset. The cut-down case and the copies of the bench were not
+committed.
 
 SRAM enable and clock gate rules
 --------------------------------

@@ -1004,6 +1004,10 @@ module lander_pucch_tb;
   // edges after its first sample, ahead of fall + 3 (delay >= 0 at 1.0 ns).
   // The crossings have no delay here, and a core edge level with the ring
   // edge may sample either value.
+  //
+  // A long pulse that meets the access is also held to the interface's rule
+  // of four clk_ring periods. With the edges above that rule already follows,
+  // so its check only puts the rule's name on the failure.
   task automatic judge_trial(input command_t back, input logic [31:0] value);
     logic [31:0] reset_value = back.word[31:0];
     logic [31:0] written = back.data[31:0];
@@ -1016,12 +1020,17 @@ module lander_pucch_tb;
     int          last_sample = int'($floor(sample + 1.0e-3)) + 1;
     logic        possible_before = first_sample <= trial_fall_edge;
     logic        possible_after = last_sample >= trial_rise_edge + 2;
+    // A long pulse meets the access when the pin is still low at the request's first sample
+    logic        long_overlap = !short && trial_rise_edge >= first_sample;
+    string       long_rule;
     logic        own;
     string       where;
 
     for (int i = 0; i < 4; i++) data[8 * i +: 8] = trial_received[2 + i];
     own = error == trial.error[0] && data == ((write || trial.error[0]) ? 32'h0 : trial.data[31:0]);
     where = $sformatf("line %0d (delay %0d, width %0d)", trial.line, trial.count, trial.span);
+    long_rule = {$sformatf("long core reset (width %0d, threshold %0d cycles), ", trial.span, long_pulse_cycles),
+                 "which the ring side must see before the core leaves it so that the access is never made after it"};
 
     if ({trial_received[0][7:6], trial_received[0][4:0]} !== {2'b00, 1'b1, write, 3'b000}
         || trial_received[1] !== trial.address[7:0])
@@ -1038,6 +1047,8 @@ module lander_pucch_tb;
       end else if (own && possible_before) begin
         if (short) short_read_before++;
         else long_own++;
+      end else if (data == reset_value && long_overlap) begin
+        fail($sformatf("%s: read made after a %s", where, long_rule));
       end else if (data == reset_value && possible_after) begin
         if (short) short_read_after++;
         else long_after++;
@@ -1064,6 +1075,9 @@ module lander_pucch_tb;
           fail($sformatf("%s: write answered without error, but register %h kept its reset value %h", where,
                          trial.address, reset_value));
         end
+      end else if (long_overlap) begin
+        fail($sformatf("%s: write made after a %s. Response error %b, register %h reads %h, expected its reset value %h",
+                       where, long_rule, error, trial.address, value, reset_value));
       end else if (value !== written) begin
         fail($sformatf("%s: register %h reads %h after the write, expected %h or %h", where, trial.address, value,
                        reset_value, written));
