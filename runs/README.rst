@@ -142,7 +142,18 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0
      - 0 (router), no judged KLayout marker
      - 11,821 and 11,848
+   * - 014 release 1.0.1
+     - 3b0c627
+     - whole sign-off of both revisions under the release bars after the
+       bridge fix, PASS, own scripts, both equivalence proofs and the
+       abstract comparison pass
+     - +45.4 base, +45.3 change order (sign-off)
+     - 0
+     - +7.0 (fast, both)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,789 and 11,816
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
-layout of runs 007 to 009, drawn by ``flow/picture.tcl`` and reduced to 480
+layout of run 014, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
