@@ -10,8 +10,10 @@ the change order revision, which adds the clamp of the loop's proportional
 term and its ``CLAMP_LIMIT`` register (see the specification, Change order
 revision).
 
-Every figure comes from the release run 013 (``make signoff`` from a clean
-checkout of release 1.0), from the file of that build named beside it.
+Every figure comes from the release run 014 (``make signoff`` from a clean
+checkout of commit 3b0c627, whose sources are those of release 1.0.1, and
+then ``make layout-reports eco-reports``), from the file of that build named
+beside it, unless another run is named with it.
 Figures of the change order revision come from its build in ``build/eco``.
 
 Outline and placement
@@ -32,7 +34,7 @@ Outline and placement
      - ``CLASS BLOCK``, no ``SYMMETRY`` statement
 
 Die and core sizes are from ``build/views/lander_pucch.lef`` and
-``build/signoff/full/report.json`` (run 013). The change
+``build/signoff/full/report.json`` (run 014). The change
 order revision has the same outline, checked by ``make compare-lef``.
 
 Orientation
@@ -66,7 +68,7 @@ start 2.15 um or more inside the edge, while its routing on M2 to M7 runs to
 within 0.03 to 0.08 um of the edge at the pins. The views carry no halo of
 their own, so a neighbour's cells may stand right outside the outline, and
 its wires on M2 to M8 must keep the kit's spacing to the block's edge. The
-west edge holds 146 pins within about 91 um and needs a routing channel to
+west edge holds 146 pins within about 90 um and needs a routing channel to
 the RE and slot sources.
 
 The change order revision has the same abstract (``make compare-lef``), so
@@ -80,7 +82,7 @@ the west and east edges, on M5 on the north and south edges. Buses are not in
 bit order along the edge and several interleave, so the spans below overlap.
 Exact positions are in the LEF. Spans are measured from the south-west corner
 of the die, along y on the west and east edges and along x on the north and
-south edges (``build/views/lander_pucch.lef``, run 013, the
+south edges (``build/views/lander_pucch.lef``, run 014, the
 same in ``build/eco/views``).
 
 West edge, M4:
@@ -95,23 +97,23 @@ West edge, M4:
    * - ``re_tdata[63:0]``
      - in
      - 64
-     - 21.996 to 99.660
+     - 26.124 to 98.892
    * - ``re_tuser[12:0]``
      - in
      - 13
-     - 47.916 to 106.476
-   * - ``slot_tready``, ``slot_tvalid``
-     - out, in
+     - 51.468 to 110.700
+   * - ``slot_tvalid``, ``slot_tready``
+     - in, out
      - 2
-     - 78.540, 78.636
+     - 101.676, 101.772
    * - ``re_tlast``, ``re_tready``, ``re_tvalid``
      - in, out, in
      - 3
-     - 100.236, 100.332, 100.428
+     - 102.348, 102.444, 102.540
    * - ``slot_tdata[63:0]``
      - in
      - 64
-     - 100.044 to 112.908
+     - 103.020 to 115.884
 
 East edge, M4:
 
@@ -125,15 +127,15 @@ East edge, M4:
    * - ``rpt_tdata[63:0]``
      - out
      - 64
-     - 13.068 to 117.036
+     - 12.108 to 118.860
    * - ``rpt_tvalid``, ``rpt_tready``
      - out, in
      - 2
-     - 99.948, 100.140
+     - 104.460, 105.900
    * - ``rpt_tlast``
      - out
      - 1
-     - 110.988
+     - 108.204
 
 North edge, M5, all within 144.012 to 145.836 um:
 
@@ -144,14 +146,14 @@ North edge, M5, all within 144.012 to 145.836 um:
      - Dir
      - Pins
      - Span (um)
-   * - ``ring_in_data[7:0]``
-     - in
-     - 8
-     - 144.012 to 144.780
    * - ``clk_ring``
      - in
      - 1
-     - 144.108
+     - 144.012
+   * - ``ring_in_data[7:0]``
+     - in
+     - 8
+     - 144.108 to 144.780
    * - ``ring_in_valid``
      - in
      - 1
@@ -181,7 +183,7 @@ South edge, M5:
    * - ``scan_in[16:0]``, ``scan_out[16:0]``
      - in, out
      - 34
-     - 181.356 to 185.100, each chain's input and output on adjacent tracks
+     - 178.188 to 181.452, each chain's input and output on adjacent tracks
 
 Supplies
 --------
@@ -214,12 +216,12 @@ Other M9 offsets have not been analysed.
      - 1.80% (12.6 mV)
      - 1.80% (12.6 mV)
    * - Power at TT on the sustained workload
-     - 56.7 mW, 45.2 mW of it in the SRAMs
-     - 56.7 mW, 45.2 mW of it in the SRAMs
+     - 56.5 mW, 45.2 mW of it in the SRAMs
+     - 56.5 mW, 45.2 mW of it in the SRAMs
 
 The figures are from the ``ir`` items and ``power_mw`` figures of
 ``build/signoff/full/report.json`` and ``build/eco/signoff/full/report.json``
-(run 013). They rest on the SRAMs' typical-only views, so they are estimates.
+(run 014). They rest on the SRAMs' typical-only views, so they are estimates.
 
 The sign-off command takes each SRAM's power from its view at the workload's
 activity and adds the specification's figure (2 mW per ``fakeram_256x64``,
@@ -256,25 +258,25 @@ and latest rising arrival (SRAM clock pins included).
      - ``clk_ring`` mean (ps)
      - ``clk_ring`` range (ps)
    * - SS
-     - 250.3 (250.5)
-     - 221.7 to 289.2 (222.2 to 290.0)
-     - 268.6 (268.7)
-     - 250.5 to 286.8 (250.5 to 287.0)
+     - 252.6 (252.6)
+     - 226.3 to 291.8 (226.3 to 292.2)
+     - 265.3 (265.6)
+     - 246.7 to 283.9 (246.8 to 284.0)
    * - TT
-     - 184.6 (184.7)
-     - 163.4 to 212.7 (163.4 to 212.8)
-     - 198.3 (198.4)
-     - 185.2 to 211.3 (185.2 to 211.5)
+     - 184.9 (184.9)
+     - 164.7 to 215.2 (164.7 to 215.5)
+     - 196.7 (196.9)
+     - 183.2 to 210.4 (183.3 to 210.6)
    * - FF
-     - 148.1 (148.1)
-     - 130.3 to 171.9 (130.4 to 172.0)
-     - 157.2 (157.2)
-     - 146.8 to 167.4 (146.8 to 167.5)
+     - 147.2 (147.2)
+     - 130.2 to 172.0 (130.2 to 172.3)
+     - 156.3 (156.4)
+     - 145.8 to 167.2 (145.9 to 167.3)
 
 Base figures are from ``build/layout/reports/9_timing_func_*.rpt``, change
 order figures (in parentheses) from ``build/eco/reports/9_timing_func_*.rpt``
-(run 013). The sign-off command's own mean arrivals
-(``clock_arrival_*`` in ``report.json``) lie within 1 ps of these. The
+(run 014). The sign-off command's own mean arrivals (``clock_arrival_*`` in
+the two ``report.json`` files) lie within 1.5 ps of these. The
 Liberty views carry the insertion delay as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` tables on both clock pins.
 
@@ -287,9 +289,9 @@ the bridge paths between the domains are timed as one clock. The clock tree
 step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
 ``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
 core's. Run 005 brought this in and took shift hold at SS from -108 ps to
-+1.2 ps. Run 013 has seven of them (``build/layout/logs/6_cts.log``), and the
-routed ring tree arrives 18.3 ps after the core's at SS, 13.7 ps at TT and
-9.1 ps at FF (means above).
++1.2 ps. Run 014 has six of them (``build/layout/logs/6_cts.log``), and the
+routed ring tree arrives 12.7 ps after the core's at SS, 11.8 ps at TT and
+9.1 ps at FF (base means above).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -351,13 +353,12 @@ functional mode, and the only combinational arc of the Liberty views. Its
 400 ps in and 400 ps out leave 170 ps inside after the 30 ps uncertainty, and
 the pins are adjacent for that reason.
 
-The registers on port paths sit close to the mean arrival: at most 18.9 ps
-away in the base revision and 19.6 ps in the change order, against the 30 ps
-that the specification allows (``port_skew_ns`` in the two ``report.json``
-files, run 013). The change order's new flops sit on leaves that clock no
-port register, and ``CLAMP_LIMIT``'s flops, which the scan bypass of their
-reset makes port registers in shift, on the earliest such leaf near the
-register file.
+The registers on port paths sit close to the mean arrival: at most 20.0 ps
+away in both revisions, against the 30 ps that the specification allows
+(``port_skew_ns`` in the two ``report.json`` files, run 014). The change
+order's new flops sit on leaves that clock no port register, and
+``CLAMP_LIMIT``'s flops, which the scan bypass of their reset makes port
+registers in shift, on the earliest such leaf near the register file.
 
 Scan shift phase
 ~~~~~~~~~~~~~~~~
@@ -374,20 +375,23 @@ first and the change order's in parentheses:
      - Launched on ``clk_core``, captured on ``clk_ring`` (ps)
      - Launched on ``clk_ring``, captured on ``clk_core`` (ps)
    * - SS
-     - 27.7 (27.7)
-     - 66.0 (77.7)
+     - 19.5 (19.0)
+     - 83.0 (59.4)
    * - TT
-     - 17.6 (17.5)
-     - 43.5 (51.2)
+     - 9.6 (9.6)
+     - 54.8 (37.3)
    * - FF
-     - 12.7 (12.6)
-     - 30.3 (33.1)
+     - 7.2 (7.0)
+     - 35.3 (18.3)
 
-So at the pins ``clk_ring`` may arrive up to 12.6 ps after ``clk_core`` or up
-to 30.3 ps before it. Setup leaves more than 5 ns either way. The margins are
+So at the pins ``clk_ring`` may arrive up to 7.0 ps after ``clk_core`` or up
+to 18.3 ps before it in either revision. Setup leaves more than 5 ns either
+way. The closer limit before ``clk_core`` comes from the change order, whose
+nearest path from ``clk_ring`` ends at a ``CLAMP_LIMIT`` flop
+(``ring_node.data[0]`` to ``register_file.clamp_limit[0]``). The margins are
 the paths between the clocks at the end of
 ``build/layout/reports/9_timing_shift_*.rpt`` and
-``build/eco/reports/9_timing_shift_*.rpt`` (run 013).
+``build/eco/reports/9_timing_shift_*.rpt`` (run 014).
 
 Resets
 ------
@@ -481,22 +485,17 @@ every flop and a chain of odd length returns its pattern inverted at
      - Length, base
      - Length, change order
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 3, 13
+   * - 5, 7, 12, 13
      - ``clk_core``
      - 866
      - 866
      - same polarity
-   * - 4 to 6, 8 to 12, 14, 15
+   * - 0, 3, 4, 6, 8 to 11, 14
      - ``clk_core``
      - 867
      - 867
      - inverted
-   * - 1
-     - ``clk_core``
-     - 867
-     - 887
-     - inverted
-   * - 7
+   * - 1, 2, 15
      - ``clk_core``
      - 867
      - 877
@@ -513,10 +512,10 @@ every flop and a chain of odd length returns its pattern inverted at
      -
 
 Lengths are from ``build/layout/reports/4_scan_chains.rpt`` and
-``build/eco/reports/4_scan_chains.rpt`` (run 013). The own
+``build/eco/reports/4_scan_chains.rpt`` (run 014). The own
 scan shift simulation passed every chain of both revisions' final netlists
 with these lengths and polarities (``build/sim/scan_shift.log`` and
-``build/eco/sim/scan_shift.log``, run 013).
+``build/eco/sim/scan_shift.log``, run 014).
 
 Timing margins
 --------------
@@ -536,44 +535,48 @@ the one the hand-off views are written from.
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - func SS
-     - +40.6 (+40.6)
-     - +20.0 (+20.0)
-     - +33.6 (+30.1)
-     - +20.0 (+20.0)
+     - +45.4 (+45.3)
+     - +16.7 (+16.7)
+     - +33.6 (+36.1)
+     - +16.0 (+16.1)
    * - func TT
-     - +101.0 (+101.0)
-     - +12.4 (+12.4)
-     - +71.6 (+70.4)
-     - +12.3 (+12.3)
+     - +102.9 (+102.9)
+     - +10.0 (+10.0)
+     - +72.1 (+72.1)
+     - +10.7 (+10.9)
    * - func FF
-     - +116.7 (+116.7)
-     - +6.7 (+6.8)
-     - +93.7 (+93.5)
-     - +7.3 (+7.4)
+     - +117.4 (+117.4)
+     - +7.0 (+7.0)
+     - +94.9 (+94.9)
+     - +6.3 (+6.4)
    * - shift SS
-     - +5,493 (+5,480)
-     - +20.0 (+20.0)
-     - +5,452 (+5,436)
-     - +20.0 (+20.0)
+     - +5,604 (+5,596)
+     - +16.7 (+16.7)
+     - +5,563 (+5,559)
+     - +16.0 (+16.1)
    * - shift TT
-     - +5,629 (+5,620)
-     - +12.4 (+12.4)
-     - +5,599 (+5,590)
-     - +12.3 (+12.3)
+     - +5,704 (+5,697)
+     - +10.0 (+10.0)
+     - +5,674 (+5,668)
+     - +9.6 (+9.6)
    * - shift FF
-     - +5,706 (+5,700)
-     - +6.7 (+6.8)
-     - +5,683 (+5,677)
-     - +7.3 (+7.4)
+     - +5,759 (+5,753)
+     - +7.0 (+7.0)
+     - +5,738 (+5,732)
+     - +6.3 (+6.4)
 
 Base figures are from the ``setup_slack_*`` and ``hold_slack_*`` figures of
 ``build/signoff/full/report.json`` and the first lines of
 ``build/layout/reports/9_timing_*.rpt``, change order figures (in
 parentheses) from ``build/eco/signoff/full/report.json`` and
-``build/eco/reports/9_timing_*.rpt`` (run 013). The flow's
-worst functional setup path is ``re_tlast`` to ``re_tready`` at every corner.
-The worst hold at FF ends at an SRAM's write data pin, so, like every path
-that touches an SRAM, it is an estimate.
+``build/eco/reports/9_timing_*.rpt`` (run 014). In the base revision the
+flow's worst functional setup path is ``re_tlast`` to ``re_tready`` at every
+corner. The change order has the same worst path at TT and FF, but at SS a
+detector path (``context_ring`` to ``coherent_imag``) is worst, about 1 ps
+ahead of ``re_tlast`` to ``re_tready``. The worst hold at FF, in the sign-off
+and the flow report of both revisions, is the scan connection from
+``register_file.entry[11].value[4]`` to the scan input of
+``register_file.entry[9].value[5]``, which touches no SRAM.
 
 Flat chip timing
 ~~~~~~~~~~~~~~~~
@@ -591,16 +594,16 @@ that assumption the chip can expect:
      - Block alone, base (change order)
      - Assumed flat budget
    * - SS
-     - +20.0 ps (+20.0 ps)
-     - +14.0 ps
+     - +16.7 ps (+16.7 ps)
+     - +10.7 ps
    * - TT
-     - +12.4 ps (+12.4 ps)
-     - +6.4 ps
+     - +10.0 ps (+10.0 ps)
+     - +4.0 ps
    * - FF
-     - +6.7 ps (+6.8 ps)
-     - +0.7 ps
+     - +7.0 ps (+7.0 ps)
+     - +1.0 ps
 
-A flat reading at FF below about +0.7 ps inside the block is more than this
+A flat reading at FF below about +1.0 ps inside the block is more than this
 assumption allows and should be reported back. The timing views were written
 from constraints without ``set_driving_cell``, so the clock pin's driver is
 not counted into every arc. They leave out the exceptions that use
@@ -649,8 +652,20 @@ libraries.
 The two revisions' views differ in the netlist, the parasitics, the timing
 models and the layout. Their abstracts are the same: ``make compare-lef``
 compares outline, pins and obstructions and fails on any difference but
-comments and date lines, and it passed in run 013. The constraints views are
+comments and date lines, and it passed in run 014. The constraints views are
 the same in both.
+
+Each netlist view is proved equal to its RTL, with ``scan_en`` held at 0.
+``make signoff`` runs the proofs of the final netlists, ``make equiv-final``
+for the base against the RTL and ``make eco-equiv`` for the change order
+against the patched RTL, and fails unless every compare point is proved. In
+run 014 both were proved in full, each at its 77 outputs, 674 SRAM input
+pins and 261 register inputs, with the other registers matched freely. The
+sign-off command's own ``rtl`` check proves outputs, clocks, resets and SRAM
+inputs against the RTL, but leaves 1,713 of 42,563 compare points of the
+base (1,714 of 42,653 in the change order), mostly in the despreader's DFT,
+to 20,000 random cycles. Its ``equiv`` check proves each final netlist equal
+to its synthesized one.
 
 Choosing and building a revision
 --------------------------------
