@@ -9,13 +9,19 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
+GRADE_CONFIG    := signoff/$(TOP)_1100.toml
 SIGNOFF_THREADS := 8
 SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
+GRADE_RUN        = signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS)
 
 # Sources
 RTL_PACKAGE := rtl/lander_tables_pkg.sv
 RTL_FILES   := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*.sv)))
 SDC_FUNC    := constraints/$(TOP)_func.sdc
+SDC_GRADE   := constraints/$(TOP)_1100_func.sdc
+# One layout serves both grades. It is synthesized and closed at the 1.1 GHz
+# grade's constraints, and judged under each grade's.
+SDC_CLOSE   ?= $(SDC_GRADE)
 SDC_SHIFT   := constraints/$(TOP)_shift.sdc
 
 # Slow-corner Liberty
@@ -44,7 +50,7 @@ define stamp
 @if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
 endef
 
-.PHONY: all synth floorplan place equiv equiv-final early checks bench mutants ci signoff clean FORCE
+.PHONY: all synth floorplan place equiv equiv-final early checks bench bench-grade mutants ci signoff clean FORCE
 all: synth
 
 # Synthesis
@@ -54,13 +60,13 @@ SYNTH_STAGES  := $(SYNTH_DIR)/stages
 
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_RUN) $(SYNTH_THREADS) $(LIBERTY_FILES))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_STAGES) $@
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_THREADS) $(SYNTH_DIR) $(SDC_FUNC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(SYNTH_RUN) $(SYNTH_THREADS) $(SYNTH_DIR) $(SDC_CLOSE) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
 	python3 scripts/vt_share.py $@
@@ -94,23 +100,33 @@ $(EQUIV_DIR)/%/passed: $(STAMPS)/equiv_%.sha
 # Every partial run writes to a folder of its own.
 early: $(PLACED_DEF)
 	$(SIGNOFF_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(GRADE_RUN) --early $(PLACED_DEF) --out $(BUILD)/signoff/early_1100
 
 bench:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage --out $(BUILD)/signoff/bench
 
+# The bench at the 1.1 GHz grade's period
+bench-grade:
+	$(GRADE_RUN) --only lock,design,bench --out $(BUILD)/signoff/bench_1100
+
 mutants:
 	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
 
-# The whole run, on a layout rebuilt from the sources to GDS, then the
-# change order's own checks and whole run on its database. The
-# configuration lists the supply feed points, which must still lie on the
-# layout's M8 straps. After a change that moves the main figures,
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole run, on a layout rebuilt from the sources to GDS, under both
+# grades, then the change order's own checks and whole runs on its database.
+# The configurations list the supply feed points, which must still lie on
+# the layout's M8 straps. After a change that moves the main figures,
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. GRADE_FLAGS are the
+# 1.1 GHz grade's, so that a grade with open items can run without
+# --release.
 SIGNOFF_FLAGS ?=
+GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
 
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
-	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=$$?; \
+	python3 scripts/power_sources.py $(FINAL_DEF) --check $(GRADE_CONFIG)
+	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	  $(GRADE_RUN) $(GRADE_FLAGS) --out $(BUILD)/signoff/full_1100 || status=1; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-signoff || status=1; \
 	  $(MAKE) views eco-views compare-lef || status=1; exit $$status
@@ -124,6 +140,8 @@ own-checks: check-floorplan $(FINAL_NETLIST)
 	$(MAKE) scan-sim
 	$(MAKE) reset-sim
 	$(MAKE) gate-rules
+	$(MAKE) port-skew
+	$(MAKE) shift-phase
 
 # Own checks
 checks: check-floorplan $(PLACED_NETLIST)
@@ -181,6 +199,7 @@ gate-rules: $(SIM_CELLS)
 
 # Continuous integration, on the placed netlist
 ci: bench
+	$(MAKE) bench-grade
 	$(MAKE) mutants
 	$(MAKE) gate-rules
 	$(MAKE) place

@@ -1,7 +1,7 @@
 # lander_pucch, scan shift mode (ps, fF)
 
-# Both clocks come from the tester at 100 MHz in phase, so paths between them
-# are timed as one clock.
+# Both clocks come from the tester at 100 MHz in phase. Every scan chain keeps
+# to one clock, and the paths between the clocks are covered at the end.
 
 # clk_core
 create_clock -name clk_core -period 10000 [get_ports clk_core]
@@ -63,3 +63,24 @@ set_input_delay {*}$ring -max 2000 $ring_inputs
 set_input_delay {*}$ring -min 0 $ring_inputs
 set_output_delay {*}$ring -max 2000 $ring_outputs
 set_output_delay {*}$ring -min 0 $ring_outputs
+
+# Paths between the clocks
+# A path from one clock to the other ends at a scan flop's D pin or at a clock
+# gate's enable, and shift uses neither. Every scan flop's SE comes from
+# scan_en and every clock gate's test enable from scan_mode through buffers
+# alone (scripts/check_scan_enable.py on the final netlist), so with both held
+# high a flop loads SI alone and a gate stays open whatever its enable does.
+# Their hold checks are false paths in this mode, so the two clock pins need
+# no common phase for hold. Setup stays timed as the bound of these paths.
+set core_flops [all_registers -clock clk_core -edge_triggered]
+set ring_flops [all_registers -clock clk_ring -edge_triggered]
+
+# D pins of the core's scan flops, from the ring node and the bridge's ring side
+set_false_path -hold -from [get_clocks clk_ring] -to [get_pins -of_objects $core_flops -filter "name == D"]
+
+# D pins of the ring's scan flops, from the bridge's core side and rst_core_n
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins -of_objects $ring_flops -filter "name == D"]
+
+# Clock gate enables, from the ring node to the user-table entry gates
+set_false_path -hold -from [get_clocks clk_ring] \
+    -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" *] -filter "name == ENA"]

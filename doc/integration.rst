@@ -284,14 +284,17 @@ Ring clock delay
 ~~~~~~~~~~~~~~~~
 
 The ring domain has 70 registers, so its tree alone would be far shorter
-than the core's. In scan shift both clocks come from the tester in phase, and
-the bridge paths between the domains are timed as one clock. The clock tree
+than the core's. In scan shift both clocks come from the tester, and the
+shift constraints of release 1.0.1 timed the bridge paths between the domains
+as one clock, hold included. The clock tree
 step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
 ``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
 core's. Run 005 brought this in and took shift hold at SS from -108 ps to
 +1.2 ps. Run 014 has six of them (``build/layout/logs/6_cts.log``), and the
 routed ring tree arrives 12.7 ps after the core's at SS, 11.8 ps at TT and
-9.1 ps at FF (base means above).
+9.1 ps at FF (base means above). The present shift constraints no longer
+time that hold (see Scan shift phase), so shift does not need the chain, but
+run 014's layout still has it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -363,35 +366,140 @@ registers in shift, on the earliest such leaf near the register file.
 Scan shift phase
 ~~~~~~~~~~~~~~~~
 
-In scan shift both clock pins must see the tester's 100 MHz edge in phase.
-With both edges at the pins at once, the bridge paths between the domains
-meet hold with these margins (8 ps uncertainty included), base revision
-first and the change order's in parentheses:
+In scan shift the tester drives both clocks at 100 MHz. Every chain keeps to
+one domain (chains 0 to 15 on ``clk_core``, chain 16 on ``clk_ring``), so
+shifting moves no data from one domain to the other, and the two clock pins
+need not be in phase.
+
+The timer still finds paths between the two clocks in shift. The scan flop
+(``SDFH``) has a setup and hold arc on its D pin that carries no ``!SE``
+condition, beside the two that do, and the clock gate (``ICG``) has the same
+on its enable. So a path that ends at a D pin or at a clock gate's enable is
+timed while ``scan_en`` and ``scan_mode`` are high, although shift never
+uses it. We listed every path between the clocks in shift, from each clock
+to the other at SS, TT and FF, in both revisions of run 014's layout, and
+sorted the endpoints by kind. The counts are the same at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Launched on
+     - Captured on
+     - Endpoint
+     - Base
+     - Change order
+   * - ``clk_core``
+     - ``clk_ring``
+     - D of the ring node's ``data`` flops and of three bridge flops
+       (``result_error`` and two synchronizer first stages, one of them fed
+       by ``rst_core_n``)
+     - 35
+     - 35
+   * - ``clk_ring``
+     - ``clk_core``
+     - D of the register file's flops and of the bridge's core side
+     - 2,019
+     - 2,029
+   * - ``clk_ring``
+     - ``clk_core``
+     - enable of the 64 user-table entry clock gates
+     - 64
+     - 64
+   * - either
+     - either
+     - SI, SE, a clock gate's test enable, an SRAM pin or an output port
+     - 0
+     - 0
+
+No chain crosses between the domains, so no lock-up latch is needed. The ten
+extra endpoints of the change order are its ``CLAMP_LIMIT`` flops, which take
+their data from the ring node (``ring_node.data[0]`` to
+``register_file.clamp_limit[0]`` is one).
+
+A scan flop loads D only while its SE is low, and a clock gate whose test
+enable is high passes the clock whatever its enable does. In shift both
+conditions come from how the netlist is wired, which
+``scripts/check_scan_enable.py`` checks on a final netlist with the kit's
+Liberty. It fails unless every scan flop's SE reaches the ``scan_en`` pin, and
+every clock gate's test enable the ``scan_mode`` pin, through buffers alone,
+and unless every flop of the netlist is a scan flop. Inverters are not
+accepted. One inverter would turn SE low in shift, and an even number, though
+harmless, is nothing the scan enable tree or the repair steps build, so it
+points at a change that needs a look. In run 014's layout the check passed on
+13,938 scan flops (13,968 in the change order) through at most 17 buffers and
+on 87 clock gates through at most 3.
+
+On that basis ``constraints/lander_pucch_shift.sdc`` makes the hold of these
+paths false paths in shift, in three exceptions: from ``clk_ring`` to the D
+pins of the core's scan flops, from ``clk_core`` to the D pins of the ring's
+scan flops, and from ``clk_ring`` to the enables of the clock gates. They name
+leaf pins, found by query from each domain's registers and from the clock gate
+cells, and setup stays timed as the bound of these paths. Sign-off's ``sdc``,
+``constrained`` and ``exceptions`` checks passed with them in both revisions
+(run with ``--only`` on copies of run 014's layout). The exceptions add 2,118
+excepted endpoints to the base revision's sign-off figures (2,128 in the
+change order).
+
+``make shift-phase`` and ``make eco-shift-phase`` run the check on the final
+netlist and then time shift at each corner, one corner a session, with the
+source latency of ``clk_ring`` at 0, +100 and -100 ps (a positive latency
+makes ``clk_ring`` later than ``clk_core``). They fail on a negative slack
+and on a report without its verdict. Each report also lists the paths
+between the clocks by endpoint kind. Worst slack of every path in shift, base
+revision first and the change order's in parentheses:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Launched on ``clk_core``, captured on ``clk_ring`` (ps)
-     - Launched on ``clk_ring``, captured on ``clk_core`` (ps)
+     - ``clk_ring`` latency (ps)
+     - Setup (ps)
+     - Hold (ps)
    * - SS
-     - 19.5 (19.0)
-     - 83.0 (59.4)
+     - -100, 0, +100
+     - +5,563.1 (+5,559.2)
+     - +16.0 (+16.1)
    * - TT
-     - 9.6 (9.6)
-     - 54.8 (37.3)
+     - -100, 0, +100
+     - +5,674.4 (+5,668.2)
+     - +10.7 (+10.9)
    * - FF
-     - 7.2 (7.0)
-     - 35.3 (18.3)
+     - -100, 0, +100
+     - +5,737.6 (+5,732.3)
+     - +6.3 (+6.4)
 
-So at the pins ``clk_ring`` may arrive up to 7.0 ps after ``clk_core`` or up
-to 18.3 ps before it in either revision. Setup leaves more than 5 ns either
-way. The closer limit before ``clk_core`` comes from the change order, whose
-nearest path from ``clk_ring`` ends at a ``CLAMP_LIMIT`` flop
-(``ring_node.data[0]`` to ``register_file.clamp_limit[0]``). The margins are
-the paths between the clocks at the end of
-``build/layout/reports/9_timing_shift_*.rpt`` and
-``build/eco/reports/9_timing_shift_*.rpt`` (run 014).
+The figures are the same at the three latencies, because every hold check left
+in shift lies within one domain, and the setup of the paths between the clocks
+has far more slack than the worst setup path. They come from
+``9_shift_phase_*.rpt`` of the two targets on run 014's layout, read with the
+flow's SPEF. With the hold of the paths between the clocks timed, as in
+release 1.0.1, the same runs fail at every corner (at FF, -92.8 ps at +100 ps
+and -64.7 ps at -100 ps in the base revision). The flow report's shift hold at
+TT in the table of timing margins below (+9.6 ps) was such a path.
+
+The window that the block tolerates is set by the setup of the paths between
+the clocks. At SS, with no offset, their worst setup slack is +7,785 ps
+(+7,768 ps) from ``clk_core`` to ``clk_ring`` (``rst_core_n`` to the bridge's
+reset synchronizer) and +8,950 ps (+8,945 ps) from ``clk_ring`` to
+``clk_core`` (a clock gate enable), and TT and FF have more. So shift timing
+holds with ``clk_ring`` from 7.7 ns before to 8.9 ns after ``clk_core`` at the
+pins. We ran both revisions at every corner with ``clk_ring`` at -200, +200,
+-1,000, +1,000, -5,000 and +5,000 ps, and all passed. The base revision at
+-7,800 and +9,000 ps failed at SS (-15.2 and -50.2 ps), as the slack predicts.
+The chip must keep the two clock pins within 5 ns of each other in shift, the
+widest offset we ran, which any test clock distribution meets with ample
+margin.
+
+Capture is not constrained by the block. The two domains have no fixed
+phase in function, and the paths between them have no hold check in either
+mode, so each capture cycle must pulse one domain's clock alone (``clk_core``
+or ``clk_ring``) while the other stays low. A path between the domains is
+then launched by the last shift edge and captured one tester period or more
+later. ``scan_mode`` stays high through capture, and ``scan_en`` changes
+between clock pulses. No constraint times ``scan_en``. In run 014's layout
+its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
+after the pin (the timer's arrivals with the case analysis removed), so a
+change midway between two edges at 100 MHz leaves ample room.
 
 Resets
 ------
@@ -468,7 +576,7 @@ Scan
 The block has 17 mux-D scan chains, stitched by placement: 16 in the core
 domain on ``clk_core`` and one (chain 16) in the ring domain on
 ``clk_ring``. Shift mode has ``scan_mode`` and ``scan_en`` high and both
-clocks at 10 ns in phase (see Scan shift phase). ``scan_mode`` bypasses the
+clocks at 10 ns from the tester (see Scan shift phase). ``scan_mode`` bypasses the
 reset synchronizers and holds every clock gate open. Only shift is timed,
 and no capture mode is constrained. With ``scan_mode`` low, ``scan_en`` and
 ``scan_in`` are ignored and ``scan_out`` is undefined.

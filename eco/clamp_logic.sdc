@@ -1,6 +1,6 @@
-# Change order logic alone, functional mode (ps, fF)
+# Change order logic alone, functional mode at the 1.1 GHz grade's period (ps, fF)
 
-create_clock -name clk_core -period 1000 [get_ports {clk_register clk_sweep clk_context}]
+create_clock -name clk_core -period 909 [get_ports {clk_register clk_sweep clk_context}]
 
 # Register outputs of the base come with their clock-to-output and a wire
 # across the core. The bridge's read data comes late out of the register

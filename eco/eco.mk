@@ -9,6 +9,7 @@ ECO_REPORTS  := $(ECO_DIR)/reports
 ECO_THREADS  := 4
 ECO_PATCHES  ?= eco/rtl.patch eco/bench.patch
 ECO_CONFIG   := signoff/$(TOP)_eco.toml
+ECO_GRADE_CONFIG := signoff/$(TOP)_eco_1100.toml
 
 include tools/eco.mk
 
@@ -18,18 +19,18 @@ include tools/eco.mk
 # The copy is made afresh from the frozen sources, and the case files are
 # written again when a patch changes their generator or the model. The
 # change order's design.json must name the copy's files and case files.
-ECO_BASE_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc' 2>/dev/null) design.json
+ECO_BASE_SOURCES := $(shell find rtl tb model tests -type f -not -name '*.pyc' 2>/dev/null) design.json design_1100.json
 ECO_PATCHED      := $(ECO_SRC)/patched
 
 eco-src: $(ECO_PATCHED)
 
-$(ECO_STAMPS)/src.sha: $(ECO_PATCHES) $(ECO_BASE_SOURCES) eco/design.json scripts/eco_design.py FORCE
+$(ECO_STAMPS)/src.sha: $(ECO_PATCHES) $(ECO_BASE_SOURCES) eco/design.json eco/design_1100.json scripts/eco_design.py FORCE
 	$(call stamp,eco-src $(ECO_PATCHES))
 
 $(ECO_PATCHED): $(ECO_STAMPS)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model tests design.json $(ECO_SRC)/
+	cp -r rtl tb model tests design.json design_1100.json $(ECO_SRC)/
 	find $(ECO_SRC) -name __pycache__ -prune -exec rm -rf {} +
 	for patch in $(ECO_PATCHES); do \
 	  echo "patch $$patch"; \
@@ -39,6 +40,7 @@ $(ECO_PATCHED): $(ECO_STAMPS)/src.sha
 	  cd $(ECO_SRC) && python3 tests/cases/gen_cases.py; \
 	fi
 	python3 scripts/eco_design.py eco/design.json $(ECO_SRC)
+	python3 scripts/eco_design.py eco/design_1100.json $(ECO_SRC) --source design_1100.json
 	touch $@
 
 # Synthesis of the patched RTL, as the base's, for the equivalence reference
@@ -47,7 +49,7 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_STAMPS)/synth.sha: $(ECO_PATCHED) $(ECO_STAMPS)/src.sha $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(ECO_STAMPS)/synth.sha: $(ECO_PATCHED) $(ECO_STAMPS)/src.sha $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_RUN) $(ECO_THREADS) $(LIBERTY_FILES))
 
 $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sha
@@ -55,7 +57,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sha
 	mkdir -p $(ECO_SYNTH_DIR)
 	package=$(ECO_SRC)/$(RTL_PACKAGE); \
 	  sources="$$package $$(ls $(ECO_SRC)/rtl/*.sv | grep -v -x $$package)"; \
-	  $(SYNTH_RUN) $(ECO_THREADS) $(ECO_SYNTH_DIR) $(SDC_FUNC) $$sources > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  $(SYNTH_RUN) $(ECO_THREADS) $(ECO_SYNTH_DIR) $(SDC_CLOSE) $$sources > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(ECO_SYNTH_DIR)/synth.log || true
 	python3 scripts/vt_share.py $@
@@ -133,18 +135,36 @@ $(ECO_EQUIV_DIR)/passed: $(ECO_PATCHED) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tool
 	touch $@
 
 # Timing of the changed layout, one mode and corner a session
-ECO_TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast typical,\
+ECO_TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,slow fast typical,\
                         $(ECO_REPORTS)/9_timing_$(mode)_$(corner).rpt))
 
 eco-reports: $(ECO_TIMING_REPORTS)
 
 $(ECO_REPORTS)/9_timing_%.rpt: $(ECO_DB) $(ECO_SPEF) flow/report.tcl
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLOW_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	FLOW_MODE=$(call report_mode,$(word 1,$(subst _, ,$*))) FLOW_REPORT_NAME=$(word 1,$(subst _, ,$*)) \
+	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLOW_SDC=$(call report_sdc,$(word 1,$(subst _, ,$*))) \
 	  FLOW_RESULTS=$(ECO_DIR) FLOW_REPORTS=$(ECO_REPORTS) \
 	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/report.tcl > $(ECO_LOGS)/9_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(ECO_LOGS)/9_timing_$*.log; exit 1; }
 	head -n 4 $@
+
+# Port register skew of the changed layout, as for the base
+ECO_PORT_SKEW_LAYOUT ?= $(ECO_DIR)
+
+.PHONY: eco-port-skew
+eco-port-skew: $(call port_skew_reports,$(ECO_PORT_SKEW_LAYOUT))
+	python3 scripts/check_port_skew.py --limit-ps $(PORT_SKEW_LIMIT_PS) $(call port_skew_reports,$(ECO_PORT_SKEW_LAYOUT))
+
+$(ECO_PORT_SKEW_LAYOUT)/reports/9_port_skew_%.rpt: $(ECO_PORT_SKEW_LAYOUT)/final.odb $(ECO_PORT_SKEW_LAYOUT)/final.spef $(PORT_SKEW_INPUTS)
+	$(call port_skew_session,$(ECO_PORT_SKEW_LAYOUT))
+
+# Scan shift phase of the changed layout, as for the base
+ECO_SHIFT_PHASE_LAYOUT ?= $(ECO_DIR)
+
+.PHONY: eco-shift-phase
+eco-shift-phase: $(ECO_SHIFT_PHASE_LAYOUT)/final.odb $(ECO_SHIFT_PHASE_LAYOUT)/final.spef $(ECO_SHIFT_PHASE_LAYOUT)/final.v
+	$(call shift_phase,$(ECO_SHIFT_PHASE_LAYOUT))
 
 # Stream out and picture, as for the base
 eco-gds: $(ECO_GDS)
@@ -176,7 +196,7 @@ eco-reset-sim: $(SIM_CELLS) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST)
 	  $(SIM_BENCH) $(ECO_DIR)/sim/reset_$(basename $(notdir $(netlist))).log "RESET PASS" reset_x_tb \
 	    $(SIM_CELLS) $(SRAM_MODELS) $(netlist) tb/reset_x_tb.sv &&) true
 
-eco-checks: eco-equiv eco-scan-sim eco-reset-sim
+eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase
 	python3 scripts/vt_share.py $(ECO_NETLIST)
 
 # The change order's bench, on the patched sources alone, for CI
@@ -188,6 +208,9 @@ eco-bench: $(ECO_PATCHED)
 # needs SIGNOFF_FLAGS=--record, since runs/signoff.csv has no row for it yet.
 eco-signoff: eco-checks $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 	python3 scripts/power_sources.py $(ECO_DEF) --check $(ECO_CONFIG)
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full
+	python3 scripts/power_sources.py $(ECO_DEF) --check $(ECO_GRADE_CONFIG)
+	status=0; signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
+	  signoff run $(ECO_GRADE_CONFIG) -j $(SIGNOFF_THREADS) $(GRADE_FLAGS) --out $(ECO_DIR)/signoff/full_1100 || status=1; \
+	  exit $$status
 
 include eco/views.mk

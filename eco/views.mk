@@ -3,7 +3,7 @@
 ECO_VIEWS_DIR   := $(ECO_DIR)/views
 ECO_VIEW_FILES  := $(ECO_VIEWS_DIR)/$(TOP).gds $(ECO_VIEWS_DIR)/$(TOP).lef $(ECO_VIEWS_DIR)/$(TOP).v \
                    $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS_DIR)/$(TOP)_$(corner).lib $(ECO_VIEWS_DIR)/$(TOP)_$(corner).spef) \
-                   $(ECO_VIEWS_DIR)/$(TOP)_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc
+                   $(ECO_VIEWS_DIR)/$(TOP)_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_1100_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc
 ECO_VIEWS_FLOW  := FLOW_RESULTS=$(ECO_DIR) FLOW_VIEWS=$(ECO_VIEWS_DIR) FLOW_THREADS=$(PNR_REPORT_THREADS)
 
 .PHONY: eco-views compare-lef
@@ -43,7 +43,7 @@ $(ECO_VIEWS_DIR)/$(TOP).lef: $(ECO_DB) $(ECO_SPEF) flow/views.tcl
 	  || { tail -n 20 $(ECO_LOGS)/views_lef.log; exit 1; }
 	test -s $@
 
-$(ECO_VIEWS_DIR)/$(TOP)_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(ECO_VIEWS_DIR)/$(TOP)_%.sdc: $(ECO_DB) $(ECO_SPEF) flow/views.tcl
+$(ECO_VIEWS_DIR)/$(TOP)_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_1100_func.sdc $(ECO_VIEWS_DIR)/$(TOP)_shift.sdc: $(ECO_VIEWS_DIR)/$(TOP)_%.sdc: $(ECO_DB) $(ECO_SPEF) flow/views.tcl
 	@mkdir -p $(@D) $(ECO_LOGS)
 	$(ECO_VIEWS_FLOW) FLOW_VIEW=$* FLOW_CORNER=slow FLOW_SDC=constraints/$(TOP)_$*.sdc \
 	  $(PNR_REPORT_RUN) flow/views.tcl > $(ECO_LOGS)/views_$*.log 2>&1 \

@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set reports $::env(FLOW_REPORTS)
 open_stage $::env(FLOW_RESULTS)/5_place.odb {slow fast} {func shift}
+keep_prop_room
 set block [ord::get_db_block]
 set db [ord::get_db]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top

@@ -41,9 +41,9 @@ puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, d
     $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]]
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: utilization at start %.1f%%" [expr {100.0 * $utilization}]]
-if {$utilization > $start_utilization + 0.005} {
+if {$utilization > $max_start_utilization} {
     error [format "the netlist fills %.1f%% of the frozen core, more than %.1f%%" \
-        [expr {100.0 * $utilization}] [expr {100.0 * $start_utilization}]]
+        [expr {100.0 * $utilization}] [expr {100.0 * $max_start_utilization}]]
 }
 
 initialize_floorplan -site $site_name \

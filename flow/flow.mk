@@ -18,7 +18,7 @@ PLACED_PICTURE := $(LAYOUT_DIR)/5_place.png
 FLOW_COMMON := flow/settings.tcl flow/flow.mk tools/tools.mk
 
 export FLOW_NETLIST := $(SYNTH_NETLIST)
-export FLOW_SDC     := $(SDC_FUNC)
+export FLOW_SDC     := $(SDC_CLOSE)
 export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_RESULTS := $(LAYOUT_DIR)
 export FLOW_REPORTS := $(LAYOUT_REPORTS)
@@ -39,7 +39,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DB) $(PLACED_PICTURE)
 
 # Floorplan: outline, macros, rows and taps, power grid, pins
-$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_FUNC) $(FLOW_COMMON) \
+$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_CLOSE) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl FORCE
 	$(call stamp,$(PNR_RUN) floorplan)
 
@@ -103,7 +103,7 @@ FINAL_NETLIST   := $(FINAL).v
 FINAL_SPEF      := $(FINAL).spef
 FINAL_GDS       := $(FINAL).gds
 FINAL_PICTURE   := $(FINAL).png
-FLOW_TIMED      := $(FLOW_COMMON) $(SDC_FUNC) $(SDC_SHIFT)
+FLOW_TIMED      := $(FLOW_COMMON) $(SDC_CLOSE) $(SDC_SHIFT)
 
 .PHONY: cts global-route route gds layout-reports views
 
@@ -161,17 +161,80 @@ $(FINAL_GDS): $(FINAL_DEF) flow/gds.py
 	test -s $@
 
 # Timing of the final layout, one mode and corner a session
-TIMING_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast typical,\
+# The grade's reports are func mode under the 1.1 GHz grade's constraints.
+REPORT_MODES   := func grade shift
+report_mode     = $(if $(filter grade,$(1)),func,$(1))
+report_sdc      = $(if $(filter grade,$(1)),$(SDC_GRADE),constraints/$(TOP)_$(1).sdc)
+TIMING_REPORTS := $(foreach mode,$(REPORT_MODES),$(foreach corner,slow fast typical,\
                     $(LAYOUT_REPORTS)/9_timing_$(mode)_$(corner).rpt))
 
 layout-reports: $(TIMING_REPORTS)
 
 $(LAYOUT_REPORTS)/9_timing_%.rpt: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl
-	FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
-	  FLOW_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc \
+	FLOW_MODE=$(call report_mode,$(word 1,$(subst _, ,$*))) FLOW_REPORT_NAME=$(word 1,$(subst _, ,$*)) \
+	  FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+	  FLOW_SDC=$(call report_sdc,$(word 1,$(subst _, ,$*))) \
 	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/report.tcl > $(LAYOUT_LOGS)/9_timing_$*.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_LOGS)/9_timing_$*.log; exit 1; }
 	head -n 4 $@
+
+# Port register skew from the mean clock arrival, on a final layout folder,
+# one mode and corner a session. PORT_SKEW_LAYOUT can name a copy.
+PORT_SKEW_LAYOUT   ?= $(LAYOUT_DIR)
+PORT_SKEW_LIMIT_PS ?= 30
+PORT_SKEW_INPUTS   := flow/port_skew.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+port_skew_reports   = $(foreach mode,func shift,$(foreach corner,slow typical fast,\
+                        $(1)/reports/9_port_skew_$(mode)_$(corner).rpt))
+
+define port_skew_session
+@mkdir -p $(1)/reports $(1)/logs
+rm -f $@
+FLOW_MODE=$(word 1,$(subst _, ,$*)) FLOW_CORNER=$(word 2,$(subst _, ,$*)) \
+  FLOW_SDC=constraints/$(TOP)_$(word 1,$(subst _, ,$*)).sdc FLOW_RESULTS=$(1) FLOW_REPORTS=$(1)/reports \
+  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/port_skew.tcl > $(1)/logs/9_port_skew_$*.log 2>&1 \
+  || { tail -n 20 $(1)/logs/9_port_skew_$*.log; exit 1; }
+test -s $@
+endef
+
+.PHONY: port-skew
+port-skew: $(call port_skew_reports,$(PORT_SKEW_LAYOUT))
+	python3 scripts/check_port_skew.py --limit-ps $(PORT_SKEW_LIMIT_PS) $(call port_skew_reports,$(PORT_SKEW_LAYOUT))
+
+$(PORT_SKEW_LAYOUT)/reports/9_port_skew_%.rpt: $(PORT_SKEW_LAYOUT)/final.odb $(PORT_SKEW_LAYOUT)/final.spef $(PORT_SKEW_INPUTS)
+	$(call port_skew_session,$(PORT_SKEW_LAYOUT))
+
+# Scan shift with clk_ring moved against clk_core, on a final layout folder,
+# one corner a session. The shift constraints drop the hold checks between
+# the clocks on the strength of the scan enable check, so that check runs
+# first on the same netlist. SHIFT_PHASE_LAYOUT can name a copy.
+SHIFT_PHASE_LAYOUT  ?= $(LAYOUT_DIR)
+SHIFT_PHASE_SDC     ?= $(SDC_SHIFT)
+SHIFT_PHASE_OFFSETS ?= 0 100 -100
+SHIFT_PHASE_CORNERS := slow typical fast
+
+define shift_phase
+@mkdir -p $(1)/reports $(1)/logs
+python3 scripts/check_scan_enable.py $(1)/final.v --liberty $(LIBERTY_FILES) > $(1)/reports/9_scan_enable.rpt \
+  || { cat $(1)/reports/9_scan_enable.rpt; exit 1; }
+cat $(1)/reports/9_scan_enable.rpt
+rm -f $(foreach corner,$(SHIFT_PHASE_CORNERS),$(1)/reports/9_shift_phase_$(corner).rpt)
+for corner in $(SHIFT_PHASE_CORNERS); do \
+  FLOW_CORNER=$$corner FLOW_RESULTS=$(1) FLOW_REPORTS=$(1)/reports FLOW_SDC=$(SHIFT_PHASE_SDC) \
+    FLOW_SHIFT_OFFSETS="$(SHIFT_PHASE_OFFSETS)" FLOW_THREADS=$(PNR_REPORT_THREADS) \
+    $(PNR_REPORT_RUN) flow/shift_phase.tcl > $(1)/logs/9_shift_phase_$$corner.log 2>&1 \
+    || { tail -n 20 $(1)/logs/9_shift_phase_$$corner.log; exit 1; }; \
+done
+status=0; for corner in $(SHIFT_PHASE_CORNERS); do \
+  report=$(1)/reports/9_shift_phase_$$corner.rpt; \
+  sed -n '/^offset_ps/,/^$$/p' $$report; \
+  grep -x "shift phase $$corner: PASS" $$report \
+    || { grep "^shift phase" $$report || echo "shift phase $$corner: FAIL (no verdict in $$report)"; status=1; }; \
+done; exit $$status
+endef
+
+.PHONY: shift-phase
+shift-phase: $(SHIFT_PHASE_LAYOUT)/final.odb $(SHIFT_PHASE_LAYOUT)/final.spef $(SHIFT_PHASE_LAYOUT)/final.v
+	$(call shift_phase,$(SHIFT_PHASE_LAYOUT))
 
 # Hand-off views
 # ASAP7 has one set of extraction rules, so every corner's SPEF is the same
@@ -181,7 +244,7 @@ VIEWS_DIR    := $(BUILD)/views
 VIEW_CORNERS := slow typical fast
 VIEW_FILES   := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef) \
-                $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
+                $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_1100_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc
 
 views: $(VIEW_FILES)
 
@@ -214,7 +277,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
 	  || { tail -n 20 $(LAYOUT_LOGS)/views_lef.log; exit 1; }
 	test -s $@
 
-$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
+$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_1100_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_DB) $(FINAL_SPEF) flow/views.tcl
 	@mkdir -p $(@D)
 	FLOW_VIEW=$* FLOW_CORNER=slow FLOW_VIEWS=$(VIEWS_DIR) FLOW_SDC=constraints/$(TOP)_$*.sdc \
 	  FLOW_THREADS=$(PNR_REPORT_THREADS) $(PNR_REPORT_RUN) flow/views.tcl > $(LAYOUT_LOGS)/views_$*.log 2>&1 \

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set reports $::env(FLOW_REPORTS)
 set ::clock_tree_built 1
 open_stage $::env(FLOW_RESULTS)/6_cts.odb {slow fast} {func shift}
+keep_prop_room
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
 

@@ -8,6 +8,7 @@ if {$step == "global"} {
 } else {
     open_stage $::env(FLOW_RESULTS)/4_scan_stitch.odb
 }
+keep_prop_room
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
 check_endpoints
@@ -24,6 +25,16 @@ if {$step == "global"} {
 # Every port that switches gets a buffer of its own. Clock inputs and the
 # scan controls, held constant by case analysis, get none.
 buffer_ports -inputs -outputs
+
+# Later repair may rebuffer a port's own net and leave the port on logic,
+# so each buffered port's net is kept as it is from here on.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    set cells [lsort -unique [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]]
+    if {[llength [$net getITerms]] == 1 && [string match BUF* [lindex $cells 0]]} {
+        $net setDoNotTouch 1
+    }
+}
 estimate_parasitics -placement
 report_worst_slack -max
 repair_design

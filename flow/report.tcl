@@ -4,7 +4,11 @@ source [file join [file dirname [info script]] settings.tcl]
 set mode $::env(FLOW_MODE)
 set corner $::env(FLOW_CORNER)
 set results $::env(FLOW_RESULTS)
-set report $::env(FLOW_REPORTS)/9_timing_${mode}_$corner.rpt
+set name $mode
+if {[info exists ::env(FLOW_REPORT_NAME)]} {
+    set name $::env(FLOW_REPORT_NAME)
+}
+set report $::env(FLOW_REPORTS)/9_timing_${name}_$corner.rpt
 
 set ::clock_tree_built 1
 open_stage $results/final.odb $corner

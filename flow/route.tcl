@@ -4,6 +4,7 @@ set reports $::env(FLOW_REPORTS)
 set results $::env(FLOW_RESULTS)
 set ::clock_tree_built 1
 open_stage $results/7_global_route.odb {slow fast} {func shift}
+keep_prop_room
 
 detailed_route -output_drc $reports/8_route_drc.rpt -verbose 1
 

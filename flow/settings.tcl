@@ -44,7 +44,10 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQN* DFFHQx4* ICG*
 set top_module lander_pucch
 set start_utilization 0.53
 # The outline was frozen with the RTL at 53% and is kept, since the die area
-# is a limit. Later netlists are checked against start_utilization.
+# is a limit. Later netlists may fill it up to max_start_utilization: the
+# netlist synthesized for 909 ps fills 53.5%, and the routed layout then
+# stays near 61%, where the 1.0 GHz layouts routed clean.
+set max_start_utilization 0.55
 set core_sites 4486
 set core_rows 449
 set die_margin 2.16
@@ -94,6 +97,19 @@ set synchronizer_first_stages {*sync.first_stage* *reset.first_stage*}
 set place_density 0.62
 set setup_margin 0
 
+# Room beside the loop's prop registers
+# The change order puts its clamp between loop_prop_q and loop_prop_next_q
+# on the frozen placement, so every legalization of the base keeps free
+# sites on both sides of each of their flops. The 56 flops keep 1,344 sites
+# (19.6 um2), more than the clamp's 182 logic cells take (16.6 um2).
+set prop_registers {lane_detector.lane.loop_prop_q* lane_detector.lane.loop_prop_next_q*}
+set prop_room_sites 12
+
+proc keep_prop_room {} {
+    global prop_registers prop_room_sites
+    set_placement_padding -instances [get_cells $prop_registers] -left $prop_room_sites -right $prop_room_sites
+}
+
 # Clock tree
 # Clock wires are estimated on M5, where the tree's upper levels run, in
 # place of the platform's average layer.
@@ -112,7 +128,9 @@ set ring_latency_tolerance 10
 set repair_setup_margin 20
 set repair_hold_margin 8
 set routed_setup_margin 10
-set routed_hold_margin 5
+# The chip's flat timing reads hold a few ps worse than the block alone, so
+# the routed repair keeps 9 ps at the fast corner.
+set routed_hold_margin 9
 
 # Routing and fill
 # Rows hold cells of all three flavours, and each needs fillers of its own.

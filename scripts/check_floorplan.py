@@ -35,7 +35,7 @@ def read_settings(path):
             match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip("{}")
-    for name in ("start_utilization", "macro_halo", "pin_channel", "buffer_column_x",
+    for name in ("start_utilization", "max_start_utilization", "macro_halo", "pin_channel", "buffer_column_x",
                  "row_height", "site_width", "macro_step_y", "signal_layer_top", "signal_layer_bottom",
                  "clock_layer_bottom", "pin_layer_horizontal", "pin_layer_vertical",
                  "synchronizer_first_stages"):
@@ -226,9 +226,11 @@ class Checker:
         left, bottom, right, top = (value / self.units for value in self.core)
         utilization = area / ((right - left) * (top - bottom))
         target = float(self.settings["start_utilization"])
-        self.record("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+        ceiling = float(self.settings["max_start_utilization"])
+        self.record("utilization", target - UTILIZATION_TOLERANCE <= utilization <= ceiling,
                     f"{100 * utilization:.1f}% of a {right - left:.2f} x {top - bottom:.2f} um core at the start, "
-                    f"target {100 * target:.0f}%, width over height {(right - left) / (top - bottom):.2f}")
+                    f"outline frozen at {100 * target:.0f}%, at most {100 * ceiling:.1f}%, "
+                    f"width over height {(right - left) / (top - bottom):.2f}")
 
     def check_keepouts(self):
         halo = self.microns_to_units(self.settings["macro_halo"]) - 1

@@ -46,11 +46,12 @@ def differences(expected, actual, where=""):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="the change order's design.json")
-    parser.add_argument("folder", help="the patched copy, holding its own design.json")
+    parser.add_argument("folder", help="the patched copy, holding its own design files")
+    parser.add_argument("--source", default="design.json", help="the design file in the copy to compare with")
     arguments = parser.parse_args()
 
     try:
-        with open(f"{arguments.folder}/design.json", encoding="utf-8") as handle:
+        with open(f"{arguments.folder}/{arguments.source}", encoding="utf-8") as handle:
             expected = moved(json.load(handle), arguments.folder)
         with open(arguments.design, encoding="utf-8") as handle:
             actual = json.load(handle)
@@ -63,7 +64,7 @@ def main():
         print(f"eco_design: {arguments.design}: {line}", file=sys.stderr)
     if found:
         return 1
-    print(f"eco_design: {arguments.design} matches {arguments.folder}/design.json")
+    print(f"eco_design: {arguments.design} matches {arguments.folder}/{arguments.source}")
     return 0
 
 
