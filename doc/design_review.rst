@@ -217,3 +217,102 @@ as controls, and found no failure.
      - ``core_reset`` run, with short pulses at every delay across a write
        (fails on the earlier RTL at 1.0 ns and at 0.909 ns), equivalence of
        both final netlists with their RTL
+
+The 1.1 GHz grade
+-----------------
+
+The plan for the 1.1 GHz grade (see the specification, The 1.1 GHz grade)
+was read by a reviewer with no part in it, with the requirements and the
+specification, who worked a DMRS update in the loop's last stage, a fresh
+user, the change order's clamp, a core reset in mid-sweep and back-to-back
+slots at the latency bound through it at 909 ps. The cycle behaviour held in
+every case. These faults were shown:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The change order's clamp mapped for speed at 909 ps takes 256 cells
+       with its 30 flops (184 ps), over the 250 cells that the change order
+       may add before any repair. Mapped for area under the same 909 ps
+       constraints it takes 212 cells and 602 ps, which the 909 ps cycle
+       holds.
+     - high
+     - The clamp is synthesized under the 909 ps constraints with the area
+       goal, and its path is judged on the layout at the grade, where it
+       meets with the margin that run 016 gives. The plan states the figures
+       from the layout instead of a hand estimate.
+     - run 016 (change order on the grade's layout, clamp path at SS),
+       sign-off's ``eco_cells`` goal of both change-order configurations
+   * - G2
+     - The free sites kept beside the 56 ``prop`` flops (8 a side, 896 sites
+       or 13.1 um2) were fewer than the clamp's 182 logic cells take
+       (16.6 um2), so the reservation did not make room for the clamp, and
+       the plan cited a margin that Change order revision did not give.
+     - medium
+     - 12 sites a side (1,344 sites, 19.6 um2), and the clamp's margin at
+       909 ps is given in Change order revision.
+     - run 016, in which the new cells are legalized within 5.4 um of their
+       start
+   * - G3
+     - A user's first symbol. The state SRAMs' read data is not registered:
+       it passes the fresh and load multiplexers and the derotation NCO's
+       table in the cycle after the read, the block's tightest SRAM path,
+       while the budget table said that SRAM read data is registered next to
+       the macro, Loop timing said that the next group's state is read while
+       the current group runs, and the loop table left out stage 7's own
+       table read.
+     - medium
+     - The budget row, Loop timing and the loop table now state this path
+       and stage 7's table read, with their slack at 909 ps as estimates on
+       the SRAM's typical-only view.
+     - run 016 (these paths at SS), ``tracking`` run (first symbols of
+       fresh and carried users)
+   * - G4
+     - The grade scales the port budgets with the period, so the chip gets
+       36 ps less on the RE and slot ports and 41 ps less on the report
+       ports, and ``re_tlast`` to ``re_tready`` would miss by 14.5 ps at SS
+       with 400 ps kept on each side. The integration notes gave the
+       1.0 GHz budgets alone.
+     - medium
+     - The specification and the integration notes give each grade's
+       budgets, crossing bound and long core reset, and say that the grade
+       takes these picoseconds from the chip's side.
+     - the grade's sign-off (``sdc`` and ``slack`` under the grade's
+       limits)
+   * - G5
+     - A core reset near a ring access at 909 ps. The interface's derivation
+       named crossing bounds of 1 ns, which are 0.909 ns at the grade.
+     - low
+     - Both grades are named; the bound is 34.5 ns against 40 ns at the
+       grade.
+     - ``core_reset`` run at ``+period_ns=0.909`` (the grade's bench)
+   * - G6
+     - A core reset in mid-sweep. In the first reset cycle the lane's state
+       SRAMs can still be read or written, which the memory-enable rules
+       did not say.
+     - low
+     - Stated in Memory enables and clock gates.
+     - ``core_reset`` run (the bench's enable checks allow it)
+   * - G7
+     - A ``CLAMP_LIMIT`` write sent before a slot's last RE whose response
+       comes after it may apply to either slot, which Change order revision
+       did not say.
+     - low
+     - Stated there, for both grades.
+     - ``tracking`` run of the change order
+   * - G8
+     - The budget table's rows inside the block left out the uncertainty
+       that other rows subtract, and the scan ports of chain 16, on
+       ``clk_ring``, were scaled with the core's ports.
+     - low
+     - The rows say what they include, and the scan port budget is a row
+       of its own (364 ps for every chain at the grade).
+     - the grade's ``sdc`` check
+

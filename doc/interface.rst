@@ -290,12 +290,13 @@ is lost to phase, two go to the synchronizer and the drop comes at the third
 edge. The low request then reaches the core by ``d2`` later and passes its
 synchronizer in two core cycles. Here ``Tr`` and ``Tc`` are the ``clk_ring``
 and ``clk_core`` periods, and ``d1`` and ``d2`` are the two crossing bounds
-of 1 ns each in the constraints. A pulse of length ``P`` on ``rst_core_n``
+of one core period each in the constraints (1 ns at 1.0 GHz, 0.909 ns at the
+1.1 GHz grade). A pulse of length ``P`` on ``rst_core_n``
 holds the internal reset for at least ``P - Tc``, since the pin is sampled on
 ``clk_core``. The core therefore finds the request low when it leaves reset
 if ``P > 3 Tr + d1 + d2 + 3 Tc``. We require ``P`` of at least ``4 Tr``,
-which leaves ``Tr - d1 - d2 - 3 Tc``, 5 ns at 1.0 GHz and more than 5 ns at
-any faster core clock:
+which leaves ``Tr - d1 - d2 - 3 Tc``, 5 ns at 1.0 GHz and 5.45 ns at the
+grade (the bound is then 34.5 ns):
 
 .. list-table::
    :header-rows: 1

@@ -332,10 +332,12 @@ The lane is an eight-stage pipeline in which the eight users of a group
 circulate, one user-symbol per cycle, so each user's update closes in exactly
 eight cycles. The proportional term ``prop`` is held in a register stage of
 its own and passed to the next register by a wire alone, so that a later
-change can clamp it within a whole cycle. Frequency and drift of the next
-group are read from the state SRAMs while the current group runs, and the
-current group's values are written back after its last symbol, on other
-cycles, so one port suffices.
+change can clamp it within a whole cycle. A user's frequency and drift are
+read from the state SRAMs when its first symbol enters the loop (unless the
+user is fresh) and written back after its last symbol, on other cycles, so
+one port suffices. The read data is not registered. It passes the fresh and
+load multiplexers and the derotation NCO's table in the cycle after the
+read, which makes this the block's tightest SRAM path.
 
 Detector
 --------
@@ -591,7 +593,7 @@ that starts a sweep. A sweep stops at a core reset, and its windows end there.
 While the core is in reset every clock gate is open, since its enable
 includes the reset (see Resets). The SRAMs' chip enables are low from the
 second reset cycle on. In the first, a sweep that was running still reads
-its group's SRAM.
+its group's SRAM, and the lane's state SRAMs can still be read or written.
 
 .. list-table::
    :header-rows: 1
@@ -649,7 +651,9 @@ synthesizes to 9,754 um2 of standard cells, and the macros take 5,794 um2,
 so the core needs (9,754 + 5,794) / 0.53 = 29,336 um2. At 2:1 this gives
 242.2 x 121.2 um, rounded to whole sites and rows (242.24 x 121.23 um, 52.9%
 at start). A margin of 2.16 um on each side for the pins makes the die
-246.56 x 125.55 um, or 30,956 um2.
+246.56 x 125.55 um, or 30,956 um2. The outline stays frozen at this size.
+The netlist synthesized for the 1.1 GHz grade fills 53.5% of it at the
+start, and the flow takes a netlist of up to 55%.
 
 From west to east:
 
@@ -667,8 +671,8 @@ From west to east:
 The ring pins and the ring node sit on the north edge just east of the SRAM
 block, with the bridge beside them. ``re_tlast`` and ``re_tready`` are
 adjacent pins on the west edge, because the one gate between them has only
-170 ps. Clock, reset and scan pins are on the south edge. Signals route on M1
-to M7, and over the macros on M5 to M7.
+170 ps (151 ps at the 1.1 GHz grade). Clock, reset and scan pins are on the
+south edge. Signals route on M1 to M7, and over the macros on M5 to M7.
 
 Power
 -----
@@ -686,32 +690,142 @@ integration notes, Power).
 Timing budgets
 --------------
 
+The block is closed at the 1.1 GHz grade and signed off at both grades from
+the same layout. The budgets of each grade are these:
+
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Budget
-   * - Core path at SS
-     - 1000 ps less 30 ps uncertainty and the 5% derate, about 920 ps for
-       clock-to-output, logic and setup
+     - 1.0 GHz
+     - 1.1 GHz grade
+   * - ``clk_core`` period
+     - 1000 ps
+     - 909 ps
+   * - Core path at SS, for clock-to-output, logic and setup (period less
+       30 ps uncertainty and the 5% derate)
+     - about 920 ps
+     - about 834 ps
    * - SRAM read
      - clock-to-output of 218 ps in the macro's typical-only view, 240 ps
-       with the 10% derate that such a view gets, so the read data is
-       registered next to the macro
-   * - RE and slot inputs and their TREADY
-     - 600 ps inside the block (1000 less 400)
-   * - Reports and ``rpt_tready``
-     - 550 ps inside the block (1000 less 450)
-   * - ``re_tlast`` to ``re_tready``
-     - 1000 less 400 in, 400 out and 30 uncertainty, so 170 ps less derate
-       for an input buffer, one gate and an output buffer
+       with the 10% derate that such a view gets. The symbol buffer's read
+       data is registered next to the macro. The state SRAMs' read data
+       passes the load multiplexers and the derotation NCO's table first
+       (see Loop timing)
+     - the same
+   * - Budget outside the block for the RE and slot inputs and their
+       TREADY
+     - 400 ps
+     - 364 ps
+   * - Budget outside the block for the reports and ``rpt_tready``
+     - 450 ps
+     - 409 ps
+   * - RE and slot inputs and their TREADY, inside the block, before
+       uncertainty and derate
+     - 600 ps (1000 less 400)
+     - 545 ps (909 less 364)
+   * - Reports and ``rpt_tready``, inside the block, before uncertainty and
+       derate
+     - 550 ps (1000 less 450)
+     - 500 ps (909 less 409)
+   * - ``re_tlast`` to ``re_tready`` through an input buffer, one gate and an
+       output buffer, before derate
+     - 170 ps (1000 less 400 in, 400 out and 30 uncertainty)
+     - 151 ps (909 less 364, 364 and 30)
    * - Ring ports
      - 4 ns of the 10 ns ``clk_ring`` period outside the block
-   * - Crossings and reset inputs
-     - at most 1.0 ns, as a maximum delay without clock latency
+     - the same
+   * - Crossings and reset inputs, as a maximum delay without clock latency
+     - at most 1.0 ns
+     - at most 0.909 ns
+   * - Scan ports in func mode, outside the block (chain 16's on ``clk_ring``
+       too)
+     - 400 ps
+     - 364 ps
    * - Latency after the last RE
      - 952 cycles of the 960 allowed: start delay 24, sweep 896, and 32
        cycles from the last read to the marker's handshake
+     - the same 952 cycles, 865 ns
+
+The 1.1 GHz grade
+-----------------
+
+The grade runs ``clk_core`` at 909 ps with the same RTL, so every port, the
+register map and the cycle timing of every report are those of the 1.0 GHz
+block, and the model and its case files are unchanged. Only periods and
+budgets in nanoseconds scale. The port budgets keep their share of the
+period, so the grade leaves the chip 36 ps less on the RE and slot ports and
+41 ps less on the report ports than the 1.0 GHz block does. Rules that the interface document gives in
+``clk_ring`` periods give more core cycles at the grade (a core reset that
+covers a ring access lasts four ``clk_ring`` periods, 45 core cycles at
+909 ps).
+
+We planned the grade from the timing of release 1.0.1's layout under the
+grade's constraints (run 015). It missed by up to 45.6 ps at SS in 388
+endpoints, all in multipliers and adders of the lane, the detector and the
+despreader, and met the ports, the SRAM reads and the crossings. The worst
+path is a 28-cell multiplier into the detector's products, half of it LVT
+full adders, so the miss is about 5% of the period in logic that synthesis
+had mapped for 1000 ps. We therefore synthesize and close the same RTL at
+909 ps and give the repair the SLVT room, before any register stage is
+considered. The resulting layout (run 016) meets 909 ps at every corner, so
+no path gets a register stage and the latency stays at 952 of 960 cycles.
+A register stage would have cost one cycle of that room on a path outside
+the loop, and a stage inside the loop is not possible, since the loop's
+eight stages are its recurrence.
+
+The tracking loop keeps its eight stages. Each fits the grade with these
+setup margins at SS (run 016), so none is rebalanced and each user's update
+still closes in eight cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers at its end
+     - Slack at 909 ps (ps)
+   * - 7, NCO table read of the predicted step
+     - the loop NCO's first stage
+     - +208.7
+   * - 0, NCO table output
+     - ``loop_cosine``, ``loop_sine``
+     - +213.3
+   * - 1, rotation products
+     - ``loop_product_cosine``, ``loop_product_sine``
+     - +34.7
+   * - 2, error
+     - ``loop_error``
+     - +120.4
+   * - 3, gains
+     - ``loop_prop_q``, ``loop_intg_q``
+     - +270.8
+   * - 4, drift update and ``prop`` moved on
+     - ``drift_ring[5]``, ``loop_sum``, ``loop_prop_next_q``
+     - +143.4 (``loop_prop_q`` to ``loop_prop_next_q`` +760.4)
+   * - 5, frequency update
+     - ``frequency_ring[6]``
+     - +130.6
+   * - 6, phase update
+     - ``phase_ring[7]``
+     - +148.3
+   * - 7, load of a first symbol
+     - ``frequency_ring[0]``, ``drift_ring[0]``, ``phase_ring[0]``
+     - +436.0
+   * - 7, state SRAM read data into the derotation NCO (an estimate on the
+       SRAM's typical-only view)
+     - the derotation NCO's first stage
+     - +113.1
+
+The register stage of ``prop`` stays, with its whole cycle at 909 ps for
+the change order's clamp. The base layout keeps 12 free sites on each side
+of every ``loop_prop_q`` and ``loop_prop_next_q`` flop through every
+legalization (1,344 sites, 19.6 um2, against the clamp logic's 16.6 um2),
+so that the clamp can be placed beside them once placement is frozen. The
+clamp logic is synthesized under the 909 ps constraints. Mapped for speed it
+would take 256 cells with its flops, over the 250 cells that the change
+order may add, so it is mapped for area under those constraints, which its
+path meets. The change order made on this layout meets the clamp path with
+the margin given in Change order revision.
 
 Change order revision
 ---------------------
@@ -747,7 +861,9 @@ next slot on. Software on the ring cannot see when a sweep runs, and needs no
 rule of its own: a ring access takes longer than the 24 cycles between the
 last RE and the copy, so a write sent after a slot's last RE applies from the
 next slot, and one whose response came before the last RE applies to that
-slot.
+slot. A write sent before the last RE whose response comes after it may apply
+to either slot. This holds at both grades, since a ring write takes at least
+50 ns against the 24 cycles (24 ns or 21.8 ns).
 
 The change is made on the routed database with the SRAMs, the clock tree and
 the placement frozen, except for at most 250 cells added or moved. The change

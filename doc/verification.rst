@@ -477,8 +477,10 @@ At 0.909 ns ``core_reset`` counts 11 own and 19 error responses for pulses of
 45 cycles or more, 44 reads before the reset, 2 after it and 94 errors, and
 154 writes before the reset, 23 after it and 442 errors for shorter pulses,
 with the same seven writes made after the reset and answered with an error.
-The runs at 0.909 ns are not among the sign-off bench's runs, which
-``design.json`` lists at the default period.
+The 1.1 GHz grade's sign-off configurations take ``design_1100.json``,
+whose ``clk_core`` period is 0.909 ns, so sign-off's bench, gate simulation,
+mutants and power workload of those configurations run all twelve runs at
+0.909 ns, and CI runs the grade's bench (``make bench-grade``).
 
 The long-pulse rule was seen to fail on the RTL before the bridge fix at
 0.909 ns, with the threshold fixed at 30 cycles in a copy of the bench. A
@@ -727,6 +729,30 @@ Both were seen to fail on bad inputs: a chain cut or shortened by one flop, a
 stitch report with a changed length or a missing chain, and a reset gate
 removed from ``re_tready``. The reset bench first found ``rpt_tlast`` unknown
 until the first report, which the report path now resets.
+
+Three scripts judge the final layouts of both revisions on what sign-off does
+not hold to the specification's figure or does not time:
+
+- ``make port-skew`` (``flow/port_skew.tcl``, ``scripts/check_port_skew.py``)
+  finds the registers on port paths with the timer and holds each to 30 ps
+  from its clock's mean arrival, at every corner in both modes. It reads the
+  flow's extraction, which gives 1 to 2 ps less than sign-off's own. It was
+  seen to fail with the bound set below the measured figure, and on missing,
+  cut-off and inconsistent reports.
+- ``make shift-phase`` (``flow/shift_phase.tcl``) first runs
+  ``scripts/check_scan_enable.py``, which fails unless every scan flop's SE
+  reaches ``scan_en``, and every clock gate's test enable ``scan_mode``,
+  through buffers alone, and every flop is a scan flop. This is the proof
+  behind the shift constraints' hold exceptions between the clocks. It then
+  times shift at SS, TT and FF with ``clk_ring``'s source latency at 0 and
+  at +100 and -100 ps, and fails on any negative slack or a missing report.
+  The scan-enable check was seen to fail on copies of the final netlist with
+  one SE moved to a logic net, a NAND2 and an inverter in the tree, and the
+  timing with the constraints of release 1.0.1 (hold -92.8 ps at FF with
+  ``clk_ring`` 100 ps late).
+- ``make check-floorplan`` holds the placed design to the outline, the
+  utilization at start (frozen at 53%, at most 55%) and the scan targets. It
+  was seen to fail on the grade's netlist with the ceiling set to 53%.
 
 Change order revision
 ---------------------

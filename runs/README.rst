@@ -154,6 +154,26 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,789 and 11,816
 
+   * - 015 release 1.0.1 timed at 909 ps
+     - a8643ec (layout of run 014)
+     - slack only, under the 1.1 GHz grade's limits, FAIL
+     - -45.6 (sign-off, 909 ps), 388 endpoints
+     - -7,107
+     - +7.0 (fast, sign-off)
+     - not run
+     - not run
+     - 11,789
+   * - 016 layout closed at 909 ps
+     - 5813353
+     - routed; slack and electrical under both grades, PASS; trial change
+       order at the grade
+     - +29.0 at 909 ps (sign-off), change order +29.0, clamp path +101.2
+     - 0
+     - +8.8 base, +8.3 change order (fast, sign-off)
+     - 0
+     - 0 (router)
+     - 12,146
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 layout of run 014, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
