@@ -43,11 +43,12 @@ export LIBERTY_FILES := $(strip $(LIBERTY_SS))
 # Stamps
 # A stage's stamp holds a hash of its inputs' contents and of its command, and
 # is rewritten only when that hash changes. Stages depend on stamps, so they
-# rerun when an input changes, not when it is merely touched.
+# rerun when an input changes, not when it is merely touched. Each make writes
+# a next stamp of its own, since make signoff runs makes side by side.
 define stamp
 @mkdir -p $(@D)
-@{ echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+@next=$@.next.$$$$; { echo '$(strip $(1))'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $$next; \
+  if cmp -s $$next $@; then rm $$next; else mv $$next $@; fi
 endef
 
 .PHONY: all synth floorplan place equiv equiv-final early checks bench bench-grade mutants ci signoff clean FORCE
@@ -119,17 +120,28 @@ mutants:
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. GRADE_FLAGS are the
 # 1.1 GHz grade's, so that a grade with open items can run without
 # --release.
+# The own scripts and the change order's build and scripts run beside the
+# base's sign-off runs, and the views beside the change order's, each into a
+# log of its own, so that one whole sign-off run goes at a time.
 SIGNOFF_FLAGS ?=
 GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 
-signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(GRADE_CONFIG)
-	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	  $(MAKE) own-checks > $(SIGNOFF_LOGS)/own-checks.log 2>&1 & own=$$!; \
+	  $(MAKE) eco-checks > $(SIGNOFF_LOGS)/eco-checks.log 2>&1 & eco=$$!; \
+	  $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
 	  $(GRADE_RUN) $(GRADE_FLAGS) --out $(BUILD)/signoff/full_1100 || status=1; \
-	  $(MAKE) own-checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; \
-	  $(MAKE) views eco-views compare-lef || status=1; exit $$status
+	  wait $$own || { echo "FAIL: own checks"; status=1; }; cat $(SIGNOFF_LOGS)/own-checks.log; \
+	  wait $$eco || { echo "FAIL: change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/eco-checks.log; \
+	  $(MAKE) views eco-views compare-lef > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
+	  $(MAKE) eco-signoff-runs || status=1; \
+	  wait $$views || { echo "FAIL: views"; status=1; }; cat $(SIGNOFF_LOGS)/views.log; \
+	  exit $$status
 
 # Own scripts for what the sign-off command does not measure, on the final
 # layout

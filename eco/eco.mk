@@ -206,7 +206,11 @@ eco-bench: $(ECO_PATCHED)
 
 # Sign-off of the change order, after the own checks. The first whole run
 # needs SIGNOFF_FLAGS=--record, since runs/signoff.csv has no row for it yet.
-eco-signoff: eco-checks $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
+eco-signoff: eco-checks
+	$(MAKE) eco-signoff-runs
+
+.PHONY: eco-signoff-runs
+eco-signoff-runs: $(ECO_SYNTH_NETLIST) $(ECO_DEF) $(ECO_GDS)
 	python3 scripts/power_sources.py $(ECO_DEF) --check $(ECO_CONFIG)
 	python3 scripts/power_sources.py $(ECO_DEF) --check $(ECO_GRADE_CONFIG)
 	status=0; signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out $(ECO_DIR)/signoff/full || status=1; \
