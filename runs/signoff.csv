@@ -1,32 +1,63 @@
 name,figure,value
 lander_pucch,bench_latency_cycles,952
 lander_pucch,bench_sweep_cycles,896
-lander_pucch,cell_area_um2,11788.7
+lander_pucch,cell_area_um2,11998.8
 lander_pucch,core_area_um2,29367.2
 lander_pucch,die_area_um2,30956.1
-lander_pucch,excepted_endpoints,4246
-lander_pucch,exceptions,10
-lander_pucch,hold_slack_ns,0.007013
+lander_pucch,excepted_endpoints,6364
+lander_pucch,exceptions,13
+lander_pucch,hold_slack_ns,0.008817
 lander_pucch,max_delays_ns,1
 lander_pucch,period_ns,1
-lander_pucch,power_mw,56.4722
-lander_pucch,setup_slack_ns,0.0454
-lander_pucch,synth_cells,63662
+lander_pucch,power_mw,56.6442
+lander_pucch,setup_slack_ns,0.078455
+lander_pucch,synth_cells,65025
 lander_pucch,timed_endpoints,57415
-lander_pucch,wire_length_um,437418
+lander_pucch,wire_length_um,437682
+lander_pucch_1100,bench_latency_cycles,952
+lander_pucch_1100,bench_sweep_cycles,896
+lander_pucch_1100,cell_area_um2,11998.8
+lander_pucch_1100,core_area_um2,29367.2
+lander_pucch_1100,die_area_um2,30956.1
+lander_pucch_1100,excepted_endpoints,6364
+lander_pucch_1100,exceptions,13
+lander_pucch_1100,hold_slack_ns,0.008817
+lander_pucch_1100,max_delays_ns,0.909
+lander_pucch_1100,period_ns,0.909
+lander_pucch_1100,power_mw,60.1843
+lander_pucch_1100,setup_slack_ns,0.029021
+lander_pucch_1100,synth_cells,65025
+lander_pucch_1100,timed_endpoints,57415
+lander_pucch_1100,wire_length_um,437682
 lander_pucch_eco,bench_latency_cycles,952
 lander_pucch_eco,bench_sweep_cycles,896
-lander_pucch_eco,cell_area_um2,11816.1
+lander_pucch_eco,cell_area_um2,12026.3
 lander_pucch_eco,core_area_um2,29367.2
 lander_pucch_eco,die_area_um2,30956.1
-lander_pucch_eco,eco_cells,203
-lander_pucch_eco,excepted_endpoints,4268
-lander_pucch_eco,exceptions,10
-lander_pucch_eco,hold_slack_ns,0.007044
+lander_pucch_eco,eco_cells,212
+lander_pucch_eco,excepted_endpoints,6396
+lander_pucch_eco,exceptions,13
+lander_pucch_eco,hold_slack_ns,0.00828
 lander_pucch_eco,max_delays_ns,1
 lander_pucch_eco,period_ns,1
-lander_pucch_eco,power_mw,56.51
-lander_pucch_eco,setup_slack_ns,0.045338
-lander_pucch_eco,synth_cells,63911
+lander_pucch_eco,power_mw,56.6809
+lander_pucch_eco,setup_slack_ns,0.078455
+lander_pucch_eco,synth_cells,65394
 lander_pucch_eco,timed_endpoints,57536
-lander_pucch_eco,wire_length_um,440491
+lander_pucch_eco,wire_length_um,440905
+lander_pucch_eco_1100,bench_latency_cycles,952
+lander_pucch_eco_1100,bench_sweep_cycles,896
+lander_pucch_eco_1100,cell_area_um2,12026.3
+lander_pucch_eco_1100,core_area_um2,29367.2
+lander_pucch_eco_1100,die_area_um2,30956.1
+lander_pucch_eco_1100,eco_cells,212
+lander_pucch_eco_1100,excepted_endpoints,6396
+lander_pucch_eco_1100,exceptions,13
+lander_pucch_eco_1100,hold_slack_ns,0.00828
+lander_pucch_eco_1100,max_delays_ns,0.909
+lander_pucch_eco_1100,period_ns,0.909
+lander_pucch_eco_1100,power_mw,60.2245
+lander_pucch_eco_1100,setup_slack_ns,0.02902
+lander_pucch_eco_1100,synth_cells,65394
+lander_pucch_eco_1100,timed_endpoints,57536
+lander_pucch_eco_1100,wire_length_um,440905
