@@ -10,11 +10,14 @@ the change order revision, which adds the clamp of the loop's proportional
 term and its ``CLAMP_LIMIT`` register (see the specification, Change order
 revision).
 
-Every figure comes from the release run 014 (``make signoff`` from a clean
-checkout of commit 3b0c627, whose sources are those of release 1.0.1, and
-then ``make layout-reports eco-reports``), from the file of that build named
-beside it, unless another run is named with it.
-Figures of the change order revision come from its build in ``build/eco``.
+The block comes in two grades on one layout: ``clk_core`` at 1.0 GHz, and
+the 1.1 GHz grade at 909 ps with port budgets at the same share of the
+period. Every figure comes from run 017 (``make signoff
+SIGNOFF_FLAGS=--record`` on the final layout of release 1.1's sources, then
+``make layout-reports eco-reports``), from the file of that build named
+beside it, unless another run is named with it. Figures of the change order
+revision come from its build in ``build/eco``, and those of the grade from
+``full_1100`` beside each ``full`` folder of sign-off.
 
 Outline and placement
 ---------------------
@@ -34,7 +37,7 @@ Outline and placement
      - ``CLASS BLOCK``, no ``SYMMETRY`` statement
 
 Die and core sizes are from ``build/views/lander_pucch.lef`` and
-``build/signoff/full/report.json`` (run 014). The change
+``build/signoff/full/report.json`` (run 017). The change
 order revision has the same outline, checked by ``make compare-lef``.
 
 Orientation
@@ -82,7 +85,7 @@ the west and east edges, on M5 on the north and south edges. Buses are not in
 bit order along the edge and several interleave, so the spans below overlap.
 Exact positions are in the LEF. Spans are measured from the south-west corner
 of the die, along y on the west and east edges and along x on the north and
-south edges (``build/views/lander_pucch.lef``, run 014, the
+south edges (``build/views/lander_pucch.lef``, run 017, the
 same in ``build/eco/views``).
 
 West edge, M4:
@@ -207,21 +210,31 @@ Other M9 offsets have not been analysed.
    :header-rows: 1
 
    * - Figure (estimate)
-     - Base
-     - Change order
+     - Base, 1.0 GHz
+     - Base, 1.1 GHz grade
+     - Change order, 1.0 GHz
+     - Change order, 1.1 GHz grade
    * - Static drop on ``VDD``, worst at the drift SRAM
      - 2.06% (14.4 mV)
+     - 2.23% (15.6 mV)
      - 2.06% (14.4 mV)
+     - 2.23% (15.6 mV)
    * - Static drop on ``VSS``
      - 1.80% (12.6 mV)
+     - 1.95% (13.6 mV)
      - 1.80% (12.6 mV)
+     - 1.95% (13.6 mV)
    * - Power at TT on the sustained workload
-     - 56.5 mW, 45.2 mW of it in the SRAMs
-     - 56.5 mW, 45.2 mW of it in the SRAMs
+     - 56.6 mW, 45.2 mW of it in the SRAMs
+     - 60.2 mW, 47.9 mW of it in the SRAMs
+     - 56.7 mW, 45.2 mW of it in the SRAMs
+     - 60.2 mW, 47.9 mW of it in the SRAMs
 
-The figures are from the ``ir`` items and ``power_mw`` figures of
-``build/signoff/full/report.json`` and ``build/eco/signoff/full/report.json``
-(run 014). They rest on the SRAMs' typical-only views, so they are estimates.
+The figures are from the ``ir`` items and ``power_mw`` figures of the
+``report.json`` files of ``build/signoff/full``, ``full_1100`` and the same
+folders under ``build/eco/signoff`` (run 017). The grade runs the workload at
+909 ps, so its power and drop are higher. They rest on the SRAMs'
+typical-only views, so they are estimates.
 
 The sign-off command takes each SRAM's power from its view at the workload's
 activity and adds the specification's figure (2 mW per ``fakeram_256x64``,
@@ -242,12 +255,14 @@ crossings is 0.94% on ``VDD`` and 1.20% on ``VSS``.
 Clocks
 ------
 
-``clk_core`` runs at 1.0 GHz and ``clk_ring`` at 100 MHz, asynchronous to
-each other in functional mode. Each enters on the south or north edge as one
-pin and has its own tree inside the block. The SRAM clock pins hang on the
-register tree of ``clk_core``. The table gives the insertion delay from the
-clock pin to the register clock pins, as the mean arrival and the earliest
-and latest rising arrival (SRAM clock pins included).
+``clk_core`` runs at 1.0 GHz, or at 909 ps in the 1.1 GHz grade, and
+``clk_ring`` at 100 MHz, asynchronous to each other in functional mode. Each
+enters on the south or north edge as one pin and has its own tree inside the
+block. The SRAM clock pins hang on the register tree of ``clk_core``. Both
+grades use the same layout, so the insertion delays are the same in both.
+The table gives the insertion delay from the clock pin to the register clock
+pins, as the mean arrival and the earliest and latest rising arrival (SRAM
+clock pins included).
 
 .. list-table::
    :header-rows: 1
@@ -258,27 +273,28 @@ and latest rising arrival (SRAM clock pins included).
      - ``clk_ring`` mean (ps)
      - ``clk_ring`` range (ps)
    * - SS
-     - 252.6 (252.6)
-     - 226.3 to 291.8 (226.3 to 292.2)
-     - 265.3 (265.6)
-     - 246.7 to 283.9 (246.8 to 284.0)
+     - 261.6 (261.8)
+     - 224.5 to 303.9 (224.6 to 304.0)
+     - 266.8 (266.9)
+     - 247.9 to 285.5 (247.9 to 285.6)
    * - TT
-     - 184.9 (184.9)
-     - 164.7 to 215.2 (164.7 to 215.5)
-     - 196.7 (196.9)
-     - 183.2 to 210.4 (183.3 to 210.6)
+     - 194.0 (194.2)
+     - 168.1 to 226.8 (168.2 to 226.8)
+     - 197.0 (197.0)
+     - 183.5 to 210.8 (183.5 to 210.8)
    * - FF
-     - 147.2 (147.2)
-     - 130.2 to 172.0 (130.2 to 172.3)
      - 156.3 (156.4)
-     - 145.8 to 167.2 (145.9 to 167.3)
+     - 136.3 to 183.3 (136.4 to 183.4)
+     - 156.1 (156.2)
+     - 145.7 to 167.1 (145.7 to 167.1)
 
 Base figures are from ``build/layout/reports/9_timing_func_*.rpt``, change
 order figures (in parentheses) from ``build/eco/reports/9_timing_func_*.rpt``
-(run 014). The sign-off command's own mean arrivals (``clock_arrival_*`` in
-the two ``report.json`` files) lie within 1.5 ps of these. The
-Liberty views carry the insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path`` tables on both clock pins.
+(run 017; the grade's reports ``9_timing_grade_*.rpt`` give the same). The
+sign-off command's own mean arrivals (``clock_arrival_*`` in the
+``report.json`` files) lie within 2 ps of these. The Liberty views carry the
+insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
+on both clock pins.
 
 Ring clock delay
 ~~~~~~~~~~~~~~~~
@@ -290,11 +306,11 @@ as one clock, hold included. The clock tree
 step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
 ``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
 core's. Run 005 brought this in and took shift hold at SS from -108 ps to
-+1.2 ps. Run 014 has six of them (``build/layout/logs/6_cts.log``), and the
-routed ring tree arrives 12.7 ps after the core's at SS, 11.8 ps at TT and
-9.1 ps at FF (base means above). The present shift constraints no longer
-time that hold (see Scan shift phase), so shift does not need the chain, but
-run 014's layout still has it.
++1.2 ps. The layout of run 017 has seven of them
+(``build/layout/logs/6_cts.log``), and the routed ring tree arrives 5.2 ps
+after the core's at SS, 3.0 ps at TT and 0.2 ps before it at FF (base means
+above). The present shift constraints no longer time that hold (see Scan
+shift phase), so shift does not need the chain, but the layout keeps it.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -302,66 +318,99 @@ Port budgets
 Every port budget is counted from the mean arrival of the block's registers,
 not from the clock pin. A chip register whose clock arrives with the block's
 mean arrival (the table above) has the whole outside budget for its
-clock-to-output and wire. The budgets are those of the constraints
-(``constraints/lander_pucch_func.sdc`` and ``_shift.sdc``), and every input
-and output has a minimum delay of 0 outside the block.
+clock-to-output and wire. The budgets are those of the constraints of each
+grade (``constraints/lander_pucch_func.sdc`` at 1.0 GHz,
+``constraints/lander_pucch_1100_func.sdc`` at the 1.1 GHz grade, and
+``_shift.sdc`` for both), and every input and output has a minimum delay of
+0 outside the block. The grade keeps each budget's share of the period, so
+it leaves the chip 36 ps less on the RE and slot ports and 41 ps less on the
+report ports.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Outside the block
-     - Inside the block
+     - Outside, 1.0 GHz
+     - Outside, 1.1 GHz grade
+     - Inside, 1.0 GHz
+     - Inside, 1.1 GHz grade
    * - RE and slot inputs (``re_tdata``, ``re_tuser``, ``re_tvalid``,
        ``re_tlast``, ``slot_tdata``, ``slot_tvalid``)
      - ``clk_core``
      - 400 ps
+     - 364 ps
      - 600 ps
+     - 545 ps
    * - ``re_tready``, ``slot_tready``
      - ``clk_core``
      - 400 ps
+     - 364 ps
      - 600 ps
+     - 545 ps
    * - ``rpt_tready``
      - ``clk_core``
      - 450 ps
+     - 409 ps
      - 550 ps
+     - 500 ps
    * - ``rpt_tdata``, ``rpt_tvalid``, ``rpt_tlast``
      - ``clk_core``
      - 450 ps
+     - 409 ps
      - 550 ps
+     - 500 ps
    * - ``ring_in_*``, ``ring_out_*``
      - ``clk_ring``
      - 4 ns
+     - 4 ns
+     - 6 ns
      - 6 ns
    * - ``scan_in``, ``scan_out``, chains 0 to 15 (functional mode)
      - ``clk_core``
      - 400 ps
+     - 364 ps
      - 600 ps
+     - 545 ps
    * - ``scan_in[16]``, ``scan_out[16]`` (functional mode)
      - ``clk_ring``
      - 400 ps
+     - 364 ps
      - 9.6 ns
+     - 9.636 ns
    * - Every port in scan shift
      - its domain's clock, 10 ns
      - 2 ns
+     - 2 ns
+     - 8 ns
      - 8 ns
    * - ``rst_core_n``, ``rst_ring_n`` (functional mode)
      - none
      - asynchronous
+     - asynchronous
      - at most 1.0 ns to the first synchronizer stage, no hold check
+     - at most 0.909 ns, no hold check
+
+A core reset that must reach the ring side before the core leaves it (see
+the interface document, Core reset during a ring access) lasts four
+``clk_ring`` periods: 40 ``clk_core`` cycles at 1.0 GHz and 45 at the grade.
 
 ``re_tlast`` to ``re_tready`` is the only path from an input to an output in
 functional mode, and the only combinational arc of the Liberty views. Its
-400 ps in and 400 ps out leave 170 ps inside after the 30 ps uncertainty, and
-the pins are adjacent for that reason.
+400 ps in and 400 ps out leave 170 ps inside after the 30 ps uncertainty at
+1.0 GHz, and 364 ps each way leave 151 ps at the grade, so the pins are
+adjacent. A chip that keeps 400 ps on each side at 909 ps would miss this
+path by about 15 ps at SS.
 
-The registers on port paths sit close to the mean arrival: at most 20.0 ps
-away in both revisions, against the 30 ps that the specification allows
-(``port_skew_ns`` in the two ``report.json`` files, run 014). The change
-order's new flops sit on leaves that clock no port register, and
+The registers on port paths sit close to the mean arrival: at most 23.4 ps
+away in sign-off's reading (``port_skew_ns`` of ``build/signoff/full/report.json``,
+run 017, the same at both grades), against the 30 ps that the specification
+allows. ``make port-skew`` holds every final layout to those 30 ps at every
+corner in both modes, and read 21.3 ps in the base and 21.2 ps in the change
+order (``register_file.fresh[50]`` in shift at SS), on the flow's extraction.
+The change order's new flops sit on leaves that clock no port register, and
 ``CLAMP_LIMIT``'s flops, which the scan bypass of their reset makes port
-registers in shift, on the earliest such leaf near the register file.
+registers in shift, on a leaf near the register file.
 
 Scan shift phase
 ~~~~~~~~~~~~~~~~
@@ -378,7 +427,8 @@ on its enable. So a path that ends at a D pin or at a clock gate's enable is
 timed while ``scan_en`` and ``scan_mode`` are high, although shift never
 uses it. We listed every path between the clocks in shift, from each clock
 to the other at SS, TT and FF, in both revisions of run 014's layout, and
-sorted the endpoints by kind. The counts are the same at every corner:
+sorted the endpoints by kind. The RTL, the chains and the constraints that
+make these paths are the same on run 017's layout. The counts are the same at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -425,9 +475,9 @@ every clock gate's test enable the ``scan_mode`` pin, through buffers alone,
 and unless every flop of the netlist is a scan flop. Inverters are not
 accepted. One inverter would turn SE low in shift, and an even number, though
 harmless, is nothing the scan enable tree or the repair steps build, so it
-points at a change that needs a look. In run 014's layout the check passed on
+points at a change that needs a look. On run 017's layout the check passed on
 13,938 scan flops (13,968 in the change order) through at most 17 buffers and
-on 87 clock gates through at most 3.
+on 87 clock gates through at most 5.
 
 On that basis ``constraints/lander_pucch_shift.sdc`` makes the hold of these
 paths false paths in shift, in three exceptions: from ``clk_ring`` to the D
@@ -435,10 +485,9 @@ pins of the core's scan flops, from ``clk_core`` to the D pins of the ring's
 scan flops, and from ``clk_ring`` to the enables of the clock gates. They name
 leaf pins, found by query from each domain's registers and from the clock gate
 cells, and setup stays timed as the bound of these paths. Sign-off's ``sdc``,
-``constrained`` and ``exceptions`` checks passed with them in both revisions
-(run with ``--only`` on copies of run 014's layout). The exceptions add 2,118
-excepted endpoints to the base revision's sign-off figures (2,128 in the
-change order).
+``constrained`` and ``exceptions`` checks passed with them in every
+configuration of run 017 (13 exceptions, each with its reason and a matched
+path).
 
 ``make shift-phase`` and ``make eco-shift-phase`` run the check on the final
 netlist and then time shift at each corner, one corner a session, with the
@@ -457,28 +506,29 @@ revision first and the change order's in parentheses:
      - Hold (ps)
    * - SS
      - -100, 0, +100
-     - +5,563.1 (+5,559.2)
-     - +16.0 (+16.1)
+     - +5,636.6 (+5,636.8)
+     - +15.6 (+15.5)
    * - TT
      - -100, 0, +100
-     - +5,674.4 (+5,668.2)
-     - +10.7 (+10.9)
+     - +5,727.0 (+5,726.4)
+     - +11.5 (+11.8)
    * - FF
      - -100, 0, +100
-     - +5,737.6 (+5,732.3)
-     - +6.3 (+6.4)
+     - +5,776.8 (+5,775.8)
+     - +9.7 (+8.6)
 
 The figures are the same at the three latencies, because every hold check left
 in shift lies within one domain, and the setup of the paths between the clocks
 has far more slack than the worst setup path. They come from
-``9_shift_phase_*.rpt`` of the two targets on run 014's layout, read with the
-flow's SPEF. With the hold of the paths between the clocks timed, as in
-release 1.0.1, the same runs fail at every corner (at FF, -92.8 ps at +100 ps
-and -64.7 ps at -100 ps in the base revision). The flow report's shift hold at
-TT in the table of timing margins below (+9.6 ps) was such a path.
+``9_shift_phase_*.rpt`` of the two targets on run 017's layout, read with the
+flow's SPEF. Shift is the same mode at both grades, so these figures serve
+both. With the hold of the paths between the clocks timed, as in release
+1.0.1, the same runs on run 014's layout failed at every corner (at FF,
+-92.8 ps at +100 ps and -64.7 ps at -100 ps in the base revision).
 
 The window that the block tolerates is set by the setup of the paths between
-the clocks. At SS, with no offset, their worst setup slack is +7,785 ps
+the clocks. We measured it on run 014's layout, whose paths between the
+clocks are the same. At SS, with no offset, their worst setup slack is +7,785 ps
 (+7,768 ps) from ``clk_core`` to ``clk_ring`` (``rst_core_n`` to the bridge's
 reset synchronizer) and +8,950 ps (+8,945 ps) from ``clk_ring`` to
 ``clk_core`` (a clock gate enable), and TT and FF have more. So shift timing
@@ -497,7 +547,7 @@ or ``clk_ring``) while the other stays low. A path between the domains is
 then launched by the last shift edge and captured one tester period or more
 later. ``scan_mode`` stays high through capture, and ``scan_en`` changes
 between clock pulses. No constraint times ``scan_en``. In run 014's layout
-its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
+(17 buffers deep, as in run 017's) its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
 after the pin (the timer's arrivals with the case analysis removed), so a
 change midway between two edges at 100 MHz leaves ample room.
 
@@ -593,17 +643,17 @@ every flop and a chain of odd length returns its pattern inverted at
      - Length, base
      - Length, change order
      - ``scan_out`` against ``scan_in``
-   * - 5, 7, 12, 13
+   * - 0, 2, 5, 10
      - ``clk_core``
      - 866
      - 866
      - same polarity
-   * - 0, 3, 4, 6, 8 to 11, 14
+   * - 4, 6 to 9, 11 to 14
      - ``clk_core``
      - 867
      - 867
      - inverted
-   * - 1, 2, 15
+   * - 1, 3, 15
      - ``clk_core``
      - 867
      - 877
@@ -620,19 +670,23 @@ every flop and a chain of odd length returns its pattern inverted at
      -
 
 Lengths are from ``build/layout/reports/4_scan_chains.rpt`` and
-``build/eco/reports/4_scan_chains.rpt`` (run 014). The own
+``build/eco/reports/4_scan_chains.rpt`` (run 017). The own
 scan shift simulation passed every chain of both revisions' final netlists
 with these lengths and polarities (``build/sim/scan_shift.log`` and
-``build/eco/sim/scan_shift.log``, run 014).
+``build/eco/sim/scan_shift.log``, run 017).
 
 Timing margins
 --------------
 
 The tables give the worst setup and hold slack of each mode and corner, with
 5% OCV, 30 ps setup and 8 ps hold uncertainty on ``clk_core`` (300 ps setup
-on ``clk_ring`` in functional mode) and the block's port budgets. Sign-off
-extracts the layout afresh. The flow's report reads the flow's SPEF, which is
-the one the hand-off views are written from.
+on ``clk_ring`` in functional mode) and each grade's port budgets, base
+revision first and the change order's in parentheses. Sign-off extracts the
+layout afresh. The flow's report reads the flow's SPEF, which is the one the
+hand-off views are written from, and its port paths differ from sign-off's
+by the way each counts the mean arrival, so its setup reads lower.
+
+Functional mode at 1.0 GHz:
 
 .. list-table::
    :header-rows: 1
@@ -643,48 +697,86 @@ the one the hand-off views are written from.
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - func SS
-     - +45.4 (+45.3)
-     - +16.7 (+16.7)
-     - +33.6 (+36.1)
-     - +16.0 (+16.1)
+     - +78.5 (+78.5)
+     - +24.4 (+24.4)
+     - +32.1 (+32.1)
+     - +15.6 (+15.5)
    * - func TT
-     - +102.9 (+102.9)
-     - +10.0 (+10.0)
-     - +72.1 (+72.1)
-     - +10.7 (+10.9)
+     - +105.0 (+105.0)
+     - +14.2 (+14.2)
+     - +74.4 (+74.4)
+     - +11.5 (+11.8)
    * - func FF
-     - +117.4 (+117.4)
-     - +7.0 (+7.0)
-     - +94.9 (+94.9)
-     - +6.3 (+6.4)
-   * - shift SS
-     - +5,604 (+5,596)
-     - +16.7 (+16.7)
-     - +5,563 (+5,559)
-     - +16.0 (+16.1)
-   * - shift TT
-     - +5,704 (+5,697)
-     - +10.0 (+10.0)
-     - +5,674 (+5,668)
-     - +9.6 (+9.6)
-   * - shift FF
-     - +5,759 (+5,753)
-     - +7.0 (+7.0)
-     - +5,738 (+5,732)
-     - +6.3 (+6.4)
+     - +119.5 (+119.5)
+     - +8.8 (+8.3)
+     - +96.2 (+96.2)
+     - +9.7 (+8.7)
 
-Base figures are from the ``setup_slack_*`` and ``hold_slack_*`` figures of
-``build/signoff/full/report.json`` and the first lines of
-``build/layout/reports/9_timing_*.rpt``, change order figures (in
-parentheses) from ``build/eco/signoff/full/report.json`` and
-``build/eco/reports/9_timing_*.rpt`` (run 014). In the base revision the
-flow's worst functional setup path is ``re_tlast`` to ``re_tready`` at every
-corner. The change order has the same worst path at TT and FF, but at SS a
-detector path (``context_ring`` to ``coherent_imag``) is worst, about 1 ps
-ahead of ``re_tlast`` to ``re_tready``. The worst hold at FF, in the sign-off
-and the flow report of both revisions, is the scan connection from
-``register_file.entry[11].value[4]`` to the scan input of
-``register_file.entry[9].value[5]``, which touches no SRAM.
+Functional mode at the 1.1 GHz grade (909 ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off (ps)
+     - Hold, sign-off (ps)
+     - Setup, flow report (ps)
+     - Hold, flow report (ps)
+   * - func SS
+     - +29.0 (+29.0)
+     - +24.4 (+24.4)
+     - +13.1 (+13.1)
+     - +15.6 (+15.5)
+   * - func TT
+     - +86.0 (+86.0)
+     - +14.2 (+14.2)
+     - +55.4 (+55.4)
+     - +11.5 (+11.8)
+   * - func FF
+     - +100.5 (+100.5)
+     - +8.8 (+8.3)
+     - +77.2 (+77.2)
+     - +9.7 (+8.7)
+
+Scan shift, the same at both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, sign-off (ps)
+     - Hold, sign-off (ps)
+     - Setup, flow report (ps)
+     - Hold, flow report (ps)
+   * - shift SS
+     - +5,680 (+5,682)
+     - +24.4 (+24.4)
+     - +5,637 (+5,637)
+     - +15.6 (+15.5)
+   * - shift TT
+     - +5,755 (+5,757)
+     - +14.2 (+14.2)
+     - +5,727 (+5,726)
+     - +11.5 (+11.8)
+   * - shift FF
+     - +5,798 (+5,799)
+     - +8.8 (+8.3)
+     - +5,777 (+5,776)
+     - +9.7 (+8.7)
+
+Sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` figures of
+``build/signoff/full/report.json`` and ``full_1100/report.json``, and of the
+same files under ``build/eco/signoff``. Flow figures are the first lines of
+``build/layout/reports/9_timing_{func,grade,shift}_*.rpt`` and
+``build/eco/reports/9_timing_*.rpt`` (run 017). At 1.0 GHz the worst
+functional setup path in sign-off is ``re_tlast`` to ``re_tready``; at the
+grade it is the lane's cover rotator into the discriminator, with the
+detector's products 2 ps behind. The worst hold at FF, in both grades and
+modes, is the despreader's write data into a symbol buffer SRAM
+(``front_end.despreader.write_data[53]`` to the ``wd_in[53]`` pin of
+``front_end.buffer.macro[6]``), which rests on the SRAM's typical-only view
+and is an estimate. The worst hold between flops at FF is +9.9 ps, a scan
+connection inside the lane's derotation rotator.
 
 Flat chip timing
 ~~~~~~~~~~~~~~~~
@@ -698,21 +790,22 @@ that assumption the chip can expect:
 .. list-table::
    :header-rows: 1
 
-   * - Corner, both modes
+   * - Corner, both modes and grades
      - Block alone, base (change order)
      - Assumed flat budget
    * - SS
-     - +16.7 ps (+16.7 ps)
-     - +10.7 ps
+     - +24.4 ps (+24.4 ps)
+     - +18.4 ps
    * - TT
-     - +10.0 ps (+10.0 ps)
-     - +4.0 ps
+     - +14.2 ps (+14.2 ps)
+     - +8.2 ps
    * - FF
-     - +7.0 ps (+7.0 ps)
-     - +1.0 ps
+     - +8.8 ps (+8.3 ps)
+     - +2.8 ps (+2.3 ps)
 
-A flat reading at FF below about +1.0 ps inside the block is more than this
-assumption allows and should be reported back. The timing views were written
+Hold does not depend on the grade. A flat reading at FF below about +2.3 ps
+inside the block is more than this assumption allows and should be reported
+back. The timing views were written
 from constraints without ``set_driving_cell``, so the clock pin's driver is
 not counted into every arc. They leave out the exceptions that use
 ``-through`` or ``-to`` (the bounds between ``clk_core`` and ``clk_ring``),
@@ -748,8 +841,9 @@ session, so that each holds its own corner's delays alone.
      - ``lander_pucch_slow.spef``, ``_typical.spef``, ``_fast.spef``
      - one extraction, since ASAP7 has one set of rules
    * - Constraints
-     - ``lander_pucch_func.sdc``, ``lander_pucch_shift.sdc``
-     - func and shift
+     - ``lander_pucch_func.sdc``, ``lander_pucch_1100_func.sdc``,
+       ``lander_pucch_shift.sdc``
+     - func at 1.0 GHz, func at the 1.1 GHz grade, and shift
 
 The SRAMs have typical-only timing views, which serve every corner with
 twice the cell derate. So every timing figure of a path that touches an SRAM
@@ -760,19 +854,20 @@ libraries.
 The two revisions' views differ in the netlist, the parasitics, the timing
 models and the layout. Their abstracts are the same: ``make compare-lef``
 compares outline, pins and obstructions and fails on any difference but
-comments and date lines, and it passed in run 014. The constraints views are
-the same in both.
+comments and date lines, and it passed in run 017. The constraints views are
+the same in both. The Liberty views hold the layout's arcs and insertion
+delays, which do not depend on the period, so one set serves both grades;
+the chip takes each grade's period and budgets from its constraints view.
 
 Each netlist view is proved equal to its RTL, with ``scan_en`` held at 0.
 ``make signoff`` runs the proofs of the final netlists, ``make equiv-final``
 for the base against the RTL and ``make eco-equiv`` for the change order
 against the patched RTL, and fails unless every compare point is proved. In
-run 014 both were proved in full, each at its 77 outputs, 674 SRAM input
-pins and 261 register inputs, with the other registers matched freely. The
-sign-off command's own ``rtl`` check proves outputs, clocks, resets and SRAM
-inputs against the RTL, but leaves 1,713 of 42,563 compare points of the
-base (1,714 of 42,653 in the change order), mostly in the despreader's DFT,
-to 20,000 random cycles. Its ``equiv`` check proves each final netlist equal
+run 017 both were proved in full, each at its 1,012 compare points, with the
+other registers matched freely. The sign-off command's own ``rtl`` check
+proves outputs, clocks, resets and SRAM inputs against the RTL, but leaves
+1,720 of 42,563 compare points of the base (1,718 of 42,653 in the change order),
+mostly in the despreader's DFT, to 20,000 random cycles. Its ``equiv`` check proves each final netlist equal
 to its synthesized one.
 
 Choosing and building a revision
@@ -781,7 +876,10 @@ Choosing and building a revision
 The revision can be read on the ring: ``ID`` (address 0x00) reads
 0x4C50_0100 in the base revision and 0x4C50_0101 in the change order
 revision, whose address 0x0B is ``CLAMP_LIMIT``. Both revisions have the same
-pins and timing budgets, so a chip can take either set of views.
+pins and timing budgets, so a chip can take either set of views. The grade is
+not a build choice: every build gives the one layout, and the chip picks the
+constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
+``lander_pucch_1100_func.sdc`` for 909 ps).
 
 .. list-table::
    :header-rows: 1
@@ -801,4 +899,5 @@ pins and timing budgets, so a chip can take either set of views.
    * - ``make compare-lef``
      - the two abstracts compared
    * - ``make signoff``
-     - both revisions from the RTL to GDS with their whole sign-off runs
+     - both revisions from the RTL to GDS with their whole sign-off runs at
+       both grades

@@ -24,7 +24,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1.0 GHz
+     - core clock, 1.0 GHz, or 909 ps in the 1.1 GHz grade
    * - ``rst_core_n``
      - in
      - 1
@@ -197,9 +197,9 @@ Requests that meet
        request reached the core after the reset had ended: the core then
        makes the write while the ring side, which sees the reset later,
        still answers with an error. When ``rst_core_n`` stays low for at least
-       four ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz), the ring
-       side always sees the reset before the core leaves it (see Core reset
-       during a ring access). The response then carries the access's own
+       four ``clk_ring`` periods (40 ``clk_core`` cycles at 1.0 GHz, 45 at the
+       1.1 GHz grade), the ring side always sees the reset before the core
+       leaves it (see Core reset during a ring access). The response then carries the access's own
        result only if the core acknowledged it before the reset reached the
        ring side, and an error otherwise. The next request after the
        response is served normally, so software repeats an access that got

@@ -5,7 +5,8 @@ Lander-PUCCH detects NR PUCCH formats 0 and 1 for up to 64 users per slot,
 each on its own PRB and cyclic shift, from two receive antennas. The receiver
 chip carries eight copies of the block, one per beam group. The block is one
 flat level, ``lander_pucch``, built in ASAP7 with its core logic on
-``clk_core`` at 1.0 GHz and a configuration ring on ``clk_ring`` at 100 MHz.
+``clk_core`` at 1.0 GHz (or at 909 ps in the 1.1 GHz grade) and a
+configuration ring on ``clk_ring`` at 100 MHz.
 It holds eight ``fakeram_256x64`` macros for the symbol buffer and two
 ``fakeram7_64x28`` macros for the users' loop state.
 
@@ -755,8 +756,8 @@ register map and the cycle timing of every report are those of the 1.0 GHz
 block, and the model and its case files are unchanged. Only periods and
 budgets in nanoseconds scale. The port budgets keep their share of the
 period, so the grade leaves the chip 36 ps less on the RE and slot ports and
-41 ps less on the report ports than the 1.0 GHz block does. Rules that the interface document gives in
-``clk_ring`` periods give more core cycles at the grade (a core reset that
+41 ps less on the report ports than the 1.0 GHz block does. Rules that the
+interface document gives in ``clk_ring`` periods give more core cycles at the grade (a core reset that
 covers a ring access lasts four ``clk_ring`` periods, 45 core cycles at
 909 ps).
 
@@ -849,8 +850,10 @@ revision's loop. One step of ``L`` is 1024 units of 2**-28 turn a symbol, and
 the largest limit (1023) is about 1/256 turn a symbol, so at 15 kHz
 subcarrier spacing one loop update can correct the frequency by at most about
 55 Hz. The clamp sits between ``loop_prop_q`` and
-``loop_prop_next_q``, so it has a whole cycle of its own (about 115 ps of
-compare and 100 ps of select at SS).
+``loop_prop_next_q``, so it has a whole cycle of its own. Mapped for area
+under the 909 ps constraints it takes 212 cells with its flops, and its path
+meets the 1.1 GHz grade with +101.2 ps at SS in sign-off and 1.0 GHz with
++192.2 ps (runs 016 and 017).
 
 ``CLAMP_LIMIT`` follows the rule of Settings taken at sweep start: the sweep
 copies it with the other settings in cycle ``T + 24``, and the clamp stage

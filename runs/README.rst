@@ -172,8 +172,28 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - +8.8 base, +8.3 change order (fast, sign-off)
      - 0
      - 0 (router)
-     - 12,146
+     - 11,999 (sign-off's cell area)
+
+   * - 017 both revisions at both grades
+     - 5813353 (layout), e7e3461 (order of make signoff)
+     - whole sign-off of all four configurations, PASS (``--record``), own
+       scripts pass
+     - 1.0 GHz +78.5, grade +29.0 (sign-off, both revisions)
+     - 0
+     - +8.8 base, +8.3 change order (fast, sign-off)
+     - 0
+     - 0 (router), no judged KLayout marker
+     - 11,999 and 12,026
+   * - 018 release 1.1
+     - 7ec3e4e
+     - @R018@
+     - @R018S@
+     - 0
+     - @R018H@
+     - 0
+     - 0 (router), no judged KLayout marker
+     - @R018A@
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
-layout of run 014, drawn by ``flow/picture.tcl`` and reduced to 480
+layout of run 017, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
