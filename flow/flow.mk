@@ -40,7 +40,7 @@ place: $(PLACED_DB) $(PLACED_PICTURE)
 
 # Floorplan: outline, macros, rows and taps, power grid, pins
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_CLOSE) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl FORCE
+    flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.tcl FORCE
 	$(call stamp,$(PNR_RUN) floorplan)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
