@@ -248,8 +248,9 @@ every case. These faults were shown:
        goal, and its path is judged on the layout at the grade, where it
        meets with the margin that run 016 gives. The plan states the figures
        from the layout instead of a hand estimate.
-     - run 016 (change order on the grade's layout, clamp path at SS),
-       sign-off's ``eco_cells`` goal of both change-order configurations
+     - runs 016 and 018 (change order on the grade's layout, clamp path
+       +104.8 ps at SS at 909 ps in run 018), sign-off's ``eco_cells`` goal
+       of both change-order configurations
    * - G2
      - The free sites kept beside the 56 ``prop`` flops (8 a side, 896 sites
        or 13.1 um2) were fewer than the clamp's 182 logic cells take
@@ -258,8 +259,8 @@ every case. These faults were shown:
      - medium
      - 12 sites a side (1,344 sites, 19.6 um2), and the clamp's margin at
        909 ps is given in Change order revision.
-     - run 016, in which the new cells are legalized within 5.4 um of their
-       start
+     - runs 016 and 018, in which the new cells are legalized within 5.4
+       and 5.9 um of their start
    * - G3
      - A user's first symbol. The state SRAMs' read data is not registered:
        it passes the fresh and load multiplexers and the derotation NCO's
@@ -272,7 +273,7 @@ every case. These faults were shown:
      - The budget row, Loop timing and the loop table now state this path
        and stage 7's table read, with their slack at 909 ps as estimates on
        the SRAM's typical-only view.
-     - run 016 (these paths at SS), ``tracking`` run (first symbols of
+     - runs 016 and 018 (these paths at SS), ``tracking`` run (first symbols of
        fresh and carried users)
    * - G4
      - The grade scales the port budgets with the period, so the chip gets

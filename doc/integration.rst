@@ -12,10 +12,10 @@ revision).
 
 The block comes in two grades on one layout: ``clk_core`` at 1.0 GHz, and
 the 1.1 GHz grade at 909 ps with port budgets at the same share of the
-period. Every figure comes from run 017 (``make signoff
-SIGNOFF_FLAGS=--record`` on the final layout of release 1.1's sources, then
-``make layout-reports eco-reports``), from the file of that build named
-beside it, unless another run is named with it. Figures of the change order
+period. Every figure comes from the release run 018 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit 88a07b8, the
+sources of release 1.1, then ``make layout-reports eco-reports``), from the
+file of that build named beside it, unless another run is named with it. Figures of the change order
 revision come from its build in ``build/eco``, and those of the grade from
 ``full_1100`` beside each ``full`` folder of sign-off.
 
@@ -37,7 +37,7 @@ Outline and placement
      - ``CLASS BLOCK``, no ``SYMMETRY`` statement
 
 Die and core sizes are from ``build/views/lander_pucch.lef`` and
-``build/signoff/full/report.json`` (run 017). The change
+``build/signoff/full/report.json`` (run 018). The change
 order revision has the same outline, checked by ``make compare-lef``.
 
 Orientation
@@ -85,8 +85,13 @@ the west and east edges, on M5 on the north and south edges. Buses are not in
 bit order along the edge and several interleave, so the spans below overlap.
 Exact positions are in the LEF. Spans are measured from the south-west corner
 of the die, along y on the west and east edges and along x on the north and
-south edges (``build/views/lander_pucch.lef``, run 017, the
-same in ``build/eco/views``).
+south edges (``build/views/lander_pucch.lef``, the same in
+``build/eco/views``). Every pin keeps the place it had in release 1.0.1: the
+floorplan places each from ``flow/pin_places.tcl``, which was written from
+release 1.0.1's final DEF and stops the flow on a port without a place. The
+abstract of release 1.1 equals release 1.0.1's in outline, pins and
+obstructions (``scripts/compare_lef.py``, run 018), so a chip that places
+1.0.1 takes either grade of 1.1 unchanged.
 
 West edge, M4:
 
@@ -225,14 +230,14 @@ Other M9 offsets have not been analysed.
      - 1.80% (12.6 mV)
      - 1.95% (13.6 mV)
    * - Power at TT on the sustained workload
-     - 56.6 mW, 45.2 mW of it in the SRAMs
-     - 60.2 mW, 47.9 mW of it in the SRAMs
+     - 56.8 mW, 45.2 mW of it in the SRAMs
+     - 60.3 mW, 47.9 mW of it in the SRAMs
      - 56.7 mW, 45.2 mW of it in the SRAMs
      - 60.2 mW, 47.9 mW of it in the SRAMs
 
 The figures are from the ``ir`` items and ``power_mw`` figures of the
 ``report.json`` files of ``build/signoff/full``, ``full_1100`` and the same
-folders under ``build/eco/signoff`` (run 017). The grade runs the workload at
+folders under ``build/eco/signoff`` (run 018). The grade runs the workload at
 909 ps, so its power and drop are higher. They rest on the SRAMs'
 typical-only views, so they are estimates.
 
@@ -273,26 +278,26 @@ clock pins included).
      - ``clk_ring`` mean (ps)
      - ``clk_ring`` range (ps)
    * - SS
-     - 261.6 (261.8)
-     - 224.5 to 303.9 (224.6 to 304.0)
-     - 266.8 (266.9)
-     - 247.9 to 285.5 (247.9 to 285.6)
+     - 267.8 (268.0)
+     - 239.2 to 309.1 (239.4 to 309.4)
+     - 283.1 (283.2)
+     - 264.1 to 301.6 (264.2 to 301.6)
    * - TT
-     - 194.0 (194.2)
-     - 168.1 to 226.8 (168.2 to 226.8)
-     - 197.0 (197.0)
-     - 183.5 to 210.8 (183.5 to 210.8)
+     - 198.9 (199.1)
+     - 177.2 to 227.4 (177.3 to 227.7)
+     - 208.9 (208.9)
+     - 195.0 to 222.6 (195.0 to 222.6)
    * - FF
-     - 156.3 (156.4)
-     - 136.3 to 183.3 (136.4 to 183.4)
-     - 156.1 (156.2)
-     - 145.7 to 167.1 (145.7 to 167.1)
+     - 160.6 (160.7)
+     - 142.3 to 182.0 (142.4 to 182.1)
+     - 165.0 (165.0)
+     - 153.6 to 175.9 (153.7 to 175.9)
 
 Base figures are from ``build/layout/reports/9_timing_func_*.rpt``, change
 order figures (in parentheses) from ``build/eco/reports/9_timing_func_*.rpt``
-(run 017; the grade's reports ``9_timing_grade_*.rpt`` give the same). The
+(run 018; the grade's reports ``9_timing_grade_*.rpt`` give the same). The
 sign-off command's own mean arrivals (``clock_arrival_*`` in the
-``report.json`` files) lie within 2 ps of these. The Liberty views carry the
+``report.json`` files) lie within 2.5 ps of these. The Liberty views carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
 on both clock pins.
 
@@ -306,10 +311,9 @@ as one clock, hold included. The clock tree
 step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
 ``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
 core's. Run 005 brought this in and took shift hold at SS from -108 ps to
-+1.2 ps. The layout of run 017 has seven of them
-(``build/layout/logs/6_cts.log``), and the routed ring tree arrives 5.2 ps
-after the core's at SS, 3.0 ps at TT and 0.2 ps before it at FF (base means
-above). The present shift constraints no longer time that hold (see Scan
++1.2 ps. The layout of run 018 has eight of them
+(``build/layout/logs/6_cts.log``), and the routed ring tree arrives 15.3 ps
+after the core's at SS, 10.0 ps at TT and 4.4 ps at FF (base means above). The present shift constraints no longer time that hold (see Scan
 shift phase), so shift does not need the chain, but the layout keeps it.
 
 Port budgets
@@ -402,12 +406,13 @@ functional mode, and the only combinational arc of the Liberty views. Its
 adjacent. A chip that keeps 400 ps on each side at 909 ps would miss this
 path by about 15 ps at SS.
 
-The registers on port paths sit close to the mean arrival: at most 23.4 ps
+The registers on port paths sit close to the mean arrival: at most 17.6 ps
 away in sign-off's reading (``port_skew_ns`` of ``build/signoff/full/report.json``,
-run 017, the same at both grades), against the 30 ps that the specification
-allows. ``make port-skew`` holds every final layout to those 30 ps at every
-corner in both modes, and read 21.3 ps in the base and 21.2 ps in the change
-order (``register_file.fresh[50]`` in shift at SS), on the flow's extraction.
+run 018, the same at both grades; change order 17.6 ps), against the 30 ps
+that the specification allows. ``make port-skew`` holds every final layout
+to those 30 ps at every corner in both modes, and read 17.3 ps in the base
+and 17.5 ps in the change order (``front_end.control.bank_complete_a[54]``
+in shift at SS), on the flow's extraction.
 The change order's new flops sit on leaves that clock no port register, and
 ``CLAMP_LIMIT``'s flops, which the scan bypass of their reset makes port
 registers in shift, on a leaf near the register file.
@@ -428,7 +433,8 @@ timed while ``scan_en`` and ``scan_mode`` are high, although shift never
 uses it. We listed every path between the clocks in shift, from each clock
 to the other at SS, TT and FF, in both revisions of run 014's layout, and
 sorted the endpoints by kind. The RTL, the chains and the constraints that
-make these paths are the same on run 017's layout. The counts are the same at every corner:
+make these paths are the same on run 018's layout. The counts are the same
+at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -475,9 +481,9 @@ every clock gate's test enable the ``scan_mode`` pin, through buffers alone,
 and unless every flop of the netlist is a scan flop. Inverters are not
 accepted. One inverter would turn SE low in shift, and an even number, though
 harmless, is nothing the scan enable tree or the repair steps build, so it
-points at a change that needs a look. On run 017's layout the check passed on
-13,938 scan flops (13,968 in the change order) through at most 17 buffers and
-on 87 clock gates through at most 5.
+points at a change that needs a look. On run 018's layout the check passed on
+13,938 scan flops (13,968 in the change order) through at most 15 buffers and
+on 87 clock gates through at most 3.
 
 On that basis ``constraints/lander_pucch_shift.sdc`` makes the hold of these
 paths false paths in shift, in three exceptions: from ``clk_ring`` to the D
@@ -486,8 +492,8 @@ scan flops, and from ``clk_ring`` to the enables of the clock gates. They name
 leaf pins, found by query from each domain's registers and from the clock gate
 cells, and setup stays timed as the bound of these paths. Sign-off's ``sdc``,
 ``constrained`` and ``exceptions`` checks passed with them in every
-configuration of run 017 (13 exceptions, each with its reason and a matched
-path).
+configuration of runs 017 and 018 (13 exceptions, each with its reason and
+a matched path).
 
 ``make shift-phase`` and ``make eco-shift-phase`` run the check on the final
 netlist and then time shift at each corner, one corner a session, with the
@@ -506,21 +512,21 @@ revision first and the change order's in parentheses:
      - Hold (ps)
    * - SS
      - -100, 0, +100
-     - +5,636.6 (+5,636.8)
-     - +15.6 (+15.5)
+     - +5,598.6 (+5,590.2)
+     - +16.5 (+16.5)
    * - TT
      - -100, 0, +100
-     - +5,727.0 (+5,726.4)
-     - +11.5 (+11.8)
+     - +5,692.7 (+5,685.6)
+     - +9.9 (+9.9)
    * - FF
      - -100, 0, +100
-     - +5,776.8 (+5,775.8)
-     - +9.7 (+8.6)
+     - +5,750.2 (+5,740.3)
+     - +10.1 (+7.2)
 
 The figures are the same at the three latencies, because every hold check left
 in shift lies within one domain, and the setup of the paths between the clocks
 has far more slack than the worst setup path. They come from
-``9_shift_phase_*.rpt`` of the two targets on run 017's layout, read with the
+``9_shift_phase_*.rpt`` of the two targets on run 018's layout, read with the
 flow's SPEF. Shift is the same mode at both grades, so these figures serve
 both. With the hold of the paths between the clocks timed, as in release
 1.0.1, the same runs on run 014's layout failed at every corner (at FF,
@@ -547,7 +553,7 @@ or ``clk_ring``) while the other stays low. A path between the domains is
 then launched by the last shift edge and captured one tester period or more
 later. ``scan_mode`` stays high through capture, and ``scan_en`` changes
 between clock pulses. No constraint times ``scan_en``. In run 014's layout
-(17 buffers deep, as in run 017's) its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
+(17 buffers deep; 15 in run 018's) its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
 after the pin (the timer's arrivals with the case analysis removed), so a
 change midway between two edges at 100 MHz leaves ample room.
 
@@ -643,20 +649,25 @@ every flop and a chain of odd length returns its pattern inverted at
      - Length, base
      - Length, change order
      - ``scan_out`` against ``scan_in``
-   * - 0, 2, 5, 10
+   * - 5, 7, 12, 13
      - ``clk_core``
      - 866
      - 866
      - same polarity
-   * - 4, 6 to 9, 11 to 14
+   * - 0, 3, 4, 6, 8 to 11, 14, 15
      - ``clk_core``
      - 867
      - 867
      - inverted
-   * - 1, 3, 15
+   * - 1
      - ``clk_core``
      - 867
      - 877
+     - inverted
+   * - 2
+     - ``clk_core``
+     - 867
+     - 887
      - inverted
    * - 16
      - ``clk_ring``
@@ -670,10 +681,11 @@ every flop and a chain of odd length returns its pattern inverted at
      -
 
 Lengths are from ``build/layout/reports/4_scan_chains.rpt`` and
-``build/eco/reports/4_scan_chains.rpt`` (run 017). The own
+``build/eco/reports/4_scan_chains.rpt`` (run 018). The own
 scan shift simulation passed every chain of both revisions' final netlists
 with these lengths and polarities (``build/sim/scan_shift.log`` and
-``build/eco/sim/scan_shift.log``, run 017).
+``build/eco/sim/scan_shift.log``, run 018). The change order puts two of
+its three groups of ten flops into chain 2.
 
 Timing margins
 --------------
@@ -697,20 +709,20 @@ Functional mode at 1.0 GHz:
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - func SS
-     - +78.5 (+78.5)
-     - +24.4 (+24.4)
-     - +32.1 (+32.1)
-     - +15.6 (+15.5)
+     - +79.5 (+79.5)
+     - +25.7 (+25.7)
+     - +35.5 (+35.4)
+     - +16.5 (+16.5)
    * - func TT
-     - +105.0 (+105.0)
-     - +14.2 (+14.2)
-     - +74.4 (+74.4)
-     - +11.5 (+11.8)
+     - +105.9 (+105.9)
+     - +14.4 (+14.4)
+     - +72.7 (+72.7)
+     - +9.9 (+9.9)
    * - func FF
-     - +119.5 (+119.5)
-     - +8.8 (+8.3)
-     - +96.2 (+96.2)
-     - +9.7 (+8.7)
+     - +120.3 (+120.3)
+     - +9.9 (+9.0)
+     - +97.9 (+94.4)
+     - +10.1 (+7.2)
 
 Functional mode at the 1.1 GHz grade (909 ps):
 
@@ -723,20 +735,20 @@ Functional mode at the 1.1 GHz grade (909 ps):
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - func SS
-     - +29.0 (+29.0)
-     - +24.4 (+24.4)
-     - +13.1 (+13.1)
-     - +15.6 (+15.5)
+     - +28.6 (+28.5)
+     - +25.7 (+25.7)
+     - +16.5 (+16.4)
+     - +16.5 (+16.5)
    * - func TT
-     - +86.0 (+86.0)
-     - +14.2 (+14.2)
-     - +55.4 (+55.4)
-     - +11.5 (+11.8)
+     - +86.9 (+86.9)
+     - +14.4 (+14.4)
+     - +53.7 (+53.7)
+     - +9.9 (+9.9)
    * - func FF
-     - +100.5 (+100.5)
-     - +8.8 (+8.3)
-     - +77.2 (+77.2)
-     - +9.7 (+8.7)
+     - +101.3 (+101.3)
+     - +9.9 (+9.0)
+     - +78.9 (+75.4)
+     - +10.1 (+7.2)
 
 Scan shift, the same at both grades:
 
@@ -749,34 +761,33 @@ Scan shift, the same at both grades:
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - shift SS
-     - +5,680 (+5,682)
-     - +24.4 (+24.4)
-     - +5,637 (+5,637)
-     - +15.6 (+15.5)
+     - +5,644 (+5,633)
+     - +25.7 (+25.7)
+     - +5,599 (+5,590)
+     - +16.5 (+16.5)
    * - shift TT
-     - +5,755 (+5,757)
-     - +14.2 (+14.2)
-     - +5,727 (+5,726)
-     - +11.5 (+11.8)
+     - +5,727 (+5,718)
+     - +14.4 (+14.4)
+     - +5,693 (+5,686)
+     - +9.9 (+9.9)
    * - shift FF
-     - +5,798 (+5,799)
-     - +8.8 (+8.3)
-     - +5,777 (+5,776)
-     - +9.7 (+8.7)
+     - +5,773 (+5,765)
+     - +9.9 (+9.0)
+     - +5,750 (+5,740)
+     - +10.1 (+7.2)
 
 Sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` figures of
 ``build/signoff/full/report.json`` and ``full_1100/report.json``, and of the
 same files under ``build/eco/signoff``. Flow figures are the first lines of
 ``build/layout/reports/9_timing_{func,grade,shift}_*.rpt`` and
-``build/eco/reports/9_timing_*.rpt`` (run 017). At 1.0 GHz the worst
+``build/eco/reports/9_timing_*.rpt`` (run 018). At 1.0 GHz the worst
 functional setup path in sign-off is ``re_tlast`` to ``re_tready``; at the
-grade it is the lane's cover rotator into the discriminator, with the
-detector's products 2 ps behind. The worst hold at FF, in both grades and
-modes, is the despreader's write data into a symbol buffer SRAM
-(``front_end.despreader.write_data[53]`` to the ``wd_in[53]`` pin of
-``front_end.buffer.macro[6]``), which rests on the SRAM's typical-only view
-and is an estimate. The worst hold between flops at FF is +9.9 ps, a scan
-connection inside the lane's derotation rotator.
+grade it is the lane's derotation rotator into the detector's products. The
+worst hold at FF, in both grades and modes, is a scan connection inside the
+lane's derotation rotator (``rotated[51]`` to the scan input of
+``rotated[57]``), and in the change order a scan connection from the sweep
+controller into the lane (``sweep_dtx[9]`` to the scan input of
+``user_stage[9][0]``, +9.0 ps).
 
 Flat chip timing
 ~~~~~~~~~~~~~~~~
@@ -794,18 +805,18 @@ that assumption the chip can expect:
      - Block alone, base (change order)
      - Assumed flat budget
    * - SS
-     - +24.4 ps (+24.4 ps)
-     - +18.4 ps
+     - +25.7 ps (+25.7 ps)
+     - +19.7 ps
    * - TT
-     - +14.2 ps (+14.2 ps)
-     - +8.2 ps
+     - +14.4 ps (+14.4 ps)
+     - +8.4 ps
    * - FF
-     - +8.8 ps (+8.3 ps)
-     - +2.8 ps (+2.3 ps)
+     - +9.9 ps (+9.0 ps)
+     - +3.9 ps (+3.0 ps)
 
-Hold does not depend on the grade. A flat reading at FF below about +2.3 ps
-inside the block is more than this assumption allows and should be reported
-back. The timing views were written
+Hold does not depend on the grade. A flat reading at FF below about
++3.0 ps inside the block is more than this assumption allows and should be
+reported back. The timing views were written
 from constraints without ``set_driving_cell``, so the clock pin's driver is
 not counted into every arc. They leave out the exceptions that use
 ``-through`` or ``-to`` (the bounds between ``clk_core`` and ``clk_ring``),
@@ -854,7 +865,7 @@ libraries.
 The two revisions' views differ in the netlist, the parasitics, the timing
 models and the layout. Their abstracts are the same: ``make compare-lef``
 compares outline, pins and obstructions and fails on any difference but
-comments and date lines, and it passed in run 017. The constraints views are
+comments and date lines, and it passed in run 018. The constraints views are
 the same in both. The Liberty views hold the layout's arcs and insertion
 delays, which do not depend on the period, so one set serves both grades;
 the chip takes each grade's period and budgets from its constraints view.
@@ -863,10 +874,10 @@ Each netlist view is proved equal to its RTL, with ``scan_en`` held at 0.
 ``make signoff`` runs the proofs of the final netlists, ``make equiv-final``
 for the base against the RTL and ``make eco-equiv`` for the change order
 against the patched RTL, and fails unless every compare point is proved. In
-run 017 both were proved in full, each at its 1,012 compare points, with the
+run 018 both were proved in full, each at its 1,012 compare points, with the
 other registers matched freely. The sign-off command's own ``rtl`` check
 proves outputs, clocks, resets and SRAM inputs against the RTL, but leaves
-1,720 of 42,563 compare points of the base (1,718 of 42,653 in the change order),
+1,716 of 42,563 compare points of the base (1,719 of 42,653 in the change order),
 mostly in the despreader's DFT, to 20,000 random cycles. Its ``equiv`` check proves each final netlist equal
 to its synthesized one.
 

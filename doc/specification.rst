@@ -673,7 +673,8 @@ The ring pins and the ring node sit on the north edge just east of the SRAM
 block, with the bridge beside them. ``re_tlast`` and ``re_tready`` are
 adjacent pins on the west edge, because the one gate between them has only
 170 ps (151 ps at the 1.1 GHz grade). Clock, reset and scan pins are on the
-south edge. Signals route on M1 to M7, and over the macros on M5 to M7.
+south edge. Every pin keeps the place that release 1.0.1 gave it, so both
+grades and both revisions share one footprint. Signals route on M1 to M7, and over the macros on M5 to M7.
 
 Power
 -----
@@ -776,8 +777,8 @@ the loop, and a stage inside the loop is not possible, since the loop's
 eight stages are its recurrence.
 
 The tracking loop keeps its eight stages. Each fits the grade with these
-setup margins at SS (run 016), so none is rebalanced and each user's update
-still closes in eight cycles:
+setup margins at SS (run 018, on the release layout), so none is rebalanced
+and each user's update still closes in eight cycles:
 
 .. list-table::
    :header-rows: 1
@@ -787,35 +788,35 @@ still closes in eight cycles:
      - Slack at 909 ps (ps)
    * - 7, NCO table read of the predicted step
      - the loop NCO's first stage
-     - +208.7
+     - +198.9
    * - 0, NCO table output
      - ``loop_cosine``, ``loop_sine``
-     - +213.3
+     - +204.8
    * - 1, rotation products
      - ``loop_product_cosine``, ``loop_product_sine``
-     - +34.7
+     - +31.9
    * - 2, error
      - ``loop_error``
-     - +120.4
+     - +97.2
    * - 3, gains
      - ``loop_prop_q``, ``loop_intg_q``
-     - +270.8
+     - +308.8
    * - 4, drift update and ``prop`` moved on
      - ``drift_ring[5]``, ``loop_sum``, ``loop_prop_next_q``
-     - +143.4 (``loop_prop_q`` to ``loop_prop_next_q`` +760.4)
+     - +142.1 (``loop_prop_q`` to ``loop_prop_next_q`` +753.4)
    * - 5, frequency update
      - ``frequency_ring[6]``
-     - +130.6
+     - +139.9
    * - 6, phase update
      - ``phase_ring[7]``
-     - +148.3
+     - +157.6
    * - 7, load of a first symbol
      - ``frequency_ring[0]``, ``drift_ring[0]``, ``phase_ring[0]``
-     - +436.0
+     - +466.9
    * - 7, state SRAM read data into the derotation NCO (an estimate on the
        SRAM's typical-only view)
      - the derotation NCO's first stage
-     - +113.1
+     - +115.2
 
 The register stage of ``prop`` stays, with its whole cycle at 909 ps for
 the change order's clamp. The base layout keeps 12 free sites on each side
@@ -852,8 +853,8 @@ subcarrier spacing one loop update can correct the frequency by at most about
 55 Hz. The clamp sits between ``loop_prop_q`` and
 ``loop_prop_next_q``, so it has a whole cycle of its own. Mapped for area
 under the 909 ps constraints it takes 212 cells with its flops, and its path
-meets the 1.1 GHz grade with +101.2 ps at SS in sign-off and 1.0 GHz with
-+192.2 ps (runs 016 and 017).
+meets the 1.1 GHz grade with +104.8 ps at SS in sign-off and 1.0 GHz with
++195.8 ps (run 018).
 
 ``CLAMP_LIMIT`` follows the rule of Settings taken at sweep start: the sweep
 copies it with the other settings in cycle ``T + 24``, and the clamp stage

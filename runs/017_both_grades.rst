@@ -95,3 +95,12 @@ with "there is no file build/eco/final.gds": started by hand, it had not
 built the change order's GDS, which ``make eco-signoff`` builds first. The
 GDS was streamed and both change-order runs were made again in full, and
 the figures above are theirs.
+
+After this run the abstract was compared with release 1.0.1's, and 246
+signal pins on the west, east and south edges had moved: the pin placer
+had placed them anew for the netlist synthesized at 909 ps. The ring pins on
+the north edge had not moved. Since a chip places the block by its pins, the
+floorplan now takes every pin's place from release 1.0.1's final DEF
+(commit 88a07b8), and the release run 018 was made on that layout. Its
+figures lie within the ``record`` check's 2% of this run's (setup +28.6 ps
+and hold +9.9 ps at 909 ps in a slack-only run, against +29.0 and +8.8 ps).

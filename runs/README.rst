@@ -185,15 +185,17 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 11,999 and 12,026
    * - 018 release 1.1
-     - 7ec3e4e
-     - @R018@
-     - @R018S@
+     - 88a07b8
+     - whole sign-off of all four configurations under the release bars,
+       PASS, own scripts, both equivalence proofs and the abstract
+       comparisons pass; pins of release 1.0.1
+     - 1.0 GHz +79.5, grade +28.6 (change order +28.5) (sign-off)
      - 0
-     - @R018H@
+     - +9.9 base, +9.0 change order (fast, sign-off)
      - 0
      - 0 (router), no judged KLayout marker
-     - @R018A@
+     - 12,083 and 12,111
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
-layout of run 017, drawn by ``flow/picture.tcl`` and reduced to 480
+layout of run 018, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
