@@ -334,13 +334,15 @@ read as zero and ignore writes.
      - ``ID``
      - read
      - 0x4C50_0100
-     - block identity and revision
+     - block identity and revision; bits 7:0 are the revision (0x00 base,
+       0x01 change order, 0x02 metal revision)
    * - 0x01
      - ``STATUS``
      - read, write 1 to clear
      - 0
      - 0 a user report was dropped, 1 an RE beat was dropped, 2 an error
-       report was issued
+       report was issued, 3 a user report in differential mode was produced
+       (metal revision; 0 in the others)
    * - 0x02
      - ``REPORT_DROPS``
      - read, write clears

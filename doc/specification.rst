@@ -674,7 +674,7 @@ block, with the bridge beside them. ``re_tlast`` and ``re_tready`` are
 adjacent pins on the west edge, because the one gate between them has only
 170 ps (151 ps at the 1.1 GHz grade). Clock, reset and scan pins are on the
 south edge. Every pin keeps the place that release 1.0.1 gave it, so both
-grades and both revisions share one footprint. Signals route on M1 to M7, and over the macros on M5 to M7.
+grades and all three revisions share one footprint. Signals route on M1 to M7, and over the macros on M5 to M7.
 
 Power
 -----
@@ -832,14 +832,16 @@ the margin given in Change order revision.
 Change order revision
 ---------------------
 
-The block is delivered in two revisions. The base revision is built from the
+The block is delivered in three revisions. The base revision is built from the
 RTL in ``rtl/``. The change order revision adds a clamp on the loop's
 proportional term and is made on the base revision's routed database, once
 the operator has approved its Doppler-rate profile. Its RTL is the base RTL
 with the patch in ``eco/`` applied.
 
 In the change order revision, register 0x0B becomes ``CLAMP_LIMIT``, and
-``ID`` reads 0x4C50_0101. ``CLAMP_LIMIT`` holds a 10-bit limit ``L`` that a
+``ID`` reads 0x4C50_0101. The patch sets the revision byte to 0x01 through
+the revision wrapper (see Spare cells and the revision byte), and the change
+swaps bit 0's tie cell for the spare TIEHI beside it. ``CLAMP_LIMIT`` holds a 10-bit limit ``L`` that a
 core reset sets to 0. The loop computes ``prop`` as in Loop above and then
 clamps it before the frequency update::
 
@@ -878,3 +880,117 @@ near the register file that clocks no port register, the sweep copy from the
 leaf of the sweep's loop gains, the lane copy from the gated leaf of the
 lane's loop gains) and is spliced into the scan chain of that leaf, ahead of
 the nearest register on it.
+
+Spare cells and the revision byte
+---------------------------------
+
+The chip's base layers go to mask making before its last metal, so a
+functional change after that point must be made in metal alone, from cells
+that are already placed. The base revision therefore carries groups of spare
+cells spread over the core, and a revision byte that metal can set. Neither
+changes the base revision's function, pins or outline.
+
+Each group holds these cells, all LVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``SDFHx1``
+     - 2
+     - a new register, on the scan chains and an ungated ``clk_core`` leaf
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - logic
+   * - ``INVx1``
+     - 2
+     - logic, and the select of a mux
+   * - ``AOI22x1``, ``OAI22x1``
+     - 2 each
+     - logic; an ``AOI22`` and an inverter make a 2:1 mux, which the kit lacks
+   * - ``BUFx2``
+     - 2
+     - hold repair of a changed path
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - constants; the ``TIELO`` also ties the group's spare inputs
+
+That is 16 gates, two flops and two tie cells a group, about what a change of
+20 gates draws on from two neighbouring groups. Every input of a spare cell is
+tied to its group's ``TIELO`` and every output is left open, except that a
+spare flop's ``QN`` drives the scan input of the next flop on its chain. The
+spare flops are ``clk_core`` sinks of ungated leaves with ``D`` tied low and
+are stitched into the chains like every other flop, so a change that uses one
+changes neither the clock tree nor a chain. The ring node's registers are on
+``clk_ring``, so each group between the band and the ring pins carries one
+more flop (``ring_flop``) on an ungated ``clk_ring`` leaf, on the ring's
+chain. Spare cells are named ``spare_gNN_KIND_I`` (group, kind, index).
+
+The groups stand on the tap grid (the tap columns, about 25 um apart, and rows
+of the grid 25 um apart), outside the macros' halos. Where the grid's columns
+fall inside the buffer SRAMs, each SRAM gets one more group in its pin
+channel at half its height. The band between the banks, which holds the
+register file, and the area between the band and the ring pins, which holds
+the bridge and the ring node, get twice the density (the centre of each grid
+square as well). Where a stretch of core is then still more than 20 um from
+every group, another group goes at its furthest point. The floorplan places
+them by querying the taps, macros, rows and pins, and fixes them before global
+placement. Repair, resizing and the tree builder leave them as they are: the
+spare gates and tie nets are kept throughout, and the spare flops are let go
+only while the chains are stitched and the tree is built. With the RTL as
+released this gives 62 groups (28 on the grid, 8 in pin channels, 12 for
+density, 14 in gaps), 9 of them with a ``clk_ring`` flop, 1,249 cells and
+147.9 um2. With the revision wrapper's 16 tie cells the netlist fills 53.7% of
+the frozen core and the spares take it to 54.2%. Every placement site is within
+20 um of a group with a free flop.
+
+The low byte of ``ID`` comes from tie cells behind the wrapper
+``lander_revision``. Each bit has a ``TIEHIx1`` and a ``TIELOx1`` side by
+side, and the wrapper's parameter chooses which of them drives the bit; the
+other stays open as that bit's spare. Synthesis keeps all 16 cells and cannot
+fold the byte into the read mux, since the tie cells are instances. The base
+revision reads 0x4C50_0100. A revision made in metal moves a bit's net from
+one tie cell to the other.
+
+Metal revision
+--------------
+
+The metal revision adds ``STATUS`` bit 3 and reads ``ID`` 0x4C50_0102. It is
+made from the base revision's routed database with its base layers, clock
+tree, pins and outline frozen. Its RTL is the base RTL with the patch in
+``metal/`` applied, and it does not include the change order.
+
+``STATUS`` bit 3 records that a user report in differential mode was
+produced. It is set in each cycle in which the report path receives a user
+report whose mode bit (bit 13) is 1, from the same strobe that counts error
+reports for bit 2. That strobe comes before the queue's room test, so a
+report that the queue drops sets the bit too. Error reports carry mode 0 and
+never set it, and neither does a slot-end marker. A DTX report keeps its
+mode, so a DTX report in differential mode sets it. Like the other bits it is
+sticky and cleared by writing 1, a set in the same cycle as a clear wins, and
+a core reset clears it.
+
+The change is synthesized to the spare cells' types alone, from register
+outputs (the scan flops give only ``QN``) and the bridge's read data, where
+bit 3 of a ``STATUS`` read is zero in the base revision. The read-back term
+is gated by the bridge's respond term like every other read, so the read
+data stays still while the acknowledge is up and the ring domain samples it.
+The new register is a spare flop on an ungated leaf, so its logic gives the
+whole next state (hold, set, clear and reset) in every cycle, where the
+base's status bits sit behind the register file's clock gate. The set path
+runs from the detector's report registers in the east to the bridge, about
+75 to 120 um, so it passes several groups and needs a spare buffer only where
+one x1 gate would drive more than about 150 um. Each new cell is
+then mapped to the nearest free spare of its type, bit 1's net of the
+revision byte moves to its ``TIEHI``, and only the changed nets are routed
+again. No cell is added, removed, moved or resized, and the fill stays. A
+hold miss on a changed path can be repaired only with spare buffers.
+
+The metal revision is judged like the change order: its own sign-off
+configuration at each grade, with the locked limits, a ``[frozen]`` table that
+keeps the base layers, placement, clock tree, ports, pins and outline, and a
+goal that counts cells added, removed, moved and resized at zero. Its final
+netlist is proved equal to the patched RTL, and the own scripts (scan shift,
+reset, port skew, shift phase and spare cells) run on it as on the others.
