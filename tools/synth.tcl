@@ -28,6 +28,15 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Revision tie cells
+# The tie cell of each bit that the revision leaves open is a spare for a
+# metal change, and would be dropped as a cell that nothing reads.
+set revision_ties [get_cells -quiet register_file.revision.tie*]
+if {[llength $revision_ties] != 16} {
+    error "[llength $revision_ties] revision tie cells, expected 16"
+}
+set_dont_touch $revision_ties
+
 read_sdc -read_dir /opt/signoff $sdc
 
 synthesize -stages $out/stages
