@@ -20,6 +20,7 @@
     "rtl/lander_register_file.sv",
     "rtl/lander_report_path.sv",
     "rtl/lander_reset_sync.sv",
+    "rtl/lander_revision.sv",
     "rtl/lander_ring_node.sv",
     "rtl/lander_rotator.sv",
     "rtl/lander_sram_256x64.sv",

@@ -3,7 +3,9 @@
 // The clamp takes loop_prop_q's value from the old D net of loop_prop_next_q
 // and drives that D pin instead. The read-back is ORed into the bridge's read
 // data at its D pins, where the base revision reads zero. Each group of new
-// flops has the clock leaf of the registers it sits among.
+// flops has the clock leaf of the registers it sits among. Bit 0 of ID is not
+// decoded here, since the change moves that bit from its TIELO cell to the
+// TIEHI cell beside it.
 module clamp_logic (
   input  logic clk_register,
   input  logic clk_sweep,
@@ -49,7 +51,6 @@ module clamp_logic (
   logic write;
   logic [7:0] address;
   logic [9:0] data;
-  logic select_identity;
   logic select_clamp_limit;
 
   assign respond = !request_seen_n && acknowledge_n;
@@ -57,7 +58,6 @@ module clamp_logic (
   assign write = !write_n;
   assign address = ~address_n;
   assign data = ~data_n;
-  assign select_identity = address == 8'h00;
   assign select_clamp_limit = address == 8'h0B;
 
   // CLAMP_LIMIT
@@ -71,15 +71,11 @@ module clamp_logic (
     end
   end
 
-  // Read-back of CLAMP_LIMIT and bit 0 of ID
+  // Read-back of CLAMP_LIMIT
   logic read_clamp_limit;
-  logic read_identity;
 
   assign read_clamp_limit = respond && !write && select_clamp_limit;
-  assign read_identity = respond && !write && select_identity;
-  assign read_data_next = read_data_base
-      | ({10{read_clamp_limit}} & clamp_limit)
-      | {9'd0, read_identity};
+  assign read_data_next = read_data_base | ({10{read_clamp_limit}} & clamp_limit);
 
   // Sweep copy
   logic sweep_first;

@@ -20,6 +20,7 @@
     "build/eco/src/rtl/lander_register_file.sv",
     "build/eco/src/rtl/lander_report_path.sv",
     "build/eco/src/rtl/lander_reset_sync.sv",
+    "build/eco/src/rtl/lander_revision.sv",
     "build/eco/src/rtl/lander_ring_node.sv",
     "build/eco/src/rtl/lander_rotator.sv",
     "build/eco/src/rtl/lander_sram_256x64.sv",

@@ -139,7 +139,7 @@ diff -ruN a/rtl/lander_pucch.sv b/rtl/lander_pucch.sv
 diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
 --- a/rtl/lander_register_file.sv
 +++ b/rtl/lander_register_file.sv
-@@ -35,10 +35,11 @@
+@@ -35,7 +35,8 @@
    output logic [7:0] reg_coherence,
    output logic [15:0] reg_dtx,
    output logic [3:0] reg_kp,
@@ -148,12 +148,17 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
 +  output logic [9:0] clamp_limit
  );
  
--  localparam logic [31:0] Identity = 32'h4C50_0100;
-+  localparam logic [31:0] Identity = 32'h4C50_0101;
+   // Identity, with the revision byte from tie cells
+@@ -43,7 +44,7 @@
+   logic [31:0] identity;
  
-   localparam logic [7:0] AddressId = 8'h00;
-   localparam logic [7:0] AddressStatus = 8'h01;
-@@ -48,7 +49,7 @@
+   lander_revision #(
+-    .Revision(8'h00)
++    .Revision(8'h01)
+   ) revision (
+     .revision(revision_byte)
+   );
+@@ -58,7 +59,7 @@
    localparam logic [7:0] AddressCoherence = 8'h08;
    localparam logic [7:0] AddressDtx = 8'h09;
    localparam logic [7:0] AddressLoopGains = 8'h0A;
@@ -162,7 +167,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
  
    // Address decode
    logic select_user;
-@@ -59,6 +60,7 @@
+@@ -69,6 +70,7 @@
    logic select_coherence;
    logic select_dtx;
    logic select_loop_gains;
@@ -170,7 +175,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
    logic known_address;
    logic writable_address;
  
-@@ -70,6 +72,7 @@
+@@ -80,6 +82,7 @@
    assign select_coherence = access_address == AddressCoherence;
    assign select_dtx = access_address == AddressDtx;
    assign select_loop_gains = access_address == AddressLoopGains;
@@ -178,7 +183,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
  
    assign writable_address = select_user
        | select_status
-@@ -78,7 +81,7 @@
+@@ -88,7 +91,7 @@
        | select_coherence
        | select_dtx
        | select_loop_gains
@@ -187,7 +192,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
    assign known_address = writable_address
        | (access_address == AddressId)
        | (access_address == AddressSlotCount);
-@@ -189,7 +192,7 @@
+@@ -199,7 +202,7 @@
  
    assign user_fresh = fresh;
  
@@ -196,7 +201,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
    logic write_access;
  
    assign write_access = access && access_write;
-@@ -200,6 +203,7 @@
+@@ -210,6 +213,7 @@
        reg_dtx <= 16'd64;
        reg_kp <= 4'd2;
        reg_ki <= 4'd5;
@@ -204,7 +209,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
      end else begin
        if (write_access && select_coherence) begin
          reg_coherence <= access_data[7:0];
-@@ -211,6 +215,9 @@
+@@ -221,6 +225,9 @@
          reg_kp <= access_data[3:0];
          reg_ki <= access_data[7:4];
        end
@@ -214,7 +219,7 @@ diff -ruN a/rtl/lander_register_file.sv b/rtl/lander_register_file.sv
      end
    end
  
-@@ -271,6 +278,7 @@
+@@ -281,6 +288,7 @@
        AddressCoherence: access_read_data = {24'd0, reg_coherence};
        AddressDtx: access_read_data = {16'd0, reg_dtx};
        AddressLoopGains: access_read_data = {24'd0, reg_ki, reg_kp};

@@ -38,7 +38,17 @@ module lander_register_file (
   output logic [3:0] reg_ki
 );
 
-  localparam logic [31:0] Identity = 32'h4C50_0100;
+  // Identity, with the revision byte from tie cells
+  logic [7:0] revision_byte;
+  logic [31:0] identity;
+
+  lander_revision #(
+    .Revision(8'h00)
+  ) revision (
+    .revision(revision_byte)
+  );
+
+  assign identity = {24'h4C50_01, revision_byte};
 
   localparam logic [7:0] AddressId = 8'h00;
   localparam logic [7:0] AddressStatus = 8'h01;
@@ -263,7 +273,7 @@ module lander_register_file (
   always_comb begin
     access_read_data = 32'd0;
     case (access_address)
-      AddressId: access_read_data = Identity;
+      AddressId: access_read_data = identity;
       AddressStatus: access_read_data = {29'd0, status};
       AddressReportDrops: access_read_data = {16'd0, report_drops};
       AddressBeatDrops: access_read_data = {16'd0, beat_drops};
