@@ -154,6 +154,7 @@ own-checks: check-floorplan $(FINAL_NETLIST)
 	$(MAKE) gate-rules
 	$(MAKE) port-skew
 	$(MAKE) shift-phase
+	$(MAKE) spares-final
 
 # Own checks
 checks: check-floorplan $(PLACED_NETLIST)
@@ -218,6 +219,7 @@ ci: bench
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) checks
+	$(MAKE) spares
 	$(MAKE) scan-sim SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) reset-sim RESET_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
 	$(MAKE) eco-bench

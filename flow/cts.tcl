@@ -23,8 +23,10 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [dict size $sram_clocks] SRAM clock pins taken off"
 
+keep_spare_flops 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew -no_gate_clones
+puts "Clock tree: [keep_spare_flops 1] spare flops kept again"
 
 # Leaf buffers of a clock, not behind a clock gate
 proc leaf_buffers {source_net} {

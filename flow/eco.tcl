@@ -213,6 +213,10 @@ for {set bit 0} {$bit < 28} {incr bit} {
 source $::env(FLOW_SPLICE)
 puts "ECO: [llength $eco_cells] cells added, [llength $eco_flops] of them flops"
 
+# Revision 0x01, by bit 0's tie cells
+set revision_net [set_revision_bit 0 1]
+puts "ECO: revision bit 0 moved to its TIEHI"
+
 # Start places
 # Flops start among the registers of their clock leaf. Every other new cell
 # starts at the mean of what it connects to: new cells, the drivers of the
@@ -467,6 +471,7 @@ foreach net [dict values $eco_ports] {
 foreach successor [dict keys $successors] {
     dict set touched [pin_net $successor SI] 1
 }
+dict set touched $revision_net 1
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire != "NULL"} {

@@ -62,6 +62,19 @@ tapcell -distance $tap_distance \
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] pins.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
+set spare_area 0.0
+foreach inst $spare_cells {
+    set master [$inst getMaster]
+    set spare_area [expr {$spare_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+set utilization [expr {($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "Floorplan: spare cells %.1f um2, utilization at start with them %.1f%%" $spare_area [expr {100.0 * $utilization}]]
+if {$utilization > $max_start_utilization} {
+    error [format "the netlist and spares fill %.1f%% of the frozen core, more than %.1f%%" \
+        [expr {100.0 * $utilization}] [expr {100.0 * $max_start_utilization}]]
+}
 
 report_design_area
 save_stage 1_floorplan

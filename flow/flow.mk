@@ -40,7 +40,7 @@ place: $(PLACED_DB) $(PLACED_PICTURE)
 
 # Floorplan: outline, macros, rows and taps, power grid, pins
 $(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_CLOSE) $(FLOW_COMMON) \
-    flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.tcl FORCE
+    flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.tcl flow/spares.tcl FORCE
 	$(call stamp,$(PNR_RUN) floorplan)
 
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
@@ -92,6 +92,22 @@ check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	  --report $(LAYOUT_REPORTS)/check_floorplan.txt
+
+# Spare cells held to their plan on a placed or final DEF: the groups, every
+# site within reach of a free flop, tied inputs, flops on chains and leaves.
+# The reach and halo are those of flow/settings.tcl.
+SPARE_MIN_GROUPS := 60
+SPARE_LEFS        = $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+                    $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef
+check_spares      = python3 scripts/check_spares.py $(1) --lef $(SPARE_LEFS) --min-groups $(SPARE_MIN_GROUPS) \
+                      --max-distance-um 20 --macro-halo-um 2.0 --report $(2)
+
+.PHONY: spares spares-final
+spares: $(PLACED_DEF)
+	$(call check_spares,$(PLACED_DEF),$(LAYOUT_REPORTS)/5_place_spares.txt)
+
+spares-final: $(FINAL_DEF)
+	$(call check_spares,$(FINAL_DEF),$(LAYOUT_REPORTS)/9_spares.txt)
 
 # Clock tree, repair at both corners and in both modes
 CTS_DB          := $(LAYOUT_DIR)/6_cts.odb

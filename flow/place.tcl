@@ -37,12 +37,43 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 estimate_parasitics -placement
 report_worst_slack -max
+
+# Revision tie cells
+# The tie cell that a revision bit leaves open goes beside the one in use,
+# so that a metal change swaps them over a short wire. Both are kept from
+# repair, like the spare cells.
+set revision_pairs [revision_ties]
+dict for {bit pair} $revision_pairs {
+    dict for {value inst} $pair {
+        $inst setDoNotTouch 1
+    }
+}
+dict for {bit pair} $revision_pairs {
+    set high [dict get $pair high]
+    set low [dict get $pair low]
+    if {[tie_in_use $high]} {
+        lassign [list $high $low] used open
+    } else {
+        lassign [list $low $high] used open
+    }
+    set box [$used getBBox]
+    $open setLocation [$box xMax] [$box yMin]
+}
+
 repair_design
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+dict for {bit pair} $revision_pairs {
+    set high [[dict get $pair high] getBBox]
+    set low [[dict get $pair low] getBBox]
+    set apart [expr {abs([$high xMin] - [$low xMin]) + abs([$high yMin] - [$low yMin])}]
+    if {$apart > 5 * [[ord::get_db_block] getDbUnitsPerMicron]} {
+        error "revision bit $bit has its tie cells [ord::dbu_to_microns $apart] um apart"
+    }
+}
 global_connect
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $::env(FLOW_THREADS)
 read_db $::env(FLOW_RESULTS)/3_global_place.odb
 set block [ord::get_db_block]
+keep_spare_flops 0
 set db [ord::get_db]
 
 proc driver_of {net} {
@@ -294,4 +295,5 @@ foreach load $loads {
 }
 
 global_connect
+puts "Scan: [keep_spare_flops 1] spare flops kept again"
 save_stage 4_scan_stitch

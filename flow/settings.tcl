@@ -64,6 +64,82 @@ set tap_distance 25
 # pitch, so that their pins stay on tracks and their edges on rows.
 set macro_step_y 2.16
 
+# Spare cells
+# A group is what a metal-only change of about 20 gates can draw on nearby.
+# The kit has no 2:1 mux, so a select takes an AOI22 and an inverter.
+set spare_group {
+    flop  SDFHx1_ASAP7_75t_L  2
+    nand2 NAND2x1_ASAP7_75t_L 4
+    nor2  NOR2x1_ASAP7_75t_L  4
+    inv   INVx1_ASAP7_75t_L   2
+    aoi22 AOI22x1_ASAP7_75t_L 2
+    oai22 OAI22x1_ASAP7_75t_L 2
+    buf   BUFx2_ASAP7_75t_L   2
+    tiehi TIEHIx1_ASAP7_75t_L 1
+    tielo TIELOx1_ASAP7_75t_L 1
+}
+set spare_pitch 25.0
+set spare_reach 20.0
+
+# Spare cells are kept from repair. The flops are let go only where the
+# stitching wires their chain and the tree builder takes them as sinks,
+# since both refuse a kept cell.
+proc keep_spare_flops {keep} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_*_flop_* [$inst getName]]} {
+            $inst setDoNotTouch $keep
+            incr count
+        }
+    }
+    return $count
+}
+
+# Revision byte
+# Each bit of the revision has a TIEHI and a TIELO side by side, and a metal
+# change moves the bit's net from one to the other.
+proc revision_ties {} {
+    set ties {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {[regexp {^register_file\.revision\.tie\[(\d+)\]\.(high|low)$} $name -> bit value]} {
+            dict set ties $bit $value $inst
+        }
+    }
+    if {[dict size $ties] != 8} {
+        error "[dict size $ties] revision bits found, expected 8"
+    }
+    return $ties
+}
+
+proc tie_output {inst} {
+    return [$inst findITerm [expr {[string match TIEHI* [[$inst getMaster] getName]] ? "H" : "L"}]]
+}
+
+proc tie_in_use {inst} {
+    set net [[tie_output $inst] getNet]
+    return [expr {$net != "NULL" && [llength [$net getITerms]] > 1}]
+}
+
+# Moves a revision bit to the tie cell of the given value, and returns its net
+proc set_revision_bit {bit value} {
+    set pair [dict get [revision_ties] $bit]
+    set to [dict get $pair [expr {$value ? "high" : "low"}]]
+    set from [dict get $pair [expr {$value ? "low" : "high"}]]
+    if {![tie_in_use $from] || [tie_in_use $to]} {
+        error "revision bit $bit is not driven by its [expr {$value ? "TIELO" : "TIEHI"}]"
+    }
+    set net [[tie_output $from] getNet]
+    set kept [list [$from isDoNotTouch] [$to isDoNotTouch]]
+    $from setDoNotTouch 0
+    $to setDoNotTouch 0
+    [tie_output $from] disconnect
+    [tie_output $to] connect $net
+    $from setDoNotTouch [lindex $kept 0]
+    $to setDoNotTouch [lindex $kept 1]
+    return $net
+}
+
 # Pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
