@@ -546,16 +546,176 @@ The chip must keep the two clock pins within 5 ns of each other in shift, the
 widest offset we ran, which any test clock distribution meets with ample
 margin.
 
-Capture is not constrained by the block. The two domains have no fixed
-phase in function, and the paths between them have no hold check in either
-mode, so each capture cycle must pulse one domain's clock alone (``clk_core``
-or ``clk_ring``) while the other stays low. A path between the domains is
-then launched by the last shift edge and captured one tester period or more
-later. ``scan_mode`` stays high through capture, and ``scan_en`` changes
-between clock pulses. No constraint times ``scan_en``. In run 014's layout
-(17 buffers deep; 15 in run 018's) its buffer tree reaches every scan flop between 54 ps (FF) and 1.02 ns (SS)
-after the pin (the timer's arrivals with the case analysis removed), so a
-change midway between two edges at 100 MHz leaves ample room.
+Scan capture
+~~~~~~~~~~~~
+
+The two domains have no fixed phase in function, and the paths between them
+have no hold check in either mode, so each capture cycle must pulse one
+domain's clock alone (``clk_core`` or ``clk_ring``) while the other stays
+low. ``scan_mode`` stays high through capture, and ``scan_en`` is low at the
+capture pulse and changes between clock pulses. A path between the domains
+is then launched by the last shift edge and captured one tester period or
+more later.
+
+``make shift-phase`` and ``make eco-shift-phase`` time capture in the same
+sessions as shift, one corner a session, on the flow's SPEF. Capture keeps
+the clocks at 10 ns, the derates and the port budgets of shift, so the
+targets read the shift constraints with ``scan_en`` set to 0, and no capture
+constraint file is kept. Each clock in turn is the pulsed one, and every path
+from it to itself is timed for setup and hold, including SRAM inputs, clock
+gate enables and output ports. The clock left low launches nothing and
+captures nothing, so the paths between the clocks are listed in the report
+but not timed. They end at 2,083 endpoints in the core (2,093 in the change
+order) and 35 in the ring. The SI pins stay timed, because the scan flop's
+check arc without a condition still holds with ``scan_en`` low. Worst slack
+in capture on the release 1.1 layout (run 018), from ``9_capture_*.rpt`` of
+the two targets, base revision first and the change order's in parentheses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Pulsed clock
+     - Setup (ps)
+     - Hold (ps)
+     - Hold at D pins (ps)
+   * - SS
+     - ``clk_core``
+     - +5,598.6 (+5,590.2)
+     - +16.5 (+16.5)
+     - +32.5 (+31.8)
+   * - SS
+     - ``clk_ring``
+     - +7,357.3 (+7,356.9)
+     - +29.0 (+29.5)
+     - +29.0 (+29.5)
+   * - TT
+     - ``clk_core``
+     - +5,692.7 (+5,685.6)
+     - +9.9 (+9.9)
+     - +20.2 (+19.4)
+   * - TT
+     - ``clk_ring``
+     - +7,536.7 (+7,536.4)
+     - +18.0 (+18.2)
+     - +18.0 (+18.2)
+   * - FF
+     - ``clk_core``
+     - +5,750.2 (+5,740.3)
+     - +10.1 (+7.2)
+     - +12.3 (+11.9)
+   * - FF
+     - ``clk_ring``
+     - +7,634.5 (+7,634.3)
+     - +11.9 (+12.6)
+     - +12.6 (+12.6)
+
+The endpoints are the same at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint
+     - ``clk_core`` pulsed
+     - ``clk_ring`` pulsed
+   * - D of a scan flop
+     - 13,853 (13,883)
+     - 70
+   * - SI of a scan flop
+     - 13,868 (13,898)
+     - 70
+   * - Enable of a clock gate
+     - 87
+     - 0
+   * - SRAM input
+     - 664
+     - 0
+   * - Output port
+     - 83
+     - 10
+   * - All
+     - 28,555 (28,615)
+     - 150
+
+In the core the worst setup is ``rst_core_n`` to ``rpt_tvalid`` at every
+corner, and the worst hold is ``re_tlast`` to ``re_tready`` at SS and TT
+(and at FF in the change order), the same port paths that bound shift. At FF
+the base revision's worst hold in the core is a scan connection
+(``lane_detector.detector.coherent_shared[0][7]`` to the scan input of
+``coherent_shared[0][5]``). The targets fail on a negative slack, on a
+domain without a setup or hold path, and on a report without its verdict.
+``CAPTURE_PERIOD_PS`` sets the capture period (10,000 by default). With
+``CAPTURE_PERIOD_PS=1`` the base target failed at all three corners while
+shift passed (setup -4,400.4 ps on ``clk_core`` and -2,641.7 ps on
+``clk_ring`` at SS), and no ``scan_en`` window held a change midway.
+
+For ``scan_en`` the same sessions then take the case analysis off
+``scan_en`` and ``scan_mode`` and give both pins an input delay of 0 ps, so
+each arrival counts from the pin, with the input driver of the shift
+constraints and the OCV derates. The setup and hold slack at every SE then
+give how long after a clock edge at the pins ``scan_en`` may change. The
+targets fail unless every SE has an arrival from ``scan_en`` and a change
+midway between two edges meets setup and hold at all of them. On the
+release 1.1 layout (run 018):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Flops on
+     - SE pins
+     - Earliest (ps)
+     - Latest (ps)
+     - ``scan_en`` may change after an edge (ps)
+   * - SS
+     - ``clk_core``
+     - 13,868
+     - 76.2
+     - 888.1
+     - 229.4 to 9,280.2
+   * - SS
+     - ``clk_ring``
+     - 70
+     - 90.7
+     - 651.2
+     - 221.9 to 9,555.1
+   * - TT
+     - ``clk_core``
+     - 13,868
+     - 56.0
+     - 660.3
+     - 170.1 to 9,452.8
+   * - TT
+     - ``clk_ring``
+     - 70
+     - 70.2
+     - 473.4
+     - 161.5 to 9,667.7
+   * - FF
+     - ``clk_core``
+     - 13,868
+     - 45.0
+     - 549.3
+     - 137.5 to 9,538.7
+   * - FF
+     - ``clk_ring``
+     - 70
+     - 58.3
+     - 388.8
+     - 124.8 to 9,716.6
+
+At every corner ``scan_en`` arrives first at
+``lane_detector.lane.loop_product_sine[2]`` in the core and
+``ring_node.ring_out_data[5]`` in the ring, and last at
+``front_end.despreader.dft.antenna[0].group[1].circle_q[68]`` and
+``ring_node.address[0]``. A change midway between two edges at 100 MHz
+leaves at least 4.28 ns on either side. The change order adds 30 SE pins in
+the core, and its latest arrival in the ring is up to 16.5 ps later (667.7 ps
+at SS), which narrows the ring's window by as much. ``scan_mode`` reaches the
+test enables of the 87 clock gates between 110.2 and 212.3 ps at SS, 78.6
+and 159.8 ps at TT and 59.2 and 133.8 ps at FF (up to 25.6 ps later in the
+change order). It is held high through the whole test, so these arrivals
+only matter when test mode is entered.
 
 Resets
 ------
@@ -633,8 +793,9 @@ The block has 17 mux-D scan chains, stitched by placement: 16 in the core
 domain on ``clk_core`` and one (chain 16) in the ring domain on
 ``clk_ring``. Shift mode has ``scan_mode`` and ``scan_en`` high and both
 clocks at 10 ns from the tester (see Scan shift phase). ``scan_mode`` bypasses the
-reset synchronizers and holds every clock gate open. Only shift is timed,
-and no capture mode is constrained. With ``scan_mode`` low, ``scan_en`` and
+reset synchronizers and holds every clock gate open. Shift and capture are
+timed by the block's own targets (see Scan shift phase and Scan capture),
+and the hand-off constraints have no capture mode. With ``scan_mode`` low, ``scan_en`` and
 ``scan_in`` are ignored and ``scan_out`` is undefined.
 
 The scan flops (``SDFH``) have only an inverted output, so data inverts at

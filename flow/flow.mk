@@ -219,24 +219,27 @@ port-skew: $(call port_skew_reports,$(PORT_SKEW_LAYOUT))
 $(PORT_SKEW_LAYOUT)/reports/9_port_skew_%.rpt: $(PORT_SKEW_LAYOUT)/final.odb $(PORT_SKEW_LAYOUT)/final.spef $(PORT_SKEW_INPUTS)
 	$(call port_skew_session,$(PORT_SKEW_LAYOUT))
 
-# Scan shift with clk_ring moved against clk_core, on a final layout folder,
-# one corner a session. The shift constraints drop the hold checks between
-# the clocks on the strength of the scan enable check, so that check runs
-# first on the same netlist. SHIFT_PHASE_LAYOUT can name a copy.
+# Scan shift with clk_ring moved against clk_core, then capture with one
+# clock pulsed alone, on a final layout folder, one corner a session. The
+# shift constraints drop the hold checks between the clocks on the strength
+# of the scan enable check, so that check runs first on the same netlist.
+# SHIFT_PHASE_LAYOUT can name a copy.
 SHIFT_PHASE_LAYOUT  ?= $(LAYOUT_DIR)
 SHIFT_PHASE_SDC     ?= $(SDC_SHIFT)
 SHIFT_PHASE_OFFSETS ?= 0 100 -100
 SHIFT_PHASE_CORNERS := slow typical fast
+CAPTURE_PERIOD_PS   ?= 10000
 
 define shift_phase
 @mkdir -p $(1)/reports $(1)/logs
 python3 scripts/check_scan_enable.py $(1)/final.v --liberty $(LIBERTY_FILES) > $(1)/reports/9_scan_enable.rpt \
   || { cat $(1)/reports/9_scan_enable.rpt; exit 1; }
 cat $(1)/reports/9_scan_enable.rpt
-rm -f $(foreach corner,$(SHIFT_PHASE_CORNERS),$(1)/reports/9_shift_phase_$(corner).rpt)
+rm -f $(foreach corner,$(SHIFT_PHASE_CORNERS),$(1)/reports/9_shift_phase_$(corner).rpt $(1)/reports/9_capture_$(corner).rpt)
 for corner in $(SHIFT_PHASE_CORNERS); do \
   FLOW_CORNER=$$corner FLOW_RESULTS=$(1) FLOW_REPORTS=$(1)/reports FLOW_SDC=$(SHIFT_PHASE_SDC) \
-    FLOW_SHIFT_OFFSETS="$(SHIFT_PHASE_OFFSETS)" FLOW_THREADS=$(PNR_REPORT_THREADS) \
+    FLOW_SHIFT_OFFSETS="$(SHIFT_PHASE_OFFSETS)" FLOW_CAPTURE_PERIOD=$(CAPTURE_PERIOD_PS) \
+    FLOW_THREADS=$(PNR_REPORT_THREADS) \
     $(PNR_REPORT_RUN) flow/shift_phase.tcl > $(1)/logs/9_shift_phase_$$corner.log 2>&1 \
     || { tail -n 20 $(1)/logs/9_shift_phase_$$corner.log; exit 1; }; \
 done
@@ -245,6 +248,10 @@ status=0; for corner in $(SHIFT_PHASE_CORNERS); do \
   sed -n '/^offset_ps/,/^$$/p' $$report; \
   grep -x "shift phase $$corner: PASS" $$report \
     || { grep "^shift phase" $$report || echo "shift phase $$corner: FAIL (no verdict in $$report)"; status=1; }; \
+  report=$(1)/reports/9_capture_$$corner.rpt; \
+  sed -n '/^pulsed .* setup_n/,/^$$/p;/^from .* earliest_ps/,/^$$/p' $$report; \
+  grep -x "capture $$corner: PASS" $$report \
+    || { grep "^capture" $$report || echo "capture $$corner: FAIL (no verdict in $$report)"; status=1; }; \
 done; exit $$status
 endef
 
