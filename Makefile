@@ -121,8 +121,9 @@ mutants:
 # 1.1 GHz grade's, so that a grade with open items can run without
 # --release.
 # The own scripts and the change order's build and scripts run beside the
-# base's sign-off runs, and the views beside the change order's, each into a
-# log of its own, so that one whole sign-off run goes at a time.
+# base's sign-off runs, the metal revision's build and scripts and the views
+# beside the change order's, and the metal revision's views beside its own,
+# each into a log of its own, so that one whole sign-off run goes at a time.
 SIGNOFF_FLAGS ?=
 GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
@@ -138,9 +139,14 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
 	  $(GRADE_RUN) $(GRADE_FLAGS) --out $(BUILD)/signoff/full_1100 || status=1; \
 	  wait $$own || { echo "FAIL: own checks"; status=1; }; cat $(SIGNOFF_LOGS)/own-checks.log; \
 	  wait $$eco || { echo "FAIL: change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/eco-checks.log; \
+	  $(MAKE) metal-checks > $(SIGNOFF_LOGS)/metal-checks.log 2>&1 & metal=$$!; \
 	  $(MAKE) views eco-views compare-lef > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
 	  $(MAKE) eco-signoff-runs || status=1; \
+	  wait $$metal || { echo "FAIL: metal revision's checks"; status=1; }; cat $(SIGNOFF_LOGS)/metal-checks.log; \
 	  wait $$views || { echo "FAIL: views"; status=1; }; cat $(SIGNOFF_LOGS)/views.log; \
+	  $(MAKE) metal-views compare-metal-lef > $(SIGNOFF_LOGS)/metal-views.log 2>&1 & views=$$!; \
+	  $(MAKE) metal-signoff-runs || status=1; \
+	  wait $$views || { echo "FAIL: metal revision's views"; status=1; }; cat $(SIGNOFF_LOGS)/metal-views.log; \
 	  exit $$status
 
 # Own scripts for what the sign-off command does not measure, on the final
@@ -211,7 +217,20 @@ gate-rules: $(SIM_CELLS)
 	done; exit $$status
 
 # Continuous integration, on the placed netlist
-ci: bench
+# The revisions' patched copies write their case files for minutes on one
+# core, so they are made beside the rest and their benches run last.
+CI_LOGS := $(BUILD)/ci
+
+ci:
+	mkdir -p $(CI_LOGS)
+	$(MAKE) eco-src metal-src > $(CI_LOGS)/revision-sources.log 2>&1 & sources=$$!; \
+	  $(MAKE) ci-base || { wait $$sources; exit 1; }; \
+	  wait $$sources || { tail -n 40 $(CI_LOGS)/revision-sources.log; exit 1; }
+	$(MAKE) eco-bench
+	$(MAKE) metal-bench
+
+.PHONY: ci-base
+ci-base: bench
 	$(MAKE) bench-grade
 	$(MAKE) mutants
 	$(MAKE) gate-rules
@@ -222,10 +241,12 @@ ci: bench
 	$(MAKE) spares
 	$(MAKE) scan-sim SCAN_NETLIST=$(PLACED_NETLIST)
 	$(MAKE) reset-sim RESET_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
-	$(MAKE) eco-bench
 
 clean:
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
 
 # Change order
 include eco/eco.mk
+
+# Metal revision
+include metal/metal.mk

@@ -162,12 +162,19 @@ def main():
     parser.add_argument("--scope", required=True, action="append",
                         help="hierarchy of new registers in the reference (repeat for several)")
     parser.add_argument("--prefix", default="eco.", help="prefix of new gate and net names")
+    parser.add_argument("--register", action="append", default=[], metavar="LOGIC=REFERENCE",
+                        help="a register of the new logic whose name differs in the reference")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
     try:
         ports, cells = read_netlist(arguments.netlist)
         reference_names = register_names(arguments.reference, arguments.scope)
+        for pair in arguments.register:
+            logic, equals, reference = pair.partition("=")
+            if not equals or reference not in reference_names:
+                raise SpliceError(f"--register {pair}: no register {reference} in the reference")
+            reference_names[logic] = reference_names[reference]
         text = splice_commands(ports, cells, arguments.prefix, reference_names, arguments.netlist)
     except (OSError, SpliceError) as error:
         print(f"eco_splice: {error}", file=sys.stderr)
