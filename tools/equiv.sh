@@ -2,6 +2,7 @@
 # Equivalence of a gate netlist of lander_pucch with the RTL
 # Usage: tools/equiv.sh FOLDER NETLIST STAGES RTL_FILES..
 # LIBERTY_FILES names the libraries; EQUIV_THREADS and EQUIV_WALL_S bound the run.
+# EQUIV_REGISTERS may name a file of used spare flops and the registers they hold.
 
 set -euo pipefail
 
@@ -37,7 +38,11 @@ done
 gatesyn ref --threads "$EQUIV_THREADS" --top lander_pucch "${reference_libraries[@]}" \
   --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/reference.v" "$@"
 
-python3 scripts/drop_output.py "$netlist" scan_out "$work/in/netlist.v"
+# Free spare flops feed scan inputs alone, which scan_en at 0 never reads, so
+# they are left out of the candidate
+python3 scripts/drop_output.py "$netlist" scan_out "$work/in/netlist_ports.v"
+python3 scripts/drop_spares.py "$work/in/netlist_ports.v" "$work/in/netlist.v" \
+  ${EQUIV_REGISTERS:+--registers "$EQUIV_REGISTERS"}
 cp -r "$stages" "$work/in/stages"
 
 # An x that the RTL leaves open may take any value in the netlist
