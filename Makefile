@@ -83,10 +83,10 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv: $(EQUIV_DIR)/placed/passed
 equiv-final: $(EQUIV_DIR)/final/passed
 
-$(STAMPS)/equiv_placed.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
+$(STAMPS)/equiv_placed.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py FORCE
 	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
 
-$(STAMPS)/equiv_final.sha: $(RTL_FILES) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py FORCE
+$(STAMPS)/equiv_final.sha: $(RTL_FILES) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py FORCE
 	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
 
 $(EQUIV_DIR)/placed/passed: NETLIST = $(PLACED_NETLIST)

@@ -126,7 +126,7 @@ ECO_EQUIV_DIR := $(ECO_DIR)/equiv
 .PHONY: eco-equiv
 eco-equiv: $(ECO_EQUIV_DIR)/passed
 
-$(ECO_EQUIV_DIR)/passed: $(ECO_PATCHED) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py
+$(ECO_EQUIV_DIR)/passed: $(ECO_PATCHED) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py
 	rm -f $@
 	package=$(ECO_SRC)/$(RTL_PACKAGE); \
 	  sources="$$package $$(ls $(ECO_SRC)/rtl/*.sv | grep -v -x $$package)"; \

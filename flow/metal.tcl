@@ -197,6 +197,15 @@ foreach inst $order {
         [expr {double($best_distance) / $units}]]
 }
 
+# The new registers by the spares that hold them, for the equivalence proof
+set register_map [open $reports/metal_registers.txt w]
+dict for {inst spare} $mapping {
+    if {$inst in $eco_flops} {
+        puts $register_map "[$spare getName] [string map {\\ {}} [$inst getName]]"
+    }
+}
+close $register_map
+
 # Reconnection
 # A spare's inputs leave its tie net for the new nets. A spare gate's open
 # output takes the new net; a spare flop's QN already drives its chain, so
@@ -273,7 +282,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {[llength [$block getInsts]] != [dict size $base_cells]} {
-    lappend changes "[expr {[dict size $base_cells] - [llength [$block getInsts]]}] cells fewer than the base"
+    lappend changes "[llength [$block getInsts]] cells against the base's [dict size $base_cells]"
 }
 if {[llength $changes] > 0} {
     error "the change moved cells: [lrange $changes 0 9]"

@@ -129,12 +129,19 @@ proc set_revision_bit {bit value} {
     if {![tie_in_use $from] || [tie_in_use $to]} {
         error "revision bit $bit is not driven by its [expr {$value ? "TIELO" : "TIEHI"}]"
     }
+    # The two cells swap nets, so that the open one keeps a net of its own,
+    # as in the base
     set net [[tie_output $from] getNet]
+    set open_net [[tie_output $to] getNet]
     set kept [list [$from isDoNotTouch] [$to isDoNotTouch]]
     $from setDoNotTouch 0
     $to setDoNotTouch 0
     [tie_output $from] disconnect
+    [tie_output $to] disconnect
     [tie_output $to] connect $net
+    if {$open_net != "NULL"} {
+        [tie_output $from] connect $open_net
+    }
     $from setDoNotTouch [lindex $kept 0]
     $to setDoNotTouch [lindex $kept 1]
     return $net

@@ -117,11 +117,11 @@ METAL_EQUIV_DIR := $(METAL_DIR)/equiv
 .PHONY: metal-equiv
 metal-equiv: $(METAL_EQUIV_DIR)/passed
 
-$(METAL_EQUIV_DIR)/passed: $(METAL_PATCHED) $(METAL_NETLIST) $(METAL_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py
+$(METAL_EQUIV_DIR)/passed: $(METAL_PATCHED) $(METAL_NETLIST) $(METAL_SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py
 	rm -f $@
 	package=$(METAL_SRC)/$(RTL_PACKAGE); \
 	  sources="$$package $$(ls $(METAL_SRC)/rtl/*.sv | grep -v -x $$package)"; \
-	  EQUIV_THREADS=$(METAL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	  EQUIV_THREADS=$(METAL_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) EQUIV_REGISTERS=$(METAL_REPORTS)/metal_registers.txt \
 	  $(EQUIV_RUN) $(METAL_EQUIV_DIR) $(METAL_NETLIST) $(METAL_SYNTH_DIR)/stages $$sources
 	touch $@
 
