@@ -5,7 +5,13 @@ The plan was reviewed before design work by reviewers who had no part in it,
 working concrete cases through it, and a second set of cases came from a later
 reading of the plan and the requirements. Each fault below was shown by a
 failing case. The plan and the specification were fixed as the table says,
-and the last column names the test or run that covers the fault.
+and the last column names the test or run that covers the fault. The plan of
+the spare cells and the metal revision (rows M1 to M5, from its first
+reading, and S1 to S5) was reviewed the same way before its RTL and flow
+changes landed, with cases on the metal change's paths at 909 ps, the change
+order remade on the new base, a core reset and an ``ID`` read in each
+revision, scan shift through chains that hold spare flops, and a dropped
+differential report.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +323,85 @@ every case. These faults were shown:
        of its own (364 ps for every chain at the grade).
      - the grade's ``sdc`` check
 
+   * - M1
+     - The metal change of ``STATUS`` bit 3 takes about 20 gates from
+       register outputs, more than one group of the first plan held, and
+       the groups nearest the bridge had no ``clk_core`` flop.
+     - high
+     - Groups of 16 gates and two flops, twice the density by the register
+       file, the bridge and the ring node, and a trial of the change on the
+       base before it was taken as final.
+     - run 019 (the trial: 24 cells on spares within 17 um of their wanted
+       places, paths at 909 ps), ``make spares``
+   * - M2
+     - The change order's patch replaced the ``Identity`` line and its clamp
+       logic ORed ID bit 0 into the read data, so on the new base the patch
+       would not apply, or equivalence would fail at the read data.
+     - high
+     - The patch sets revision 0x01 through the wrapper, the clamp logic
+       leaves bit 0 alone, and the change swaps bit 0's tie cell.
+     - ``ring`` run of the change order (ID 0x4C50_0101), its equivalence
+       proof (run 019)
+   * - M3
+     - A differential report that the queue drops: "produced" and "as bit
+       2" disagreed on whether it sets bit 3.
+     - medium
+     - Bit 3 is set from the strobe before the room test, so a dropped
+       report sets it.
+     - ``backpressure`` run of the metal revision (a dropped differential
+       report, bit 3 read as set)
+   * - M4
+     - The kit has no 2:1 mux, which the first group list named.
+     - low
+     - A select is an ``AOI22`` and an inverter.
+     - ``make spares`` (the group's cell types)
+   * - M5
+     - The tap grid's columns fall inside the buffer SRAMs, leaving their pin
+       channels without spares (a cell at (85.6, 10) um was 43 um from a
+       group).
+     - medium
+     - A group in each SRAM's pin channel at half its height, and groups in
+       the gaps that remain.
+     - ``make spares`` (every one of 1,478,714 sites within 20 um of a
+       group with a free flop; worst 17.7 um)
+   * - S1
+     - An ``ID`` read of the metal revision. The tie cells' Liberty functions
+       are constants, so if synthesis or a repair had folded the byte, moving
+       bit 1's net would change nothing, and the plan named no proof or
+       sign-off of the metal revision.
+     - high
+     - The metal revision has sign-off configurations at both grades with a
+       ``[frozen]`` table and a goal of zero changed cells, an equivalence
+       proof against the patched RTL, and its bench reads the ID.
+     - ``lander_pucch_metal`` and ``lander_pucch_metal_1100`` (run 020),
+       ``make metal-equiv``, ``ring`` run of the metal revision
+   * - S2
+     - The plan called the block's revisions "both" in the floorplan section
+       while it delivers three.
+     - low
+     - The floorplan section names three revisions.
+     - (text)
+   * - S3
+     - A metal fix in the ring node that needs a state bit. Every spare flop
+       was on ``clk_core``, so the nearest free flop would make a new
+       crossing.
+     - low
+     - Each group between the band and the ring pins carries a ``clk_ring``
+       flop on the ring's chain (nine in all).
+     - ``make spares`` (each ``ring_flop`` on an ungated ``clk_ring``
+       leaf and a chain)
+   * - S4
+     - A ``STATUS`` read while a differential report sets bit 3. An
+       ungated read-back term would change the read data while the
+       acknowledge is up and the ring domain samples it.
+     - low
+     - The plan states that the read-back is gated by the respond term, as
+       the metal logic does.
+     - metal revision's ``ring`` run (timed reads beside the set), its
+       ``crossings`` check (run 020)
+   * - S5
+     - The change order's margin and cell count were those of release 1.1's
+       layout, which the spares replace.
+     - low
+     - Measured again on the base with spares.
+     - run 019

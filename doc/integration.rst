@@ -5,10 +5,11 @@ Lander-PUCCH integration notes
 copies of it, one per beam group. Each copy takes resource elements on its
 west edge, reports on its east edge, sits on the register ring on its north
 edge, and has its clocks, resets and scan ports on its south edge. The block
-comes in two revisions with the same outline and pins: the base revision and
+comes in three revisions with the same outline and pins: the base revision,
 the change order revision, which adds the clamp of the loop's proportional
 term and its ``CLAMP_LIMIT`` register (see the specification, Change order
-revision).
+revision), and the metal revision, which adds ``STATUS`` bit 3 with spare
+cells in metal alone (see the specification, Metal revision).
 
 The block comes in two grades on one layout: ``clk_core`` at 1.0 GHz, and
 the 1.1 GHz grade at 909 ps with port budgets at the same share of the
@@ -986,9 +987,10 @@ which can make them tighter than the block's own timing.
 Views
 -----
 
-``make views`` writes the base revision's views into ``build/views`` and
-``make eco-views`` the change order's into ``build/eco/views``, with the same
-file names. Each timing view is written in a session of its own, one corner a
+``make views`` writes the base revision's views into ``build/views``,
+``make eco-views`` the change order's into ``build/eco/views`` and
+``make metal-views`` the metal revision's into ``build/metal/views``, with the
+same file names. Each timing view is written in a session of its own, one corner a
 session, so that each holds its own corner's delays alone.
 
 .. list-table::
@@ -1023,10 +1025,10 @@ is an estimate at every corner, in the Liberty views as in sign-off, and so
 are the power and the drop figures. Everything else is from the kit's corner
 libraries.
 
-The two revisions' views differ in the netlist, the parasitics, the timing
-models and the layout. Their abstracts are the same: ``make compare-lef``
-compares outline, pins and obstructions and fails on any difference but
-comments and date lines, and it passed in run 018. The constraints views are
+The revisions' views differ in the netlist, the parasitics, the timing
+models and the layout. Their abstracts are the same: ``make compare-lef`` and
+``make compare-metal-lef`` compare outline, pins and obstructions with the
+base's and fail on any difference but comments and date lines. The constraints views are
 the same in both. The Liberty views hold the layout's arcs and insertion
 delays, which do not depend on the period, so one set serves both grades;
 the chip takes each grade's period and budgets from its constraints view.
@@ -1045,12 +1047,39 @@ to its synthesized one.
 Choosing and building a revision
 --------------------------------
 
-The revision can be read on the ring: ``ID`` (address 0x00) reads
-0x4C50_0100 in the base revision and 0x4C50_0101 in the change order
-revision, whose address 0x0B is ``CLAMP_LIMIT``. Both revisions have the same
-pins and timing budgets, so a chip can take either set of views. The grade is
-not a build choice: every build gives the one layout, and the chip picks the
-constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
+The block comes in three revisions with one outline, one set of pins and the
+same base layers up to the change that sets each one apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``ID``
+     - What differs
+     - How it is made
+   * - base
+     - 0x4C50_0100
+     - the RTL in ``rtl/``
+     - from the RTL to GDS
+   * - change order
+     - 0x4C50_0101
+     - ``CLAMP_LIMIT`` at 0x0B and the clamp of the loop's ``prop`` term
+     - cells added on the base's routed database (209 with 30 flops), so it
+       needs new base layers
+   * - metal
+     - 0x4C50_0102
+     - ``STATUS`` bit 3, a differential user report was produced
+     - spare cells and tie cells reconnected in metal on the base's routed
+       database, no cell added, moved or resized, so the base's masks below
+       the changed metal stay
+
+A chip that has taped out its base layers with the base revision can take
+the metal revision with new metal masks alone. The change order needs its
+own base layers. The revision is read on the ring at ``ID``, whose low byte
+comes from tie cells behind ``lander_revision``. Every revision has the same
+pins and timing budgets, so a chip can take any revision's views. The grade
+is not a build choice: every build gives the one layout, and the chip picks
+the constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
 ``lander_pucch_1100_func.sdc`` for 909 ps).
 
 .. list-table::
@@ -1066,10 +1095,14 @@ constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
    * - ``make eco eco-gds eco-views``
      - the change order made on the base's routed database in ``build/eco``,
        its GDS and its views in ``build/eco/views``
-   * - ``make eco-reports``
-     - the change order's timing, one mode and corner a session
-   * - ``make compare-lef``
-     - the two abstracts compared
+   * - ``make metal metal-gds metal-views``
+     - the metal revision made on the base's routed database in
+       ``build/metal``, its GDS and its views in ``build/metal/views``
+   * - ``make eco-reports``, ``make metal-reports``
+     - each revision's timing, one mode and corner a session
+   * - ``make compare-lef``, ``make compare-metal-lef``
+     - the change order's and the metal revision's abstracts compared with
+       the base's
    * - ``make signoff``
-     - both revisions from the RTL to GDS with their whole sign-off runs at
-       both grades
+     - all three revisions from the RTL to GDS with their whole sign-off
+       runs at both grades

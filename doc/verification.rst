@@ -730,8 +730,8 @@ stitch report with a changed length or a missing chain, and a reset gate
 removed from ``re_tready``. The reset bench first found ``rpt_tlast`` unknown
 until the first report, which the report path now resets.
 
-Three scripts judge the final layouts of both revisions on what sign-off does
-not hold to the specification's figure or does not time:
+Four scripts judge the final layouts of all three revisions on what sign-off
+does not hold to the specification's figure or does not time:
 
 - ``make port-skew`` (``flow/port_skew.tcl``, ``scripts/check_port_skew.py``)
   finds the registers on port paths with the timer and holds each to 30 ps
@@ -749,7 +749,19 @@ not hold to the specification's figure or does not time:
   The scan-enable check was seen to fail on copies of the final netlist with
   one SE moved to a logic net, a NAND2 and an inverter in the tree, and the
   timing with the constraints of release 1.0.1 (hold -92.8 ps at FF with
-  ``clk_ring`` 100 ps late).
+  ``clk_ring`` 100 ps late). In the same sessions it times capture, with
+  ``scan_mode`` high, ``scan_en`` low and one clock pulsed alone at 100 MHz,
+  and gives ``scan_en``'s earliest and latest arrival at the SE pins; capture
+  was seen to fail with a 1 ps capture clock (``CAPTURE_PERIOD_PS=1``).
+- ``make spares`` (placed DEF, in CI) and ``make spares-final``
+  (``scripts/check_spares.py``) hold the spare cells to their plan: every
+  group's cell types and names, fixed places, every placement site within
+  20 um of a group with a free ``clk_core`` flop, tied inputs and open
+  outputs of the free spares, and each spare flop's SE on ``scan_en``, its
+  scan input and output on a chain and its clock on an ungated leaf of its
+  domain. Its 42 unit tests show each rule fail once, among them a group with
+  a cell removed, a spare flop off its chain, a flop behind a clock gate and a
+  ``clk_ring`` flop on the core clock.
 - ``make check-floorplan`` holds the placed design to the outline, the
   utilization at start (frozen at 53%, at most 55%) and the scan targets. It
   was seen to fail on the grade's netlist with the ceiling set to 53%.
@@ -845,3 +857,40 @@ fail on a bad input: the base chain report with the changed netlist, a base
 chain length changed by one (chain 1 given 868 flops), the sweep copy's
 flops sent to the leaf of a ring output register, a splice against a
 reference netlist without ``CLAMP_LIMIT``, and a damaged ``eco/design.json``.
+
+Metal revision
+--------------
+
+The metal revision's model, case generator, unit tests and bench changes are
+the patch ``metal/bench.patch``, which ``make metal-src`` applies with the
+RTL patch to a copy of the sources. Unlike the change order's, it also
+patches the bench's copy, since a set and a clear of ``STATUS`` bit 3 in the
+same cycle need an access made in an exact cycle. Two case commands do that:
+``ALIGN`` holds a slot's last beat until a ring access can land at a given
+offset from it, and ``RINGAT`` makes a ``STATUS`` access in exactly that
+cycle. The locked bench in ``tb/`` is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What the metal revision adds
+   * - ``ring``
+     - ``ID`` reads 0x4C50_0102. Coherent, format 0 and error reports leave
+       bit 3 clear and a DTX report in differential mode sets it. A write of
+       0x7 leaves it set and one of 0x8 clears it. Timed reads at the push
+       cycle of a differential report read 0 and one cycle later 8, a write
+       of 1 in the push cycle leaves it set (set wins) and one a cycle later
+       clears it.
+   * - ``backpressure``
+     - a differential report that the queue drops sets bit 3, with every
+       kept report coherent (``STATUS`` reads 9).
+   * - ``core_reset``
+     - bit 3 reads 8 before a core reset and 0 after it.
+
+The other nine cases are the base revision's. On the base RTL the ``ring``,
+``backpressure`` and ``core_reset`` runs fail at these checks, at both
+periods. The unit tests plant faults in the model (bit 3 never set, set by
+every report, by error reports, only by kept reports, by the DTX bit, clear
+winning over set, kept through a core reset) and each changes a case file or
+a modelled result.
