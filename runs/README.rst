@@ -195,6 +195,17 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0
      - 0 (router), no judged KLayout marker
      - 12,083 and 12,111
+   * - 019 spare cells, change order remade, metal trial
+     - c769247, fixes in e2ecc0e
+     - base with 62 spare groups routed at 909 ps, change order and metal
+       revision made on it; whole base run passes all but ``record``, metal
+       runs pass all but one goal (fixed); three faults fixed
+     - 1.0 GHz +87.6, grade +31.7 (sign-off)
+     - 0
+     - +10.1 (fast, sign-off)
+     - 4 tracks over the adjusted capacity, free tracks left
+     - 0 (router)
+     - 12,259 (sign-off's cell area)
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 layout of run 018, drawn by ``flow/picture.tcl`` and reduced to 480
