@@ -13,12 +13,15 @@ cells in metal alone (see the specification, Metal revision).
 
 The block comes in two grades on one layout: ``clk_core`` at 1.0 GHz, and
 the 1.1 GHz grade at 909 ps with port budgets at the same share of the
-period. Every figure comes from the release run 018 (``make signoff
-SIGNOFF_FLAGS=--release`` from a clean checkout of commit 88a07b8, the
-sources of release 1.1, then ``make layout-reports eco-reports``), from the
-file of that build named beside it, unless another run is named with it. Figures of the change order
-revision come from its build in ``build/eco``, and those of the grade from
-``full_1100`` beside each ``full`` folder of sign-off.
+period. Every figure comes from the release run 020 (``make signoff
+SIGNOFF_FLAGS=--release`` from a clean checkout of commit e94fb21, the
+sources of release 1.2), from the file of that build named beside it, unless
+another run is named with it. Figures of the change order revision come from
+its build in ``build/eco``, those of the metal revision from ``build/metal``,
+and those of the grade from ``full_1100`` beside each ``full`` folder of
+sign-off. Where a figure is given for each revision, the base revision's
+comes first and the change order's and the metal revision's follow in
+parentheses, in that order.
 
 Outline and placement
 ---------------------
@@ -38,8 +41,9 @@ Outline and placement
      - ``CLASS BLOCK``, no ``SYMMETRY`` statement
 
 Die and core sizes are from ``build/views/lander_pucch.lef`` and
-``build/signoff/full/report.json`` (run 018). The change
-order revision has the same outline, checked by ``make compare-lef``.
+``build/signoff/full/report.json`` (run 020). The change order and metal
+revisions have the same outline, checked by ``make compare-lef`` and ``make
+compare-metal-lef``.
 
 Orientation
 ~~~~~~~~~~~
@@ -75,8 +79,30 @@ its wires on M2 to M8 must keep the kit's spacing to the block's edge. The
 west edge holds 146 pins within about 90 um and needs a routing channel to
 the RE and slot sources.
 
-The change order revision has the same abstract (``make compare-lef``), so
-one chip layout fits both revisions.
+The change order and metal revisions have the same abstract (``make
+compare-lef`` and ``make compare-metal-lef``, both passed in run 020), so one
+chip layout fits all three revisions.
+
+Spare cells
+~~~~~~~~~~~
+
+The base layers carry 62 groups of spare cells, 1,249 cells in all, so that
+a later change can be made in metal alone (see the specification, Spare
+cells and the revision byte). Among them are 133 spare flops, 9 of them on
+``clk_ring``. Every spare cell is placed and fixed inside the block's core,
+within its own outline and supply grid, so the spares need nothing from the
+chip: no pin, keep-out, supply or routing channel of their own. A metal
+change connects some of them with new metal and leaves the rest tied off.
+The metal revision uses 24 of them, 23 gates and one flop
+(``build/metal/reports/check_spares.txt``).
+
+The spare flops are stitched into the scan chains like every other flop, so
+the chains are longer than the logic alone needs. The core chains hold 874 or
+875 flops and the ring chain 79, where release 1.1 had 866 or 867 and 70
+(run 018). At 79 flops the ring chain returns its pattern inverted at
+``scan_out[16]`` (see Scan). The counts are from
+``build/layout/reports/9_spares.txt`` and the chain lengths from
+``build/layout/reports/4_scan_chains.rpt``.
 
 Pins
 ----
@@ -87,12 +113,14 @@ bit order along the edge and several interleave, so the spans below overlap.
 Exact positions are in the LEF. Spans are measured from the south-west corner
 of the die, along y on the west and east edges and along x on the north and
 south edges (``build/views/lander_pucch.lef``, the same in
-``build/eco/views``). Every pin keeps the place it had in release 1.0.1: the
+``build/eco/views`` and ``build/metal/views``). Every pin keeps the place it
+had in release 1.0.1: the
 floorplan places each from ``flow/pin_places.tcl``, which was written from
 release 1.0.1's final DEF and stops the flow on a port without a place. The
-abstract of release 1.1 equals release 1.0.1's in outline, pins and
-obstructions (``scripts/compare_lef.py``, run 018), so a chip that places
-1.0.1 takes either grade of 1.1 unchanged.
+abstract of release 1.2 equals release 1.0.1's in outline, pins and
+obstructions (``scripts/compare_lef.py`` against run 014's abstract, run 020),
+so a chip that places 1.0.1 takes any revision at either grade of 1.2
+unchanged.
 
 West edge, M4:
 
@@ -215,32 +243,48 @@ Other M9 offsets have not been analysed.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (estimate)
-     - Base, 1.0 GHz
-     - Base, 1.1 GHz grade
-     - Change order, 1.0 GHz
-     - Change order, 1.1 GHz grade
-   * - Static drop on ``VDD``, worst at the drift SRAM
+   * - Revision and grade (estimates)
+     - Static drop on ``VDD``, worst at the drift SRAM
+     - Static drop on ``VSS``
+     - Power at TT on the sustained workload
+     - Power in the SRAMs
+   * - Base, 1.0 GHz
      - 2.06% (14.4 mV)
+     - 1.80% (12.6 mV)
+     - 57.1 mW
+     - 45.2 mW
+   * - Base, 1.1 GHz grade
      - 2.23% (15.6 mV)
+     - 1.95% (13.6 mV)
+     - 60.7 mW
+     - 47.9 mW
+   * - Change order, 1.0 GHz
      - 2.06% (14.4 mV)
+     - 1.80% (12.6 mV)
+     - 57.1 mW
+     - 45.2 mW
+   * - Change order, 1.1 GHz grade
      - 2.23% (15.6 mV)
-   * - Static drop on ``VSS``
+     - 1.95% (13.7 mV)
+     - 60.7 mW
+     - 47.9 mW
+   * - Metal, 1.0 GHz
+     - 2.06% (14.4 mV)
      - 1.80% (12.6 mV)
+     - 57.1 mW
+     - 45.2 mW
+   * - Metal, 1.1 GHz grade
+     - 2.23% (15.6 mV)
      - 1.95% (13.6 mV)
-     - 1.80% (12.6 mV)
-     - 1.95% (13.6 mV)
-   * - Power at TT on the sustained workload
-     - 56.8 mW, 45.2 mW of it in the SRAMs
-     - 60.3 mW, 47.9 mW of it in the SRAMs
-     - 56.7 mW, 45.2 mW of it in the SRAMs
-     - 60.2 mW, 47.9 mW of it in the SRAMs
+     - 60.7 mW
+     - 47.9 mW
 
-The figures are from the ``ir`` items and ``power_mw`` figures of the
-``report.json`` files of ``build/signoff/full``, ``full_1100`` and the same
-folders under ``build/eco/signoff`` (run 018). The grade runs the workload at
-909 ps, so its power and drop are higher. They rest on the SRAMs'
-typical-only views, so they are estimates.
+The figures are from the ``ir`` items and the ``power_mw`` and
+``macro_power_mw`` figures of the ``report.json`` files of
+``build/signoff/full``, ``full_1100`` and the same folders under
+``build/eco/signoff`` and ``build/metal/signoff`` (run 020). The grade runs
+the workload at 909 ps, so its power and drop are higher. They rest on the
+SRAMs' typical-only views, so they are estimates.
 
 The sign-off command takes each SRAM's power from its view at the workload's
 activity and adds the specification's figure (2 mW per ``fakeram_256x64``,
@@ -275,46 +319,52 @@ clock pins included).
 
    * - Corner
      - ``clk_core`` mean (ps)
-     - ``clk_core`` range (ps)
+     - ``clk_core`` range, run 018 (ps)
      - ``clk_ring`` mean (ps)
-     - ``clk_ring`` range (ps)
+     - ``clk_ring`` range, run 018 (ps)
    * - SS
-     - 267.8 (268.0)
+     - 270.8 (271.0, 270.9)
      - 239.2 to 309.1 (239.4 to 309.4)
-     - 283.1 (283.2)
+     - 295.0 (295.1, 295.1)
      - 264.1 to 301.6 (264.2 to 301.6)
    * - TT
-     - 198.9 (199.1)
+     - 198.7 (198.8, 198.7)
      - 177.2 to 227.4 (177.3 to 227.7)
-     - 208.9 (208.9)
+     - 217.7 (217.8, 217.8)
      - 195.0 to 222.6 (195.0 to 222.6)
    * - FF
-     - 160.6 (160.7)
+     - 158.1 (158.2, 158.2)
      - 142.3 to 182.0 (142.4 to 182.1)
-     - 165.0 (165.0)
+     - 172.3 (172.4, 172.3)
      - 153.6 to 175.9 (153.7 to 175.9)
 
-Base figures are from ``build/layout/reports/9_timing_func_*.rpt``, change
-order figures (in parentheses) from ``build/eco/reports/9_timing_func_*.rpt``
-(run 018; the grade's reports ``9_timing_grade_*.rpt`` give the same). The
-sign-off command's own mean arrivals (``clock_arrival_*`` in the
-``report.json`` files) lie within 2.5 ps of these. The Liberty views carry the
+The means are those of ``build/layout/reports/9_port_skew_func_*.rpt`` and of
+the same reports under ``build/eco`` and ``build/metal``, over the registers
+of each clock. Run 020 made no report of the earliest and latest arrival, so
+the ranges are those of release 1.1's layout, which had no spare flops, from
+``build/layout/reports/9_timing_func_*.rpt`` and
+``build/eco/reports/9_timing_func_*.rpt`` of run 018 (base, with the change
+order's in parentheses). The sign-off command's own mean arrivals
+(``clock_arrival_*`` in the ``report.json`` files) lie within 2.5 ps of the
+means above. The Liberty views carry the
 insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` tables
 on both clock pins.
 
 Ring clock delay
 ~~~~~~~~~~~~~~~~
 
-The ring domain has 70 registers, so its tree alone would be far shorter
+The ring domain has 70 registers (79 clock sinks with its spare flops), so
+its tree alone would be far shorter
 than the core's. In scan shift both clocks come from the tester, and the
 shift constraints of release 1.0.1 timed the bridge paths between the domains
 as one clock, hold included. The clock tree
 step therefore puts a chain of ``BUFx4_ASAP7_75t_L`` at the root of
 ``clk_ring`` until the ring's mean arrival is no more than 10 ps below the
 core's. Run 005 brought this in and took shift hold at SS from -108 ps to
-+1.2 ps. The layout of run 018 has eight of them
-(``build/layout/logs/6_cts.log``), and the routed ring tree arrives 15.3 ps
-after the core's at SS, 10.0 ps at TT and 4.4 ps at FF (base means above). The present shift constraints no longer time that hold (see Scan
++1.2 ps. The layout of run 020 has eight of them
+(``build/layout/logs/6_cts.log``), and the routed ring tree arrives 24.2 ps
+after the core's at SS, 19.0 ps at TT and 14.2 ps at FF (base means above).
+The present shift constraints no longer time that hold (see Scan
 shift phase), so shift does not need the chain, but the layout keeps it.
 
 Port budgets
@@ -407,13 +457,13 @@ functional mode, and the only combinational arc of the Liberty views. Its
 adjacent. A chip that keeps 400 ps on each side at 909 ps would miss this
 path by about 15 ps at SS.
 
-The registers on port paths sit close to the mean arrival: at most 17.6 ps
-away in sign-off's reading (``port_skew_ns`` of ``build/signoff/full/report.json``,
-run 018, the same at both grades; change order 17.6 ps), against the 30 ps
-that the specification allows. ``make port-skew`` holds every final layout
-to those 30 ps at every corner in both modes, and read 17.3 ps in the base
-and 17.5 ps in the change order (``front_end.control.bank_complete_a[54]``
-in shift at SS), on the flow's extraction.
+The registers on port paths sit close to the mean arrival: at most 15.7 ps
+(15.6 ps, 15.7 ps) away in sign-off's reading, the same at both grades
+(``port_skew_ns`` of each ``report.json``), against the 30 ps that the
+specification allows. ``make port-skew`` holds every final layout to those 30 ps at every corner in
+both modes, and read 15.6 ps (15.5 ps, 15.6 ps) at
+``front_end.slices.strobe`` at SS, on the flow's extraction
+(``9_port_skew_*.rpt``).
 The change order's new flops sit on leaves that clock no port register, and
 ``CLAMP_LIMIT``'s flops, which the scan bypass of their reset makes port
 registers in shift, on a leaf near the register file.
@@ -432,10 +482,9 @@ condition, beside the two that do, and the clock gate (``ICG``) has the same
 on its enable. So a path that ends at a D pin or at a clock gate's enable is
 timed while ``scan_en`` and ``scan_mode`` are high, although shift never
 uses it. We listed every path between the clocks in shift, from each clock
-to the other at SS, TT and FF, in both revisions of run 014's layout, and
-sorted the endpoints by kind. The RTL, the chains and the constraints that
-make these paths are the same on run 018's layout. The counts are the same
-at every corner:
+to the other at SS, TT and FF, on run 014's layout and sorted the endpoints
+by kind. The shift phase reports below count them by kind on every layout,
+and on run 020's they give the same counts at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -445,6 +494,7 @@ at every corner:
      - Endpoint
      - Base
      - Change order
+     - Metal
    * - ``clk_core``
      - ``clk_ring``
      - D of the ring node's ``data`` flops and of three bridge flops
@@ -452,14 +502,17 @@ at every corner:
        by ``rst_core_n``)
      - 35
      - 35
+     - 35
    * - ``clk_ring``
      - ``clk_core``
      - D of the register file's flops and of the bridge's core side
      - 2,019
      - 2,029
+     - 2,020
    * - ``clk_ring``
      - ``clk_core``
      - enable of the 64 user-table entry clock gates
+     - 64
      - 64
      - 64
    * - either
@@ -467,11 +520,13 @@ at every corner:
      - SI, SE, a clock gate's test enable, an SRAM pin or an output port
      - 0
      - 0
+     - 0
 
 No chain crosses between the domains, so no lock-up latch is needed. The ten
 extra endpoints of the change order are its ``CLAMP_LIMIT`` flops, which take
 their data from the ring node (``ring_node.data[0]`` to
-``register_file.clamp_limit[0]`` is one).
+``register_file.clamp_limit[0]`` is one). The metal revision's one extra
+endpoint is the spare flop that now holds ``STATUS`` bit 3.
 
 A scan flop loads D only while its SE is low, and a clock gate whose test
 enable is high passes the clock whatever its enable does. In shift both
@@ -482,9 +537,9 @@ every clock gate's test enable the ``scan_mode`` pin, through buffers alone,
 and unless every flop of the netlist is a scan flop. Inverters are not
 accepted. One inverter would turn SE low in shift, and an even number, though
 harmless, is nothing the scan enable tree or the repair steps build, so it
-points at a change that needs a look. On run 018's layout the check passed on
-13,938 scan flops (13,968 in the change order) through at most 15 buffers and
-on 87 clock gates through at most 3.
+points at a change that needs a look. On run 020's layouts the check passed
+on 14,071 scan flops (14,101, 14,071) through at most 20 buffers and on 87
+clock gates through at most 5 (``9_scan_enable.rpt``).
 
 On that basis ``constraints/lander_pucch_shift.sdc`` makes the hold of these
 paths false paths in shift, in three exceptions: from ``clk_ring`` to the D
@@ -492,17 +547,19 @@ pins of the core's scan flops, from ``clk_core`` to the D pins of the ring's
 scan flops, and from ``clk_ring`` to the enables of the clock gates. They name
 leaf pins, found by query from each domain's registers and from the clock gate
 cells, and setup stays timed as the bound of these paths. Sign-off's ``sdc``,
-``constrained`` and ``exceptions`` checks passed with them in every
-configuration of runs 017 and 018 (13 exceptions, each with its reason and
-a matched path).
+``constrained`` and ``exceptions`` checks passed with them in all six
+configurations of run 020 (13 exceptions, each with its reason and a matched
+path).
 
-``make shift-phase`` and ``make eco-shift-phase`` run the check on the final
+``make shift-phase``, ``make eco-shift-phase`` and ``make metal-shift-phase``
+run the check on the final
 netlist and then time shift at each corner, one corner a session, with the
 source latency of ``clk_ring`` at 0, +100 and -100 ps (a positive latency
 makes ``clk_ring`` later than ``clk_core``). They fail on a negative slack
 and on a report without its verdict. Each report also lists the paths
 between the clocks by endpoint kind. Worst slack of every path in shift, base
-revision first and the change order's in parentheses:
+revision first and the change order's and the metal revision's in
+parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -513,36 +570,37 @@ revision first and the change order's in parentheses:
      - Hold (ps)
    * - SS
      - -100, 0, +100
-     - +5,598.6 (+5,590.2)
-     - +16.5 (+16.5)
+     - +5,492.4 (+5,486.0, +5,485.5)
+     - +12.0 (+11.9, +12.0)
    * - TT
      - -100, 0, +100
-     - +5,692.7 (+5,685.6)
-     - +9.9 (+9.9)
+     - +5,626.7 (+5,621.5, +5,621.1)
+     - +9.3 (+9.4, +9.3)
    * - FF
      - -100, 0, +100
-     - +5,750.2 (+5,740.3)
-     - +10.1 (+7.2)
+     - +5,702.1 (+5,697.4, +5,697.2)
+     - +8.5 (+8.5, +8.5)
 
 The figures are the same at the three latencies, because every hold check left
 in shift lies within one domain, and the setup of the paths between the clocks
 has far more slack than the worst setup path. They come from
-``9_shift_phase_*.rpt`` of the two targets on run 018's layout, read with the
+``9_shift_phase_*.rpt`` of the three targets on run 020's layouts, read with the
 flow's SPEF. Shift is the same mode at both grades, so these figures serve
 both. With the hold of the paths between the clocks timed, as in release
 1.0.1, the same runs on run 014's layout failed at every corner (at FF,
 -92.8 ps at +100 ps and -64.7 ps at -100 ps in the base revision).
 
 The window that the block tolerates is set by the setup of the paths between
-the clocks. We measured it on run 014's layout, whose paths between the
-clocks are the same. At SS, with no offset, their worst setup slack is +7,785 ps
-(+7,768 ps) from ``clk_core`` to ``clk_ring`` (``rst_core_n`` to the bridge's
-reset synchronizer) and +8,950 ps (+8,945 ps) from ``clk_ring`` to
-``clk_core`` (a clock gate enable), and TT and FF have more. So shift timing
-holds with ``clk_ring`` from 7.7 ns before to 8.9 ns after ``clk_core`` at the
-pins. We ran both revisions at every corner with ``clk_ring`` at -200, +200,
--1,000, +1,000, -5,000 and +5,000 ps, and all passed. The base revision at
--7,800 and +9,000 ps failed at SS (-15.2 and -50.2 ps), as the slack predicts.
+the clocks. At SS, with no offset, their worst setup slack on run 020's
+layouts is +7,736 ps (+7,729 ps, +7,729 ps) from ``clk_core`` to ``clk_ring``
+(at a ring flop's D pin) and +8,987 ps (+8,984 ps, +8,986 ps) from
+``clk_ring`` to ``clk_core`` (at a clock gate enable), and TT and FF have
+more. So shift timing holds with ``clk_ring`` from 7.7 ns before to 8.9 ns
+after ``clk_core`` at the pins. We measured the window on run 014's layout,
+whose paths between the clocks are the same, by running both revisions at
+every corner with ``clk_ring`` at -200, +200, -1,000, +1,000, -5,000 and
++5,000 ps, and all passed. The base revision at -7,800 and +9,000 ps failed
+at SS (-15.2 and -50.2 ps), as its slack of +7,785 and +8,950 ps predicted.
 The chip must keep the two clock pins within 5 ns of each other in shift, the
 widest offset we ran, which any test clock distribution meets with ample
 margin.
@@ -558,7 +616,7 @@ capture pulse and changes between clock pulses. A path between the domains
 is then launched by the last shift edge and captured one tester period or
 more later.
 
-``make shift-phase`` and ``make eco-shift-phase`` time capture in the same
+The three shift phase targets time capture in the same
 sessions as shift, one corner a session, on the flow's SPEF. Capture keeps
 the clocks at 10 ns, the derates and the port budgets of shift, so the
 targets read the shift constraints with ``scan_en`` set to 0, and no capture
@@ -566,11 +624,12 @@ constraint file is kept. Each clock in turn is the pulsed one, and every path
 from it to itself is timed for setup and hold, including SRAM inputs, clock
 gate enables and output ports. The clock left low launches nothing and
 captures nothing, so the paths between the clocks are listed in the report
-but not timed. They end at 2,083 endpoints in the core (2,093 in the change
-order) and 35 in the ring. The SI pins stay timed, because the scan flop's
-check arc without a condition still holds with ``scan_en`` low. Worst slack
-in capture on the release 1.1 layout (run 018), from ``9_capture_*.rpt`` of
-the two targets, base revision first and the change order's in parentheses:
+but not timed. They end at 2,083 (2,093, 2,084) endpoints in the core and 35
+in the ring. The SI pins stay timed, because the scan flop's check arc
+without a condition still holds with ``scan_en`` low. Worst slack in capture
+on run 020's layouts, from ``9_capture_*.rpt`` of the three targets, base
+revision first and the change order's and the metal revision's in
+parentheses:
 
 .. list-table::
    :header-rows: 1
@@ -582,34 +641,34 @@ the two targets, base revision first and the change order's in parentheses:
      - Hold at D pins (ps)
    * - SS
      - ``clk_core``
-     - +5,598.6 (+5,590.2)
-     - +16.5 (+16.5)
-     - +32.5 (+31.8)
+     - +5,492.4 (+5,486.0, +5,485.5)
+     - +12.0 (+11.9, +12.0)
+     - +31.1 (+31.1, +31.1)
    * - SS
      - ``clk_ring``
-     - +7,357.3 (+7,356.9)
-     - +29.0 (+29.5)
-     - +29.0 (+29.5)
+     - +7,454.2 (+7,454.0, +7,453.8)
+     - +24.5 (+24.6, +25.6)
+     - +24.5 (+24.6, +25.6)
    * - TT
      - ``clk_core``
-     - +5,692.7 (+5,685.6)
-     - +9.9 (+9.9)
-     - +20.2 (+19.4)
+     - +5,626.7 (+5,621.5, +5,621.1)
+     - +9.3 (+9.4, +9.3)
+     - +20.1 (+20.1, +20.1)
    * - TT
      - ``clk_ring``
-     - +7,536.7 (+7,536.4)
-     - +18.0 (+18.2)
-     - +18.0 (+18.2)
+     - +7,604.8 (+7,604.7, +7,604.6)
+     - +17.4 (+17.4, +18.3)
+     - +17.4 (+17.4, +18.3)
    * - FF
      - ``clk_core``
-     - +5,750.2 (+5,740.3)
-     - +10.1 (+7.2)
-     - +12.3 (+11.9)
+     - +5,702.1 (+5,697.4, +5,697.2)
+     - +8.5 (+8.5, +8.5)
+     - +12.3 (+12.3, +12.3)
    * - FF
      - ``clk_ring``
-     - +7,634.5 (+7,634.3)
-     - +11.9 (+12.6)
-     - +12.6 (+12.6)
+     - +7,685.4 (+7,685.3, +7,685.2)
+     - +12.4 (+12.4, +13.2)
+     - +12.4 (+12.4, +13.2)
 
 The endpoints are the same at every corner:
 
@@ -620,11 +679,11 @@ The endpoints are the same at every corner:
      - ``clk_core`` pulsed
      - ``clk_ring`` pulsed
    * - D of a scan flop
-     - 13,853 (13,883)
+     - 13,853 (13,883, 13,854)
      - 70
    * - SI of a scan flop
-     - 13,868 (13,898)
-     - 70
+     - 13,992 (14,022, 13,992)
+     - 79
    * - Enable of a clock gate
      - 87
      - 0
@@ -635,19 +694,18 @@ The endpoints are the same at every corner:
      - 83
      - 10
    * - All
-     - 28,555 (28,615)
-     - 150
+     - 28,679 (28,739, 28,680)
+     - 159
 
-In the core the worst setup is ``rst_core_n`` to ``rpt_tvalid`` at every
-corner, and the worst hold is ``re_tlast`` to ``re_tready`` at SS and TT
-(and at FF in the change order), the same port paths that bound shift. At FF
-the base revision's worst hold in the core is a scan connection
-(``lane_detector.detector.coherent_shared[0][7]`` to the scan input of
-``coherent_shared[0][5]``). The targets fail on a negative slack, on a
-domain without a setup or hold path, and on a report without its verdict.
-``CAPTURE_PERIOD_PS`` sets the capture period (10,000 by default). With
-``CAPTURE_PERIOD_PS=1`` the base target failed at all three corners while
-shift passed (setup -4,400.4 ps on ``clk_core`` and -2,641.7 ps on
+The spare flops' D pins are tied low and are not endpoints, but their SI pins
+are. In the core the worst setup is ``rst_core_n`` to ``slot_tready`` and the
+worst hold ``re_tlast`` to ``re_tready``, at every corner in every revision,
+the same port paths that bound shift. The targets fail on a negative slack,
+on a domain without a setup or hold path, and on a report without its
+verdict. ``CAPTURE_PERIOD_PS`` sets the capture period (10,000 by default).
+On release 1.1's layout (run 018), with ``CAPTURE_PERIOD_PS=1`` the base
+target failed at all three corners while shift passed (setup -4,400.4 ps on
+``clk_core`` and -2,641.7 ps on
 ``clk_ring`` at SS), and no ``scan_en`` window held a change midway.
 
 For ``scan_en`` the same sessions then take the case analysis off
@@ -656,8 +714,8 @@ each arrival counts from the pin, with the input driver of the shift
 constraints and the OCV derates. The setup and hold slack at every SE then
 give how long after a clock edge at the pins ``scan_en`` may change. The
 targets fail unless every SE has an arrival from ``scan_en`` and a change
-midway between two edges meets setup and hold at all of them. On the
-release 1.1 layout (run 018):
+midway between two edges meets setup and hold at all of them. On run 020's
+base layout (``9_capture_*.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -670,52 +728,54 @@ release 1.1 layout (run 018):
      - ``scan_en`` may change after an edge (ps)
    * - SS
      - ``clk_core``
-     - 13,868
-     - 76.2
-     - 888.1
-     - 229.4 to 9,280.2
+     - 13,992
+     - 88.3
+     - 1,819.5
+     - 221.2 to 8,348.9
    * - SS
      - ``clk_ring``
-     - 70
-     - 90.7
-     - 651.2
-     - 221.9 to 9,555.1
+     - 79
+     - 233.7
+     - 1,344.8
+     - 98.9 to 8,848.3
    * - TT
      - ``clk_core``
-     - 13,868
-     - 56.0
-     - 660.3
-     - 170.1 to 9,452.8
+     - 13,992
+     - 66.2
+     - 1,288.7
+     - 159.7 to 8,820.5
    * - TT
      - ``clk_ring``
-     - 70
-     - 70.2
-     - 473.4
-     - 161.5 to 9,667.7
+     - 79
+     - 177.6
+     - 952.5
+     - 66.5 to 9,180.4
    * - FF
      - ``clk_core``
-     - 13,868
-     - 45.0
-     - 549.3
-     - 137.5 to 9,538.7
+     - 13,992
+     - 53.7
+     - 1,021.6
+     - 127.2 to 9,062.4
    * - FF
      - ``clk_ring``
-     - 70
-     - 58.3
-     - 388.8
-     - 124.8 to 9,716.6
+     - 79
+     - 144.2
+     - 756.3
+     - 46.1 to 9,343.1
 
-At every corner ``scan_en`` arrives first at
-``lane_detector.lane.loop_product_sine[2]`` in the core and
-``ring_node.ring_out_data[5]`` in the ring, and last at
-``front_end.despreader.dft.antenna[0].group[1].circle_q[68]`` and
-``ring_node.address[0]``. A change midway between two edges at 100 MHz
-leaves at least 4.28 ns on either side. The change order adds 30 SE pins in
-the core, and its latest arrival in the ring is up to 16.5 ps later (667.7 ps
-at SS), which narrows the ring's window by as much. ``scan_mode`` reaches the
-test enables of the 87 clock gates between 110.2 and 212.3 ps at SS, 78.6
-and 159.8 ps at TT and 59.2 and 133.8 ps at FF (up to 25.6 ps later in the
-change order). It is held high through the whole test, so these arrivals
+At every corner and in every revision ``scan_en`` arrives first at
+``lane_detector.lane.discriminator_qi[1][25]`` in the core and
+``ring_node.busy`` in the ring, and last at
+``front_end.despreader.dft.antenna[0].hold_i[143]`` and at the spare flop
+``spare_g61_ring_flop_0``. A change midway between two edges at 100 MHz
+leaves at least 3.34 ns on either side. The change order adds 30 SE pins in
+the core, and its latest arrival in the ring is up to 32.5 ps later
+(1,377.3 ps at SS), which narrows the ring's window by as much. The metal
+revision's arrivals and windows are within 0.2 ps of the base's.
+``scan_mode`` reaches the test enables of the 87 clock gates between 46.5
+and 419.9 ps at SS, 32.8 and 293.3 ps at TT and 25.2 and 228.1 ps at FF (up
+to 27.6 ps later in the change order and 21.0 ps in the metal revision).
+It is held high through the whole test, so these arrivals
 only matter when test mode is entered.
 
 Resets
@@ -810,44 +870,53 @@ every flop and a chain of odd length returns its pattern inverted at
      - Clock
      - Length, base
      - Length, change order
+     - Length, metal
      - ``scan_out`` against ``scan_in``
-   * - 5, 7, 12, 13
+   * - 0, 4, 5, 8, 12, 13
      - ``clk_core``
-     - 866
-     - 866
+     - 874
+     - 874
+     - 874
      - same polarity
-   * - 0, 3, 4, 6, 8 to 11, 14, 15
+   * - 7, 15
      - ``clk_core``
-     - 867
-     - 867
-     - inverted
-   * - 1
+     - 874
+     - 884
+     - 874
+     - same polarity
+   * - 1, 3, 6, 9 to 11, 14
      - ``clk_core``
-     - 867
-     - 877
+     - 875
+     - 875
+     - 875
      - inverted
    * - 2
      - ``clk_core``
-     - 867
-     - 887
+     - 875
+     - 885
+     - 875
      - inverted
    * - 16
      - ``clk_ring``
-     - 70
-     - 70
-     - same polarity
+     - 79
+     - 79
+     - 79
+     - inverted
    * - All
      -
-     - 13,938 flops
-     - 13,968 flops
+     - 14,071 flops
+     - 14,101 flops
+     - 14,071 flops
      -
 
 Lengths are from ``build/layout/reports/4_scan_chains.rpt`` and
-``build/eco/reports/4_scan_chains.rpt`` (run 018). The own
-scan shift simulation passed every chain of both revisions' final netlists
-with these lengths and polarities (``build/sim/scan_shift.log`` and
-``build/eco/sim/scan_shift.log``, run 018). The change order puts two of
-its three groups of ten flops into chain 2.
+``build/eco/reports/4_scan_chains.rpt`` (run 020). They count the 133 spare
+flops (see Spare cells), and the metal revision keeps the base's chains. The
+own scan shift simulation passed every chain of the three revisions' final
+netlists with these lengths and polarities (``build/sim/scan_shift.log``,
+``build/eco/sim/scan_shift.log`` and ``build/metal/sim/scan_shift.log``, run
+020). The change order puts one of its three groups of ten flops into each
+of chains 2, 7 and 15.
 
 Timing margins
 --------------
@@ -855,10 +924,11 @@ Timing margins
 The tables give the worst setup and hold slack of each mode and corner, with
 5% OCV, 30 ps setup and 8 ps hold uncertainty on ``clk_core`` (300 ps setup
 on ``clk_ring`` in functional mode) and each grade's port budgets, base
-revision first and the change order's in parentheses. Sign-off extracts the
-layout afresh. The flow's report reads the flow's SPEF, which is the one the
-hand-off views are written from, and its port paths differ from sign-off's
-by the way each counts the mean arrival, so its setup reads lower.
+revision first and the change order's and the metal revision's in
+parentheses. Sign-off extracts the layout afresh. The flow's report reads the
+flow's SPEF, which is the one the hand-off views are written from, and its
+port paths differ from sign-off's by the way each counts the mean arrival, so
+its setup reads lower.
 
 Functional mode at 1.0 GHz:
 
@@ -868,21 +938,21 @@ Functional mode at 1.0 GHz:
    * - Mode and corner
      - Setup, sign-off (ps)
      - Hold, sign-off (ps)
-     - Setup, flow report (ps)
-     - Hold, flow report (ps)
+     - Setup, flow report of run 018 (ps)
+     - Hold, flow report of run 018 (ps)
    * - func SS
-     - +79.5 (+79.5)
-     - +25.7 (+25.7)
+     - +87.6 (+87.6, +87.6)
+     - +23.9 (+24.0, +24.2)
      - +35.5 (+35.4)
      - +16.5 (+16.5)
    * - func TT
-     - +105.9 (+105.9)
-     - +14.4 (+14.4)
+     - +109.3 (+109.3, +109.3)
+     - +14.6 (+14.6, +14.6)
      - +72.7 (+72.7)
      - +9.9 (+9.9)
    * - func FF
-     - +120.3 (+120.3)
-     - +9.9 (+9.0)
+     - +120.9 (+120.9, +120.9)
+     - +10.1 (+9.0, +10.1)
      - +97.9 (+94.4)
      - +10.1 (+7.2)
 
@@ -894,21 +964,21 @@ Functional mode at the 1.1 GHz grade (909 ps):
    * - Mode and corner
      - Setup, sign-off (ps)
      - Hold, sign-off (ps)
-     - Setup, flow report (ps)
-     - Hold, flow report (ps)
+     - Setup, flow report of run 018 (ps)
+     - Hold, flow report of run 018 (ps)
    * - func SS
-     - +28.6 (+28.5)
-     - +25.7 (+25.7)
+     - +31.7 (+31.7, +31.7)
+     - +23.9 (+24.0, +24.2)
      - +16.5 (+16.4)
      - +16.5 (+16.5)
    * - func TT
-     - +86.9 (+86.9)
-     - +14.4 (+14.4)
+     - +90.3 (+90.3, +90.3)
+     - +14.6 (+14.6, +14.6)
      - +53.7 (+53.7)
      - +9.9 (+9.9)
    * - func FF
-     - +101.3 (+101.3)
-     - +9.9 (+9.0)
+     - +101.9 (+101.9, +101.9)
+     - +10.1 (+9.0, +10.1)
      - +78.9 (+75.4)
      - +10.1 (+7.2)
 
@@ -923,33 +993,39 @@ Scan shift, the same at both grades:
      - Setup, flow report (ps)
      - Hold, flow report (ps)
    * - shift SS
-     - +5,644 (+5,633)
-     - +25.7 (+25.7)
-     - +5,599 (+5,590)
-     - +16.5 (+16.5)
+     - +5,554 (+5,547, +5,548)
+     - +23.9 (+24.0, +24.2)
+     - +5,492 (+5,486, +5,485)
+     - +12.0 (+11.9, +12.0)
    * - shift TT
-     - +5,727 (+5,718)
-     - +14.4 (+14.4)
-     - +5,693 (+5,686)
-     - +9.9 (+9.9)
+     - +5,669 (+5,663, +5,664)
+     - +14.6 (+14.6, +14.6)
+     - +5,627 (+5,622, +5,621)
+     - +9.3 (+9.4, +9.3)
    * - shift FF
-     - +5,773 (+5,765)
-     - +9.9 (+9.0)
-     - +5,750 (+5,740)
-     - +10.1 (+7.2)
+     - +5,734 (+5,728, +5,729)
+     - +10.1 (+9.0, +10.1)
+     - +5,702 (+5,697, +5,697)
+     - +8.5 (+8.5, +8.5)
 
 Sign-off figures are the ``setup_slack_*`` and ``hold_slack_*`` figures of
 ``build/signoff/full/report.json`` and ``full_1100/report.json``, and of the
-same files under ``build/eco/signoff``. Flow figures are the first lines of
-``build/layout/reports/9_timing_{func,grade,shift}_*.rpt`` and
-``build/eco/reports/9_timing_*.rpt`` (run 018). At 1.0 GHz the worst
-functional setup path in sign-off is ``re_tlast`` to ``re_tready``; at the
-grade it is the lane's derotation rotator into the detector's products. The
-worst hold at FF, in both grades and modes, is a scan connection inside the
-lane's derotation rotator (``rotated[51]`` to the scan input of
-``rotated[57]``), and in the change order a scan connection from the sweep
-controller into the lane (``sweep_dtx[9]`` to the scan input of
-``user_stage[9][0]``, +9.0 ps).
+same files under ``build/eco/signoff`` and ``build/metal/signoff`` (run 020).
+The flow figures in shift are the worst slack at no offset in
+``9_shift_phase_*.rpt`` of the three revisions (run 020), which times shift
+on the flow's SPEF as the flow report does. Run 020 wrote no functional flow
+reports, so the functional flow figures are still those of release 1.1's
+layout, the first lines of ``build/layout/reports/9_timing_{func,grade}_*.rpt``
+and ``build/eco/reports/9_timing_*.rpt`` of run 018 (base, with the change
+order's in parentheses). At 1.0 GHz the worst functional setup path in
+sign-off is ``re_tlast`` to ``re_tready``. At the grade it is a path inside
+the lane at SS (``previous_ring[7][33]`` to ``discriminator_ii[1][25]``) and
+``re_tlast`` to ``re_tready`` at TT and FF. The worst hold at FF, in both
+grades and modes, is a scan connection inside the lane in the base and metal
+revisions (``loop_cosine[2]`` to the scan input of ``loop_product_sine[12]``),
+and in the change order a scan
+connection inside the detector (``first_stage[8]`` to the scan input of
+``first_stage[9]``, +9.0 ps).
 
 Flat chip timing
 ~~~~~~~~~~~~~~~~
@@ -964,17 +1040,17 @@ that assumption the chip can expect:
    :header-rows: 1
 
    * - Corner, both modes and grades
-     - Block alone, base (change order)
+     - Block alone
      - Assumed flat budget
    * - SS
-     - +25.7 ps (+25.7 ps)
-     - +19.7 ps
+     - +23.9 ps (+24.0 ps, +24.2 ps)
+     - +17.9 ps (+18.0 ps, +18.2 ps)
    * - TT
-     - +14.4 ps (+14.4 ps)
-     - +8.4 ps
+     - +14.6 ps (+14.6 ps, +14.6 ps)
+     - +8.6 ps (+8.6 ps, +8.6 ps)
    * - FF
-     - +9.9 ps (+9.0 ps)
-     - +3.9 ps (+3.0 ps)
+     - +10.1 ps (+9.0 ps, +10.1 ps)
+     - +4.1 ps (+3.0 ps, +4.1 ps)
 
 Hold does not depend on the grade. A flat reading at FF below about
 +3.0 ps inside the block is more than this assumption allows and should be
@@ -1029,19 +1105,21 @@ The revisions' views differ in the netlist, the parasitics, the timing
 models and the layout. Their abstracts are the same: ``make compare-lef`` and
 ``make compare-metal-lef`` compare outline, pins and obstructions with the
 base's and fail on any difference but comments and date lines. The constraints views are
-the same in both. The Liberty views hold the layout's arcs and insertion
+the same in all three. The Liberty views hold the layout's arcs and insertion
 delays, which do not depend on the period, so one set serves both grades;
 the chip takes each grade's period and budgets from its constraints view.
 
 Each netlist view is proved equal to its RTL, with ``scan_en`` held at 0.
 ``make signoff`` runs the proofs of the final netlists, ``make equiv-final``
-for the base against the RTL and ``make eco-equiv`` for the change order
-against the patched RTL, and fails unless every compare point is proved. In
-run 018 both were proved in full, each at its 1,012 compare points, with the
-other registers matched freely. The sign-off command's own ``rtl`` check
-proves outputs, clocks, resets and SRAM inputs against the RTL, but leaves
-1,716 of 42,563 compare points of the base (1,719 of 42,653 in the change order),
-mostly in the despreader's DFT, to 20,000 random cycles. Its ``equiv`` check proves each final netlist equal
+for the base against the RTL, ``make eco-equiv`` for the change order and
+``make metal-equiv`` for the metal revision against their patched RTL, and
+fails unless every compare point is proved. In run 020 all three were proved
+in full, each at its 1,012 compare points, with the other registers matched
+freely. The sign-off command's own ``rtl`` check proves outputs, clocks,
+resets and SRAM inputs against the RTL, but leaves 1,711 of 42,643 compare
+points of the base (1,713 of 42,733 in the change order and 1,712 of 42,646
+in the metal revision), mostly in the despreader's DFT, to 20,000 random
+cycles. Its ``equiv`` check proves each final netlist equal
 to its synthesized one.
 
 Choosing and building a revision

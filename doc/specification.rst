@@ -777,7 +777,8 @@ the loop, and a stage inside the loop is not possible, since the loop's
 eight stages are its recurrence.
 
 The tracking loop keeps its eight stages. Each fits the grade with these
-setup margins at SS (run 018, on the release layout), so none is rebalanced
+setup margins at SS (run 018, on release 1.1's layout; the layout with spare
+cells meets the grade with +31.7 ps, run 020), so none is rebalanced
 and each user's update still closes in eight cycles:
 
 .. list-table::
@@ -854,9 +855,9 @@ the largest limit (1023) is about 1/256 turn a symbol, so at 15 kHz
 subcarrier spacing one loop update can correct the frequency by at most about
 55 Hz. The clamp sits between ``loop_prop_q`` and
 ``loop_prop_next_q``, so it has a whole cycle of its own. Mapped for area
-under the 909 ps constraints it takes 212 cells with its flops, and its path
-meets the 1.1 GHz grade with +104.8 ps at SS in sign-off and 1.0 GHz with
-+195.8 ps (run 018).
+under the 909 ps constraints it takes 209 cells with its flops, and its path
+meets the 1.1 GHz grade with +115.6 ps at SS on sign-off's parasitics and
+1.0 GHz with +206.6 ps (run 020, on the base with spare cells).
 
 ``CLAMP_LIMIT`` follows the rule of Settings taken at sweep start: the sweep
 copies it with the other settings in cycle ``T + 24``, and the clamp stage

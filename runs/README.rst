@@ -206,7 +206,18 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 4 tracks over the adjusted capacity, free tracks left
      - 0 (router)
      - 12,259 (sign-off's cell area)
+   * - 020 release 1.2
+     - e94fb21
+     - whole sign-off of all six configurations (three revisions, two
+       grades) under the release bars, PASS; own scripts, three equivalence
+       proofs and the abstract comparisons pass
+     - 1.0 GHz +87.6, grade +31.7 (all three revisions) (sign-off)
+     - 0
+     - +10.1 base and metal, +9.0 change order (fast, sign-off)
+     - 4 tracks over the adjusted capacity, free tracks left
+     - 0 (router), no judged KLayout marker
+     - 12,259 (base and metal) and 12,286
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
-layout of run 018, drawn by ``flow/picture.tcl`` and reduced to 480
+base layout of run 020, drawn by ``flow/picture.tcl`` and reduced to 480
 pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
