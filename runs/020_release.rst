@@ -37,12 +37,12 @@ Results
    shift phase slow: PASS, typical: PASS, fast: PASS (clk_ring at 0, +100 and -100 ps)
    capture slow: PASS, typical: PASS, fast: PASS
    spare cells: PASS (62 groups, 1249 cells, worst site 17.70 um from a group with a free flop)
-   equivalence: proved, 1012 compare points, ... (as above, change order's final netlist against the patched RTL)
+   equivalence: proved, 1012 compare points, the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and resets are not looked for); cells ignored: DECAP*, FILLER*, TAPCELL*; boxes, compared at their pins alone: 10 (change order's final netlist against the patched RTL)
    SCAN PASS: 17 chains, 14101 flops, 256 bits through each
    PORT SKEW PASS: worst 15.5 ps at front_end.slices.strobe$_SDFF_PP0_/CLK (func, slow), limit 30 ps, 6 reports
    SIGNOFF PASS lander_pucch_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS lander_pucch_eco_1100: 30 passed; not applicable: antenna, rebuilt, levels, faults
-   equivalence: proved, 1012 compare points, ... (as above, metal revision's final netlist against the patched RTL, with spare_g42_flop_0 named as STATUS bit 3)
+   equivalence: proved, 1012 compare points, the Lean checker accepted the certificate of mode replace, with registers free (not paired one to one), assuming inputs held at constants: scan_en=0; the golden powers up in whatever state serves; golden_x: dont_care (an x in the golden may be any value); control_rule: off (glitches on clocks and resets are not looked for); cells ignored: DECAP*, FILLER*, TAPCELL*; boxes, compared at their pins alone: 10 (metal revision's final netlist against the patched RTL, with spare_g42_flop_0 named as STATUS bit 3)
    SCAN PASS: 17 chains, 14071 flops, 256 bits through each
    PORT SKEW PASS: worst 15.6 ps at front_end.slices.strobe$_SDFF_PP0_/CLK (func, slow), limit 30 ps, 6 reports
    spare cells: PASS (gates 969 free and 23 used, flops 132 free and 1 used)
@@ -57,8 +57,8 @@ SS session, copied into a scratch folder with one ``report_checks`` from
 constraints. The first abstract line compares the change order's abstract
 with the base's.
 
-The "as above" in the equivalence lines stands for the same wording as the
-first line, which each proof printed in full. The change order's and the
+Each proof held ``scan_en`` at 0, proved all 1,012 compare points and left
+none open (the proof passes only with every point proved). The change order's and the
 metal revision's reset, scan-enable, shift-phase and capture checks passed as
 the base's did. The base's abstract was also compared with release 1.0.1's
 (run 014's ``build/views``) by ``scripts/compare_lef.py``: equal, so the pins
