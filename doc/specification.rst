@@ -995,3 +995,124 @@ keeps the base layers, placement, clock tree, ports, pins and outline, and a
 goal that counts cells added, removed, moved and resized at zero. Its final
 netlist is proved equal to the patched RTL, and the own scripts (scan shift,
 reset, port skew, shift phase and spare cells) run on it as on the others.
+
+Compact derivative
+------------------
+
+The receiver chip carries eight copies of the block, so its area counts eight
+times. The compact derivative is a second footprint of the same netlist: the
+base revision's RTL and its synthesis for 909 ps, the spare cells and ``ID``
+0x4C50_0100, on an outline of the released height and at most 27,860 um2. It
+is closed at 909 ps and signed off under the limits of both grades. The
+released footprint and its two revisions are unchanged by it; the change
+order and the metal revision are built on the released footprint only.
+
+Outline. The die keeps the released height of 125.55 um, so the band between
+the banks stays 35.76 um high (a 2:1 outline of the same area would leave it
+29.28 um and 93 free rows, where the released global route already ends at
+its adjusted capacity there). The width is then at most 27,860 / 125.55 =
+221.90 um: a core of 4,029 sites by 449 rows (217.57 x 121.23 um) and a die
+of 221.89 x 125.55 um (27,858 um2), with the released 2.16 um margin, long
+axis west to east. The netlist with its spare cells (9,990 um2 of cells,
+148 um2 of spares, 5,794 um2 of macros) fills 60.4% of the core at the start.
+
+Fill. The release 1.2 layout, rebuilt in run 021, gives each region's cell
+area and the rows free to it (outside the macros and their 2 um halos):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (released)
+     - Width
+     - Free rows
+     - Cells placed
+     - Cells final
+     - Fill final
+   * - West of the SRAM block
+     - 34.99 um
+     - 4,066 um2
+     - 2,339 um2
+     - 2,614 um2
+     - 64.3%
+   * - SRAM block: columns, pin channels and the band
+     - 106.81 um
+     - 5,832 um2
+     - 2,186 um2
+     - 2,373 um2
+     - 40.7%
+   * - East of the SRAM block
+     - 100.44 um
+     - 11,822 um2
+     - 6,962 um2
+     - 7,272 um2
+     - 61.5%
+   * - Core
+     - 242.24 um
+     - 21,720 um2
+     - 11,487 um2
+     - 12,259 um2
+     - 56.4%
+
+The west is already near the released average, so it gives little; the
+block, which holds only the band's logic, is the one region with room; the
+east holds most of the logic and gives most of the width. With the same cells
+on 10% less core, the free rows fall to 18,729 um2, and the final cells fill
+65.5% of them on average. The widths are taken so that each region can reach
+that fill:
+
+- West: 34.0 um (from 35.0). Its 2,614 um2 fill 66.2% of its 3,946 um2. Its
+  logic is the input slices behind the west pins, whose heights are fixed.
+- SRAM block: the column pitch falls from 26.72 to 26.32 um, a pin channel of
+  9.6 um, which still holds a spare group. Each ``fakeram_256x64`` has 139
+  signal pins on its east edge on M4, and 9.6 um give 200 M5 tracks (about
+  184 beside the core straps) and 266 M3 tracks, so the pin escape allows
+  it. The block is then 105.28 um wide with 5,646 um2 of free rows, which at
+  65.5% take 3,698 um2, or 1,325 um2 more than the released band holds.
+- East: the rest, 78.29 um (from 100.44), with 9,137 um2 of free rows. At
+  65.5% it holds 5,985 um2, so about 1,300 um2 of the east's logic moves
+  into the band's east end, next to the lane and the state SRAMs.
+- The state SRAMs keep their place at the block's east edge, at the core's
+  middle height, 3 um apart, with their pins facing east to the lane.
+
+Placement sees more than the starting fill: the scan swap adds about
+1,016 um2 and the halos take 1,875 um2 of rows. The netlist after the swap,
+11,154 um2, fills about 59.6% of the free rows at global placement (51.4% in
+the released footprint, whose density target of 0.62 left 10.6 points), so
+the derivative's target is 0.70, which keeps about the same headroom. The
+routed layout is then near 67% of its free rows (released about 58%).
+
+Pins. The west pins keep their heights and order; the east pins keep theirs
+and move with the east edge, so the chip's routes to both are unchanged. The
+north (ring) pins and the south (clock, reset and scan) pins keep their order
+and spacing and are placed again from the SRAM block's east edge, which the
+floorplan queries from the placed macros: the ring node and the bridge sit
+just east of that edge, the ring pins start there as in the released layout,
+and the south pins keep their released distance from it (10.1 to 37.5 um),
+shifted by whole M5 tracks. ``re_tlast`` and ``re_tready`` stay adjacent on
+the west edge.
+
+Power and spares. The grid keeps its layers, widths and strap pitches. The
+chip's M9 straps, 25 um apart per rail, cross the narrower die nine times a
+row per rail (ten in the released footprint); the feed points are listed by
+the same script from the final DEF. The spare groups follow the released
+rules on the new outline, queried as before: tap grid, a group in each pin
+channel, twice the density by the register file, bridge and ring node, and
+every site within 20 um of a group with a free flop.
+
+Hold. The routed repair keeps 12 ps of hold at the fast corner (the released
+footprint keeps 9 ps, which equals the +9.0 ps promised to the chip, so
+results land just under it). The change order's own stage repairs hold to
+the same 12 ps.
+
+One flow, two footprints. The make variable ``FOOTPRINT`` chooses a settings
+file in ``flow/footprints/`` and a build folder (``build`` for ``released``,
+the default, and ``build/compact`` for ``compact``). Every setting that differs
+(core sites, the west width, the pin channel, starting fill, placement
+density, hold margin and the pin places) is read from that file, and both
+footprints run the same stage scripts. The released layout is held to a
+digest of release 1.2's final DEF, kept in the repository, on every rebuild
+by ``make signoff``, since the metal revision names the spare cells it uses.
+
+The derivative is judged at placement and global route before it is routed:
+worst slack at 909 ps at SS of at least 0 ps, the fill, the congestion map,
+and a global route without overflow at the released 25% adjustment.
