@@ -15,7 +15,7 @@ PLACED_DEF     := $(LAYOUT_DIR)/5_place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/5_place.v
 PLACED_PICTURE := $(LAYOUT_DIR)/5_place.png
 
-FLOW_COMMON := flow/settings.tcl flow/flow.mk tools/tools.mk
+FLOW_COMMON := flow/settings.tcl $(FLOW_FOOTPRINT) flow/flow.mk tools/tools.mk
 
 export FLOW_NETLIST := $(SYNTH_NETLIST)
 export FLOW_SDC     := $(SDC_CLOSE)
@@ -89,14 +89,15 @@ $(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 
 # Floorplan and scan targets held against the placed design
 check-floorplan: $(FLOORPLAN_DEF) $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl \
+	python3 scripts/check_floorplan.py --settings flow/settings.tcl $(FLOW_FOOTPRINT) \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF) \
 	  --report $(LAYOUT_REPORTS)/check_floorplan.txt
 
 # Spare cells held to their plan on a placed or final DEF: the groups, every
 # site within reach of a free flop, tied inputs, flops on chains and leaves.
 # The reach and halo are those of flow/settings.tcl.
-SPARE_MIN_GROUPS := 60
+# The compact core has 14% fewer free rows, so fewer groups cover it.
+SPARE_MIN_GROUPS := $(if $(filter released,$(FOOTPRINT)),60,54)
 SPARE_LEFS        = $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
                     $(KIT_DIR)/lef/fakeram_256x64.lef $(KIT_DIR)/lef/fakeram7_64x28.lef
 check_spares      = python3 scripts/check_spares.py $(1) --lef $(SPARE_LEFS) --min-groups $(SPARE_MIN_GROUPS) \
@@ -198,7 +199,7 @@ $(LAYOUT_REPORTS)/9_timing_%.rpt: $(FINAL_DB) $(FINAL_SPEF) flow/report.tcl
 # one mode and corner a session. PORT_SKEW_LAYOUT can name a copy.
 PORT_SKEW_LAYOUT   ?= $(LAYOUT_DIR)
 PORT_SKEW_LIMIT_PS ?= 30
-PORT_SKEW_INPUTS   := flow/port_skew.tcl flow/settings.tcl $(SDC_FUNC) $(SDC_SHIFT)
+PORT_SKEW_INPUTS   := flow/port_skew.tcl flow/settings.tcl $(FLOW_FOOTPRINT) $(SDC_FUNC) $(SDC_SHIFT)
 port_skew_reports   = $(foreach mode,func shift,$(foreach corner,slow typical fast,\
                         $(1)/reports/9_port_skew_$(mode)_$(corner).rpt))
 

@@ -40,21 +40,17 @@ proc corner_libraries {corner} {
 # RVT is kept to the clock gates that synthesis chose.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQN* DFFHQx4* ICG* DFFL* DHL* DLL*}
 
+# Footprint
+# Outline, SRAM columns, placement density, hold margin and pin places
+# differ between footprints and come from the file that make selects.
+source $::env(FLOW_FOOTPRINT)
+
 # Floorplan
 set top_module lander_pucch
-set start_utilization 0.53
-# The outline was frozen with the RTL at 53% and is kept, since the die area
-# is a limit. Later netlists may fill it up to max_start_utilization: the
-# netlist synthesized for 909 ps fills 53.5%, and the routed layout then
-# stays near 61%, where the 1.0 GHz layouts routed clean.
-set max_start_utilization 0.55
-set core_sites 4486
 set core_rows 449
 set die_margin 2.16
 set row_height 0.27
 set site_width 0.054
-set buffer_column_x 35.0
-set pin_channel 10.0
 set macro_halo 2.0
 set state_sram_gap 3.0
 set tap_master TAPCELL_ASAP7_75t_R
@@ -177,7 +173,6 @@ set scan_enable_fanout 20
 set synchronizer_first_stages {*sync.first_stage* *reset.first_stage*}
 
 # Placement
-set place_density 0.62
 set setup_margin 0
 
 # Room beside the loop's prop registers
@@ -211,9 +206,6 @@ set ring_latency_tolerance 10
 set repair_setup_margin 20
 set repair_hold_margin 8
 set routed_setup_margin 10
-# The chip's flat timing reads hold a few ps worse than the block alone, so
-# the routed repair keeps 9 ps at the fast corner.
-set routed_hold_margin 9
 
 # Routing and fill
 # Rows hold cells of all three flavours, and each needs fillers of its own.

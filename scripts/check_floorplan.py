@@ -28,13 +28,18 @@ class InputError(Exception):
     pass
 
 
-def read_settings(path):
+def read_settings(paths):
+    """Reads the settings files in order, so that a footprint's file overrides."""
+    if isinstance(paths, str):
+        paths = [paths]
     settings = {}
-    with open(path, encoding="utf-8") as handle:
-        for line in handle:
-            match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
-            if match:
-                settings[match.group(1)] = match.group(2).strip("{}")
+    for path in paths:
+        with open(path, encoding="utf-8") as handle:
+            for line in handle:
+                match = re.match(r"^set\s+(\w+)\s+(.+?)\s*$", line)
+                if match:
+                    settings[match.group(1)] = match.group(2).strip("{}")
+    path = " ".join(paths)
     for name in ("start_utilization", "max_start_utilization", "macro_halo", "pin_channel", "buffer_column_x",
                  "row_height", "site_width", "macro_step_y", "signal_layer_top", "signal_layer_bottom",
                  "clock_layer_bottom", "pin_layer_horizontal", "pin_layer_vertical",
@@ -496,7 +501,7 @@ class Checker:
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+")
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
     parser.add_argument("--lef-dir", default=None)

@@ -10,7 +10,7 @@ BAD = ROOT / "tests" / "cases" / "floorplan_bad.def"
 
 def run_check(floorplan, placed):
     command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
-               "--settings", str(ROOT / "flow" / "settings.tcl"),
+               "--settings", str(ROOT / "flow" / "settings.tcl"), str(ROOT / "flow" / "footprints" / "released.tcl"),
                "--floorplan", str(floorplan), "--placed", str(placed)]
     return subprocess.run(command, capture_output=True, text=True, check=False)
 
@@ -35,3 +35,12 @@ def test_unparsed_layout_fails(tmp_path):
     result = run_check(broken, broken)
     assert result.returncode == 1
     assert result.stdout.startswith("ERROR") and "unparsed line" in result.stdout
+
+
+def test_missing_footprint_setting_fails():
+    command = [sys.executable, str(ROOT / "scripts" / "check_floorplan.py"),
+               "--settings", str(ROOT / "flow" / "settings.tcl"),
+               "--floorplan", str(BAD), "--placed", str(BAD)]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    assert result.returncode == 1
+    assert result.stdout.startswith("ERROR") and "no setting" in result.stdout
