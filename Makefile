@@ -1,15 +1,26 @@
 # Lander-PUCCH: synthesis, layout, equivalence and sign-off
 
 TOP     := lander_pucch
-BUILD   := build
+
+# Footprint
+# The released footprint builds in build, the compact derivative in
+# build/compact, each from its settings file in flow/footprints.
+FOOTPRINTS := released compact
+FOOTPRINT  ?= released
+ifeq ($(filter $(FOOTPRINT),$(FOOTPRINTS)),)
+$(error FOOTPRINT must be one of $(FOOTPRINTS), not $(FOOTPRINT))
+endif
+export FLOW_FOOTPRINT := flow/footprints/$(FOOTPRINT).tcl
+BUILD   := $(if $(filter released,$(FOOTPRINT)),build,build/$(FOOTPRINT))
+CONFIG  := $(TOP)$(if $(filter released,$(FOOTPRINT)),,_$(FOOTPRINT))
 STAMPS  := $(BUILD)/stamps
 
 export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 
-SIGNOFF_CONFIG  := signoff/$(TOP).toml
-GRADE_CONFIG    := signoff/$(TOP)_1100.toml
+SIGNOFF_CONFIG  := signoff/$(CONFIG).toml
+GRADE_CONFIG    := signoff/$(CONFIG)_1100.toml
 SIGNOFF_THREADS := 8
 SIGNOFF_RUN      = signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS)
 GRADE_RUN        = signoff run $(GRADE_CONFIG) -j $(SIGNOFF_THREADS)
@@ -128,7 +139,25 @@ SIGNOFF_FLAGS ?=
 GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 
+# The released layout must equal release 1.2's, since the metal revision
+# names the spare cells it uses.
+RELEASED_DIGEST       := flow/footprints/released_final.sha256
+RELEASED_PLACE_DIGEST := flow/footprints/released_place.sha256
+
+.PHONY: layout-digest place-digest
+layout-digest: $(FINAL_DEF)
+	python3 scripts/def_digest.py $(FINAL_DEF) --check $(RELEASED_DIGEST)
+
+place-digest: $(PLACED_DEF)
+	python3 scripts/def_digest.py $(PLACED_DEF) --check $(RELEASED_PLACE_DIGEST)
+
+# The compact derivative is built, checked and signed off from here as well,
+# in build/compact, while the change order's and the metal revision's runs go.
+COMPACT := $(MAKE) FOOTPRINT=compact
+
+ifeq ($(FOOTPRINT),released)
 signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
+	$(MAKE) layout-digest
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
 	python3 scripts/power_sources.py $(FINAL_DEF) --check $(GRADE_CONFIG)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -141,13 +170,41 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
 	  wait $$eco || { echo "FAIL: change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/eco-checks.log; \
 	  $(MAKE) metal-checks > $(SIGNOFF_LOGS)/metal-checks.log 2>&1 & metal=$$!; \
 	  $(MAKE) views eco-views compare-lef > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
+	  $(COMPACT) compact-layout > $(SIGNOFF_LOGS)/compact-layout.log 2>&1 & compact=$$!; \
 	  $(MAKE) eco-signoff-runs || status=1; \
 	  wait $$metal || { echo "FAIL: metal revision's checks"; status=1; }; cat $(SIGNOFF_LOGS)/metal-checks.log; \
 	  wait $$views || { echo "FAIL: views"; status=1; }; cat $(SIGNOFF_LOGS)/views.log; \
+	  wait $$compact || { echo "FAIL: compact derivative's layout"; status=1; }; cat $(SIGNOFF_LOGS)/compact-layout.log; \
 	  $(MAKE) metal-views compare-metal-lef > $(SIGNOFF_LOGS)/metal-views.log 2>&1 & views=$$!; \
+	  $(COMPACT) own-checks > $(SIGNOFF_LOGS)/compact-checks.log 2>&1 & checks=$$!; \
 	  $(MAKE) metal-signoff-runs || status=1; \
 	  wait $$views || { echo "FAIL: metal revision's views"; status=1; }; cat $(SIGNOFF_LOGS)/metal-views.log; \
+	  wait $$checks || { echo "FAIL: compact derivative's own checks"; status=1; }; cat $(SIGNOFF_LOGS)/compact-checks.log; \
+	  $(COMPACT) views compare-footprints > $(SIGNOFF_LOGS)/compact-views.log 2>&1 & views=$$!; \
+	  $(COMPACT) footprint-signoff-runs || status=1; \
+	  wait $$views || { echo "FAIL: compact derivative's views"; status=1; }; cat $(SIGNOFF_LOGS)/compact-views.log; \
 	  exit $$status
+else
+signoff:
+	@echo "make signoff runs from the released footprint and signs off the $(FOOTPRINT) footprint as well"; exit 1
+endif
+
+# A footprint's layout to GDS, and its whole runs at both grades
+.PHONY: compact-layout footprint-signoff-runs compare-footprints
+compact-layout: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
+
+footprint-signoff-runs: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS)
+	python3 scripts/power_sources.py $(FINAL_DEF) --check $(SIGNOFF_CONFIG)
+	python3 scripts/power_sources.py $(FINAL_DEF) --check $(GRADE_CONFIG)
+	status=0; $(SIGNOFF_RUN) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full || status=1; \
+	  $(GRADE_RUN) $(GRADE_FLAGS) --out $(BUILD)/signoff/full_1100 || status=1; \
+	  exit $$status
+
+# The derivative's abstract against the released one
+RELEASED_LEF := build/views/$(TOP).lef
+compare-footprints: $(VIEWS_DIR)/$(TOP).lef scripts/compare_footprints.py
+	$(MAKE) FOOTPRINT=released $(RELEASED_LEF)
+	python3 scripts/compare_footprints.py $(RELEASED_LEF) $(VIEWS_DIR)/$(TOP).lef
 
 # Own scripts for what the sign-off command does not measure, on the final
 # layout
@@ -224,10 +281,21 @@ CI_LOGS := $(BUILD)/ci
 ci:
 	mkdir -p $(CI_LOGS)
 	$(MAKE) eco-src metal-src > $(CI_LOGS)/revision-sources.log 2>&1 & sources=$$!; \
-	  $(MAKE) ci-base || { wait $$sources; exit 1; }; \
-	  wait $$sources || { tail -n 40 $(CI_LOGS)/revision-sources.log; exit 1; }
+	  $(COMPACT) ci-footprint > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \
+	  $(MAKE) ci-base || { wait $$sources $$compact; exit 1; }; \
+	  wait $$sources || { tail -n 40 $(CI_LOGS)/revision-sources.log; exit 1; }; \
+	  wait $$compact || { tail -n 40 $(CI_LOGS)/compact.log; exit 1; }; \
+	  grep -h 'check_floorplan:\|SIGNOFF\|spare' $(CI_LOGS)/compact.log
 	$(MAKE) eco-bench
 	$(MAKE) metal-bench
+
+# A second footprint through placement, with its early sign-off and the
+# floorplan and spare-cell checks
+.PHONY: ci-footprint
+ci-footprint: place
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) spares
 
 .PHONY: ci-base
 ci-base: bench
@@ -235,6 +303,7 @@ ci-base: bench
 	$(MAKE) mutants
 	$(MAKE) gate-rules
 	$(MAKE) place
+	$(MAKE) place-digest
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) checks
@@ -245,8 +314,8 @@ ci-base: bench
 clean:
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
 
-# Change order
+# Change order and metal revision, on the released footprint only
+ifeq ($(FOOTPRINT),released)
 include eco/eco.mk
-
-# Metal revision
 include metal/metal.mk
+endif

@@ -7,7 +7,9 @@ keep_prop_room
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
 
-# Overflow stops the stage
+# Overflow stops the stage. The router writes its report only when it has
+# markers, so an old one goes first.
+file delete -force $reports/7_global_route_congestion.rpt
 global_route -congestion_report_file $reports/7_global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max

@@ -99,3 +99,15 @@ foreach inst $state_srams y $state_y {
     puts [format "Macros: state %s at %.3f %.3f" [$inst getName] \
         [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
 }
+
+# Band density cap
+# In a narrow footprint the band between the banks carries the west to east
+# routes on M2 and M4 beside its own logic, so its cells are held below the
+# placement target there.
+if {$band_max_density > 0} {
+    set band_bottom [expr {$south_y + $buffer_height + $macro_halo}]
+    set band_top [expr {$north_y - $macro_halo}]
+    create_blockage -region [list [expr {$core_left + $buffer_column_x}] $band_bottom $buffer_block_right $band_top] \
+        -max_density $band_max_density
+    puts [format "Macros: band %.2f to %.2f um held to %d%% density" $band_bottom $band_top $band_max_density]
+}

@@ -22,6 +22,14 @@ if {$step == "global"} {
 }
 
 # Repair and detailed placement, after the chains are stitched
+# A density cap is for global placement alone. The legalizer takes it for a
+# hard blockage over the fixed cells beneath it, so it goes here.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # Every port that switches gets a buffer of its own. Clock inputs and the
 # scan controls, held constant by case analysis, get none.
 buffer_ports -inputs -outputs

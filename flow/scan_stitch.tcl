@@ -216,8 +216,9 @@ dict for {chain flops} $chains {
 close $report
 
 # Scan enable tree
-# Placement may have buffered scan_en already, with no regard to place. Its
-# buffers are taken out and the tree is built anew from the flops' places.
+# Placement may have buffered scan_en already, with no regard to place, with
+# buffers or with pairs of inverters. They are taken out and the tree is
+# built anew from the flops' places.
 proc group_by_place {loads size} {
     set columns [expr {int(ceil(sqrt(double([llength $loads]) / $size)))}]
     set by_x [lsort -integer -index 1 [lmap load $loads {list $load {*}[center [$load getInst]]}]]
@@ -237,6 +238,7 @@ proc group_by_place {loads size} {
 set enable_net [[$block findBTerm $scan_enable_port] getNet]
 set loads {}
 set frontier [list $enable_net]
+set inverted [dict create $enable_net 0]
 while {[llength $frontier] > 0} {
     set net [lindex $frontier 0]
     set frontier [lrange $frontier 1 end]
@@ -245,12 +247,16 @@ while {[llength $frontier] > 0} {
             continue
         }
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|HB|INV)} $master]} {
             set output [[$inst findITerm Y] getNet]
             odb::dbInst_destroy $inst
             if {$output != "NULL"} {
                 lappend frontier $output
+                dict set inverted $output [expr {[dict get $inverted $net] ^ [string match INV* $master]}]
             }
+        } elseif {[dict get $inverted $net]} {
+            error "[$inst getName] takes scan_en through an odd number of inverters"
         } else {
             lappend loads $iterm
             $iterm disconnect

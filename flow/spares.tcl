@@ -243,6 +243,24 @@ for {set round 0} {$round < 40} {incr round} {
             break
         }
     }
+    # A narrow pin channel can leave a window finer than the offsets' step
+    if {!$placed} {
+        if {![info exists fine_offsets]} {
+            set fine_offsets {}
+            for {set dx -10.0} {$dx <= 10.0} {set dx [expr {$dx + 0.1}]} {
+                for {set dy -10.0} {$dy <= 10.0} {set dy [expr {$dy + 0.5}]} {
+                    lappend fine_offsets [list $dx $dy [expr {$dx * $dx + $dy * $dy}]]
+                }
+            }
+            set fine_offsets [lsort -real -index 2 $fine_offsets]
+        }
+        foreach offset $fine_offsets {
+            if {[add_point [expr {$x + [lindex $offset 0]}] [expr {$y + [lindex $offset 1]}] gap]} {
+                set placed 1
+                break
+            }
+        }
+    }
     if {!$placed} {
         error [format "no room for a spare group near %.1f %.1f" $x $y]
     }
