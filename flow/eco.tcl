@@ -482,6 +482,99 @@ puts "ECO: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
+# Hold repair of the change's own paths
+# The new flops load three clock leaves, so the other registers on those
+# leaves and every end that the new logic reaches are held to the compact
+# footprint's routed margin at the fast corner. A buffer goes in front of each
+# data pin that misses it. The base's cells keep their places and sizes, and
+# the goal of 250 cells bounds the count.
+set eco_hold_margin 12
+set eco_cell_limit 250
+set hold_buffer BUFx2_ASAP7_75t_L
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+
+set hold_pins {}
+foreach inst $eco_flops {
+    set leaf [pin_net $inst CLK]
+    foreach sink [leaf_sinks $leaf] {
+        foreach pin {D SI} {
+            if {[$sink findITerm $pin] != "NULL"} {
+                dict set hold_pins "[$sink getName]/$pin" 1
+            }
+        }
+    }
+}
+foreach inst $eco_cells {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            foreach pin [get_fanout -from [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"] -endpoints_only] {
+                dict set hold_pins [get_full_name $pin] 1
+            }
+        }
+    }
+}
+set missing {}
+foreach name [dict keys $hold_pins] {
+    set slack [get_property [get_pins $name] slack_min]
+    if {$slack < $eco_hold_margin} {
+        lappend missing [list $name $slack]
+    }
+}
+puts "ECO: [dict size $hold_pins] ends on the changed leaves and new paths, [llength $missing] under $eco_hold_margin ps of hold"
+
+global_route -start_incremental
+set hold_cells {}
+set hold_nets {}
+foreach entry [lsort -real -index 1 $missing] {
+    set name [lindex $entry 0]
+    set pin [get_pins $name]
+    set load [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    dict set hold_nets [[$load findITerm [get_property $pin lib_pin_name]] getNet] 1
+    while {[get_property $pin slack_min] < $eco_hold_margin} {
+        if {[llength $eco_cells] + [llength $hold_cells] >= $eco_cell_limit} {
+            error "hold repair needs more than $eco_cell_limit cells in all"
+        }
+        if {[incr tries($name)] > 3} {
+            error "$name still misses hold after three buffers"
+        }
+        lassign [center $load] x y
+        set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $pin -location \
+            [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_[llength $hold_cells] -net_name eco_hold_[llength $hold_cells]]
+        set inst [$block findInst [get_full_name $buffer]]
+        lappend hold_cells $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] != "NULL"} {
+                dict set hold_nets [$iterm getNet] 1
+            }
+        }
+    }
+    puts [format "ECO: %s hold %.1f ps, now %.1f ps" $name [lindex $entry 1] [get_property $pin slack_min]]
+}
+puts "ECO: [llength $hold_cells] hold buffers"
+
+dict for {inst status} $base_status {
+    $inst setPlacementStatus LOCKED
+}
+foreach inst $eco_cells {
+    $inst setPlacementStatus LOCKED
+}
+detailed_placement
+dict for {inst status} $base_status {
+    $inst setPlacementStatus $status
+}
+foreach inst $eco_cells {
+    $inst setPlacementStatus PLACED
+}
+foreach net [dict keys $hold_nets] {
+    set wire [$net getWire]
+    if {$wire != "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+
 # ASAP7 has no antenna rules, so this only confirms that none apply
 check_antennas -report_file $reports/eco_antennas.rpt
 
