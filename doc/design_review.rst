@@ -405,3 +405,124 @@ every case. These faults were shown:
      - low
      - Measured again on the base with spares.
      - run 019
+
+The compact derivative
+----------------------
+
+The plan of the compact derivative (see the specification, Compact
+derivative) was first reviewed with rows D1 to D5. Its section was then read
+with the requirements, before the flow changed, by a reader with no part in
+it, who worked the band and channel routing against the released congestion
+report, the east region's fill, the latency and state-SRAM paths, the port
+paths and ``re_tlast`` to ``re_tready`` at the new pins, hold at FF, IR drop
+with fewer crossings, spare reach near the moved columns and a rebuild of the
+released layout. Rows C1 to C7 are the faults that those cases showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Global placement at 62% starting fill. The scan swap adds about
+       1,016 um2 and the halos take 1,875 um2 of rows, so placement would run
+       at the released density target with no room.
+     - medium
+     - The target is set from the placer's own least feasible density (0.736
+       with the band capped, against 0.584 released) to keep the released
+       3.6 points (0.77).
+     - run 021 (trials 1 to 5)
+   * - D2
+     - A 2:1 outline of 10% less area takes the band to 29.28 um and 93 free
+       rows, where the released global route already ends over its adjusted
+       capacity.
+     - high
+     - The derivative keeps the released height and band.
+     - run 021, the outline in both configurations
+   * - D3
+     - The pin stage replays 271 released places (87 fall outside a narrower
+       die), the settings fix the sites and rows, every stamp hashes them, and
+       both layouts would write one build folder.
+     - high
+     - ``FOOTPRINT`` selects a settings file and a build folder; east, north
+       and south pins are moved from the release places by rule.
+     - ``make FOOTPRINT=compact place``, ``make layout-digest``,
+       ``make place-digest`` (run 021)
+   * - D4
+     - The routed hold margin of 9 ps equals the +9.0 ps promised at FF, so
+       results land at or just under it (change order +8.3, +9.0 and
+       +8.993 ps in runs 017, 018 and 020).
+     - medium
+     - The derivative's routed repair keeps 12 ps; the change order's stage
+       repairs hold on the paths it changes to the same margin.
+     - runs 022 and 023
+   * - D5
+     - With the netlist frozen, placed slack predicts sign-off within about
+       1 ps, so a placement within 5% of the period can miss sign-off by
+       30 ps.
+     - medium
+     - Each trial is judged at placement and global route before routing,
+       at 0 ps or better at 909 ps.
+     - run 021 (trial 5: +45.1 ps placed, +25.2 ps at sign-off)
+   * - C1
+     - The band's routing. The plan counted the pin channels (soft blockages)
+       as free rows and sent about 1,300 um2 of the east's logic into the
+       band, which is already at the released target; its busiest stretch
+       would reach about 155% of what routing can fill.
+     - high
+     - The band keeps its released density by a 65% cap during global
+       placement, and the west and east take the extra fill.
+     - run 021 (trial 1: 6 tracks over at the band's west end; trials 3 to 5:
+       none)
+   * - C2
+     - The east region's fill. At 0.70 the band could take only about
+       320 um2 more, and the stated headroom rested on the channels' rows.
+     - high
+     - Region table on placeable rows; the derivative judged by trial
+       placements and global routes before routing.
+     - run 021
+   * - C3
+     - Lane logic moved into the band's east end sits on the state SRAMs'
+       pinless side, on paths with about 23 ps at 909 ps.
+     - medium
+     - With the band capped, the lane stays east of the state SRAMs; the
+       worst setup at placement and sign-off is checked on every trial.
+     - run 021 (trial 5 +45.1 ps placed), run 022
+   * - C4
+     - Hold at 12 ps. The released 9 ps repair already stopped at 7.8 ps on
+       ``re_tready``, about 200 endpoints lie under 12 ps, and the change
+       order was said to repair to 12 ps while built on the released
+       footprint.
+     - medium
+     - The specification gives the buffers this costs (2,267 against
+       1,427) and names ``re_tready`` as the limit; the change order
+       repairs only the paths it changes, within its 250-cell goal.
+     - runs 022 and 023
+   * - C5
+     - Static drop with nine crossings a row instead of ten and 11% more
+       power density, and eight crossings for other M9 offsets, with no
+       figure given.
+     - medium
+     - The chip's M9 offsets are fixed as released in the integration notes;
+       the drop is analysed by sign-off's ``ir`` check on the derivative.
+     - run 022
+   * - C6
+     - A spare group in a 9.6 um pin channel. A two-row group needs 9.62 um
+       between the halos, so the floorplan stops.
+     - medium
+     - Pin channel 9.65 um (9.63 to 9.69 um on whole sites), and a finer gap
+       search where a channel leaves a narrow window.
+     - ``make FOOTPRINT=compact spares`` (57 groups, worst site 17.7 um)
+   * - C7
+     - The digest of the released layout rests on a rebuild, is checked only
+       in ``make signoff``, and a change to the floorplan, pins or spares
+       would show hours later.
+     - low
+     - The digests name the run and thread count; CI also holds the
+       released placed DEF to its digest.
+     - ``make place-digest`` in CI, ``make layout-digest`` in
+       ``make signoff``

@@ -882,6 +882,14 @@ leaf of the sweep's loop gains, the lane copy from the gated leaf of the
 lane's loop gains) and is spliced into the scan chain of that leaf, ahead of
 the nearest register on it.
 
+The new flops load three clock leaves, which moves the hold of the other
+registers on them. After routing, the change order's stage repairs hold on
+those leaves and on every path that the new logic reaches to 12 ps at FF, the
+compact derivative's routed margin, with a buffer in front of each data pin
+that misses it. The base's cells keep their places and sizes. In run 022 this
+took 10 buffers for 10 of 310 such ends (the worst at 8.7 ps), so the change
+adds 219 cells in all.
+
 Spare cells and the revision byte
 ---------------------------------
 
@@ -1004,27 +1012,35 @@ times. The compact derivative is a second footprint of the same netlist: the
 base revision's RTL and its synthesis for 909 ps, the spare cells and ``ID``
 0x4C50_0100, on an outline of the released height and at most 27,860 um2. It
 is closed at 909 ps and signed off under the limits of both grades. The
-released footprint and its two revisions are unchanged by it; the change
+released footprint and its metal revision are unchanged by it, and the change
 order and the metal revision are built on the released footprint only.
 
-Outline. The die keeps the released height of 125.55 um, so the band between
-the banks stays 35.76 um high (a 2:1 outline of the same area would leave it
-29.28 um and 93 free rows, where the released global route already ends at
-its adjusted capacity there). The width is then at most 27,860 / 125.55 =
-221.90 um: a core of 4,029 sites by 449 rows (217.57 x 121.23 um) and a die
-of 221.89 x 125.55 um (27,858 um2), with the released 2.16 um margin, long
-axis west to east. The netlist with its spare cells (9,990 um2 of cells,
-148 um2 of spares, 5,794 um2 of macros) fills 60.4% of the core at the start.
+Outline
+~~~~~~~
 
-Fill. The release 1.2 layout, rebuilt in run 021, gives each region's cell
-area and the rows free to it (outside the macros and their 2 um halos):
+The die keeps the released height of 125.55 um, so the band between the
+banks stays 35.76 um high. A 2:1 outline of the same area would leave it
+29.28 um and 93 free rows, where the released global route already ends at
+its adjusted capacity. The width is then at most 27,860 / 125.55 = 221.90 um:
+a core of 4,029 sites by 449 rows (217.57 x 121.23 um) and a die of
+221.89 x 125.55 um (27,858 um2) with the released 2.16 um margin, long axis
+west to east. The netlist with its spare cells (9,990 um2 of cells, 136 um2 of
+spares and 5,794 um2 of macros) fills 60.4% of the core at the start.
+
+Regions
+~~~~~~~
+
+The release 1.2 layout, rebuilt in run 021, gives each region's cells and
+the rows that placement can use. The pin channels beside the buffer SRAMs are
+soft placement blockages (about 2,050 um2) and hold only 172 um2 of cells, so
+they are left out.
 
 .. list-table::
    :header-rows: 1
 
    * - Region (released)
      - Width
-     - Free rows
+     - Placeable rows
      - Cells placed
      - Cells final
      - Fill final
@@ -1034,85 +1050,140 @@ area and the rows free to it (outside the macros and their 2 um halos):
      - 2,339 um2
      - 2,614 um2
      - 64.3%
-   * - SRAM block: columns, pin channels and the band
+   * - Band between the banks
      - 106.81 um
-     - 5,832 um2
-     - 2,186 um2
-     - 2,373 um2
-     - 40.7%
+     - 3,392 um2
+     - 2,022 um2
+     - 2,201 um2
+     - 64.9%
    * - East of the SRAM block
      - 100.44 um
      - 11,822 um2
      - 6,962 um2
      - 7,272 um2
      - 61.5%
-   * - Core
-     - 242.24 um
-     - 21,720 um2
-     - 11,487 um2
-     - 12,259 um2
-     - 56.4%
 
-The west is already near the released average, so it gives little; the
-block, which holds only the band's logic, is the one region with room; the
-east holds most of the logic and gives most of the width. With the same cells
-on 10% less core, the free rows fall to 18,729 um2, and the final cells fill
-65.5% of them on average. The widths are taken so that each region can reach
-that fill:
+The band has no room to give. It is already at the released density target
+at placement, and its busiest stretch (75% final, x = 57 to 67 um) is where the
+released global route ends 4 tracks over. The band also carries the west to
+east routes on M2 and M4, which cannot cross the buffer SRAMs. So the band
+keeps its released density, and the west and east take the extra fill:
 
-- West: 34.0 um (from 35.0). Its 2,614 um2 fill 66.2% of its 3,946 um2. Its
-  logic is the input slices behind the west pins, whose heights are fixed.
-- SRAM block: the column pitch falls from 26.72 to 26.32 um, a pin channel of
-  9.6 um, which still holds a spare group. Each ``fakeram_256x64`` has 139
-  signal pins on its east edge on M4, and 9.6 um give 200 M5 tracks (about
-  184 beside the core straps) and 266 M3 tracks, so the pin escape allows
-  it. The block is then 105.28 um wide with 5,646 um2 of free rows, which at
-  65.5% take 3,698 um2, or 1,325 um2 more than the released band holds.
-- East: the rest, 78.29 um (from 100.44), with 9,137 um2 of free rows. At
-  65.5% it holds 5,985 um2, so about 1,300 um2 of the east's logic moves
-  into the band's east end, next to the lane and the state SRAMs.
-- The state SRAMs keep their place at the block's east edge, at the core's
-  middle height, 3 um apart, with their pins facing east to the lane.
+- West: 34.0 um (from 35.0), since its logic sits behind the west pins, whose
+  heights are fixed.
+- SRAM block: the column pitch falls from 26.72 to 26.37 um. Each
+  ``fakeram_256x64`` has 139 signal pins on M4 on its east edge, and a 9.6 um
+  channel has about 184 free M5 tracks and 266 M3 tracks, so the pin escape
+  allows it. A spare group needs 9.62 um between the halos, and with the
+  columns on whole sites the channels come out 9.63 to 9.69 um.
+- East: the rest, 78.12 um (from 100.44 um), with the state SRAMs at the
+  block's east edge, at the core's middle height, 3 um apart, pins facing east
+  to the lane.
+
+A density cap of 65% holds the band to its released fill during global
+placement. The legalizer reads such a cap as a hard blockage over the fixed
+taps and spares beneath it, so it is taken off after global placement.
 
 Placement sees more than the starting fill: the scan swap adds about
-1,016 um2 and the halos take 1,875 um2 of rows. The netlist after the swap,
-11,154 um2, fills about 59.6% of the free rows at global placement (51.4% in
-the released footprint, whose density target of 0.62 left 10.6 points), so
-the derivative's target is 0.70, which keeps about the same headroom. The
-routed layout is then near 67% of its free rows (released about 58%).
+1,016 um2 and the halos take 1,875 um2 of rows. The placer reports the least
+density that the netlist fits as 0.736 with the band capped (0.584 in the
+released footprint, whose target of 0.62 left 3.6 points). The target is
+therefore 0.77, which keeps that headroom.
 
-Pins. The west pins keep their heights and order; the east pins keep theirs
-and move with the east edge, so the chip's routes to both are unchanged. The
-north (ring) pins and the south (clock, reset and scan) pins keep their order
-and spacing and are placed again from the SRAM block's east edge, which the
-floorplan queries from the placed macros: the ring node and the bridge sit
-just east of that edge, the ring pins start there as in the released layout,
-and the south pins keep their released distance from it (10.1 to 37.5 um),
-shifted by whole M5 tracks. ``re_tlast`` and ``re_tready`` stay adjacent on
-the west edge.
+Trials
+~~~~~~
 
-Power and spares. The grid keeps its layers, widths and strap pitches. The
-chip's M9 straps, 25 um apart per rail, cross the narrower die nine times a
-row per rail (ten in the released footprint); the feed points are listed by
-the same script from the final DEF. The spare groups follow the released
-rules on the new outline, queried as before: tap grid, a group in each pin
-channel, twice the density by the register file, bridge and ring node, and
-every site within 20 um of a group with a free flop.
+Each trial was judged at placement and global route at 909 ps, SS (run 021):
 
-Hold. The routed repair keeps 12 ps of hold at the fast corner (the released
-footprint keeps 9 ps, which equals the +9.0 ps promised to the chip, so
-results land just under it). The change order's own stage repairs hold to
-the same 12 ps.
+.. list-table::
+   :header-rows: 1
 
-One flow, two footprints. The make variable ``FOOTPRINT`` chooses a settings
-file in ``flow/footprints/`` and a build folder (``build`` for ``released``,
-the default, and ``build/compact`` for ``compact``). Every setting that differs
-(core sites, the west width, the pin channel, starting fill, placement
-density, hold margin and the pin places) is read from that file, and both
-footprints run the same stage scripts. The released layout is held to a
-digest of release 1.2's final DEF, kept in the repository, on every rebuild
-by ``make signoff``, since the metal revision names the spare cells it uses.
+   * - Trial
+     - Band cap, target
+     - Placement
+     - Global route
+     - Overflow at the end, tightest area
+   * - 1
+     - none, 0.70
+     - +40.6 ps
+     - +9.2 ps
+     - 6 tracks in the band's west end, 106%
+   * - 3
+     - 65%, 0.72
+     - +37.0 ps
+     - +11.2 ps
+     - none, 86%
+   * - 4
+     - 65%, 0.77
+     - +39.2 ps
+     - +10.0 ps
+     - none, 92%
+   * - 5
+     - 65%, 0.77, scan-enable rebuild mended
+     - +45.1 ps
+     - +5.2 ps
+     - none, 88%
 
-The derivative is judged at placement and global route before it is routed:
-worst slack at 909 ps at SS of at least 0 ps, the fill, the congestion map,
-and a global route without overflow at the released 25% adjustment.
+Trial 2 (a cap of 60%) stopped at legalization, which is why the cap is now
+taken off before it. Trial 3's sign-off showed 84 spare-flop scan-enable pins
+over the slew limit: placement had buffered ``scan_en`` through a pair of
+inverters, behind which the scan-enable rebuild did not look, so the spare
+flops were left on long nets of their own. The rebuild now follows inverter
+pairs. Trial 5 routed with no violation, and at the 1.1 GHz grade it read
++25.2 ps of setup and +11.1 ps of hold at FF in sign-off.
+
+Trial 5 ends with 2,889, 1,645 and 6,766 um2 of cells placed in the west,
+band and east, and 3,252, 1,771 and 7,124 um2 final (82.5%, 52.9% and 78.1%
+of their rows).
+
+Pins
+~~~~
+
+The west pins keep their heights and order, and the east pins keep theirs
+and move with the east edge, so the chip's routes to the west pins are
+unchanged and those to the east pins shorten by 24.68 um. The north (ring)
+pins and the south (clock, reset and scan) pins keep their order and spacing.
+They are placed again from the SRAM block's east edge, which the floorplan
+queries from the placed macros. The ring node and the bridge sit just east of
+that edge, the ring pins start there as in the released layout, and the south
+pins keep their released distance from it (10.1 to 37.5 um), shifted by whole
+M5 tracks (2.40 um west). ``re_tlast`` and ``re_tready`` stay adjacent on the
+west edge.
+
+Power and spares
+~~~~~~~~~~~~~~~~
+
+The grid keeps its layers, widths and strap pitches. The chip's M9 straps,
+25 um apart on each rail, are taken at the same offsets from the block's west
+edge as in the released footprint (VDD at 6.25 um, VSS at 18.75 um), which
+gives nine crossings a row on each rail (ten released). Other offsets would
+give some straps eight and were not analysed. The feed points are listed by
+the same script from the final DEF. The spare groups follow the released rules
+on the new outline, queried as before: 57 groups (23 on the tap grid, 8 in pin
+channels, 12 for density, 14 in gaps), 1,149 cells and 136 um2, every site
+within 18.0 um of a group with a free flop. Where a narrow channel leaves a
+window finer than the gap search's 0.5 um step, the search tries 0.1 um.
+
+Hold
+~~~~
+
+The routed repair keeps 12 ps of hold at the fast corner (9 ps in the
+released footprint, whose sign-off then reads +9.0 to +10.1 ps, at the
+promised +9.0 ps). In trial 5 this took 2,267 hold buffers, against 1,427 in
+the released routed repair. The worst hold path is ``re_tready``'s, whose
+setup budget leaves no room for more delay.
+
+One flow, two footprints
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The make variable ``FOOTPRINT`` chooses a settings file in
+``flow/footprints/`` and a build folder (``build`` for ``released``, the
+default, and ``build/compact`` for ``compact``). Every setting that differs
+(core sites, the west width, the pin channel, the starting fill, the band
+cap, the placement density, the hold margin and the pin reference) is read
+from that file, and both footprints run the same stage scripts. Every change
+that the derivative needed in a shared script (the band cap, the finer gap
+search, the inverter pairs) leaves the released layout as it was: its final
+DEF is held to a digest of release 1.2's on every rebuild by ``make
+signoff``, and its placed DEF to the released one's in CI, since the metal
+revision names the spare cells it uses.
