@@ -29,12 +29,42 @@ lander_pucch_1100,setup_slack_ns,0.029021
 lander_pucch_1100,synth_cells,65025
 lander_pucch_1100,timed_endpoints,57415
 lander_pucch_1100,wire_length_um,437682
+lander_pucch_compact,bench_latency_cycles,952
+lander_pucch_compact,bench_sweep_cycles,896
+lander_pucch_compact,cell_area_um2,12328
+lander_pucch_compact,core_area_um2,26375.5
+lander_pucch_compact,die_area_um2,27857.8
+lander_pucch_compact,excepted_endpoints,6366
+lander_pucch_compact,exceptions,13
+lander_pucch_compact,hold_slack_ns,0.011097
+lander_pucch_compact,max_delays_ns,1
+lander_pucch_compact,period_ns,1
+lander_pucch_compact,power_mw,57.067
+lander_pucch_compact,setup_slack_ns,0.074592
+lander_pucch_compact,synth_cells,65533
+lander_pucch_compact,timed_endpoints,57662
+lander_pucch_compact,wire_length_um,428558
+lander_pucch_compact_1100,bench_latency_cycles,952
+lander_pucch_compact_1100,bench_sweep_cycles,896
+lander_pucch_compact_1100,cell_area_um2,12328
+lander_pucch_compact_1100,core_area_um2,26375.5
+lander_pucch_compact_1100,die_area_um2,27857.8
+lander_pucch_compact_1100,excepted_endpoints,6366
+lander_pucch_compact_1100,exceptions,13
+lander_pucch_compact_1100,hold_slack_ns,0.011097
+lander_pucch_compact_1100,max_delays_ns,0.909
+lander_pucch_compact_1100,period_ns,0.909
+lander_pucch_compact_1100,power_mw,60.6433
+lander_pucch_compact_1100,setup_slack_ns,0.025156
+lander_pucch_compact_1100,synth_cells,65533
+lander_pucch_compact_1100,timed_endpoints,57662
+lander_pucch_compact_1100,wire_length_um,428558
 lander_pucch_eco,bench_latency_cycles,952
 lander_pucch_eco,bench_sweep_cycles,896
 lander_pucch_eco,cell_area_um2,12286.4
 lander_pucch_eco,core_area_um2,29367.2
 lander_pucch_eco,die_area_um2,30956.1
-lander_pucch_eco,eco_cells,212
+lander_pucch_eco,eco_cells,219
 lander_pucch_eco,excepted_endpoints,6398
 lander_pucch_eco,exceptions,13
 lander_pucch_eco,hold_slack_ns,0.00828
@@ -50,7 +80,7 @@ lander_pucch_eco_1100,bench_sweep_cycles,896
 lander_pucch_eco_1100,cell_area_um2,12286.4
 lander_pucch_eco_1100,core_area_um2,29367.2
 lander_pucch_eco_1100,die_area_um2,30956.1
-lander_pucch_eco_1100,eco_cells,212
+lander_pucch_eco_1100,eco_cells,219
 lander_pucch_eco_1100,excepted_endpoints,6398
 lander_pucch_eco_1100,exceptions,13
 lander_pucch_eco_1100,hold_slack_ns,0.00828
