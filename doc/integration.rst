@@ -1181,6 +1181,61 @@ the constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
    * - ``make compare-lef``, ``make compare-metal-lef``
      - the change order's and the metal revision's abstracts compared with
        the base's
+   * - ``make FOOTPRINT=compact route gds views``
+     - the compact derivative's routed database and GDS in
+       ``build/compact/layout`` and its views in ``build/compact/views``
+   * - ``make FOOTPRINT=compact compare-footprints``
+     - the compact derivative's abstract held to the released one
    * - ``make signoff``
-     - all three revisions from the RTL to GDS with their whole sign-off
-       runs at both grades
+     - all three revisions and the compact derivative from the RTL to GDS
+       with their whole sign-off runs at both grades, and the released
+       layout held to release 1.2's digest
+
+Compact derivative
+------------------
+
+The compact derivative is the base revision on a second footprint, 10%
+smaller, for chips that place the eight copies close. Its RTL, netlist,
+spare cells, ``ID`` (0x4C50_0100), register map, cycle timing and port
+budgets are the base revision's. The change order and the metal revision are
+built on the released footprint only, so a chip that takes the derivative
+takes the base revision's function.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Released footprint
+     - Compact derivative
+   * - Die, core
+     - 246.56 x 125.55 um (30,956 um2), core 242.24 x 121.23 um
+     - 221.89 x 125.55 um (27,858 um2), core 217.57 x 121.23 um
+   * - West pins
+     - x = 0
+     - the same heights and order
+   * - East pins
+     - x = 246.52 um
+     - x = 221.84 um, the same heights and order
+   * - North pins (ring), south pins (clock, reset, scan)
+     - release 1.0.1's places
+     - the same order and spacing, 2.40 um further west
+   * - M8 supply straps, chip M9 crossings
+     - 10.8 um pitch; 110 ``VDD`` and 120 ``VSS`` crossings
+     - the same straps; 99 ``VDD`` and 108 ``VSS`` crossings
+
+The chip's M9 straps are taken at the same offsets from the block's west
+edge as for the released footprint (``VDD`` at x = 6.25 + 25 k um, ``VSS`` at
+18.75 + 25 k um). Other offsets give some M8 straps eight crossings instead of
+nine, and were not analysed. ``make compare-footprints`` holds the
+derivative's abstract to the released one: the same height, every pin on the
+same edge in the same order, and the west and east pins at the released
+heights.
+
+Its sign-off figures at 1.0 GHz (run 022, ``build/compact/signoff/full``):
+setup +74.6 ps at SS, hold +11.1 ps at FF and +28.0 ps at SS, clock skew
+27.3 ps, port register skew 20.9 ps, 57.1 mW and a static drop of 2.11%
+(the same pessimistic SRAM power as the released footprint's figures), cell
+area 12,328 um2, 69.2% of the core. The routed repair keeps 12 ps of hold at
+FF, so the derivative leaves the chip more hold margin than the released
+footprint (+10.1 ps), and the assumption of Flat chip timing
+applies to it unchanged.
