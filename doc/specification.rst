@@ -674,7 +674,8 @@ block, with the bridge beside them. ``re_tlast`` and ``re_tready`` are
 adjacent pins on the west edge, because the one gate between them has only
 170 ps (151 ps at the 1.1 GHz grade). Clock, reset and scan pins are on the
 south edge. Every pin keeps the place that release 1.0.1 gave it, so both
-grades and all three revisions share one footprint. Signals route on M1 to M7, and over the macros on M5 to M7.
+grades and all three revisions share one footprint. The compact derivative
+has a footprint of its own (see Compact derivative). Signals route on M1 to M7, and over the macros on M5 to M7.
 
 Power
 -----

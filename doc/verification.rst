@@ -730,8 +730,9 @@ stitch report with a changed length or a missing chain, and a reset gate
 removed from ``re_tready``. The reset bench first found ``rpt_tlast`` unknown
 until the first report, which the report path now resets.
 
-Four scripts judge the final layouts of all three revisions on what sign-off
-does not hold to the specification's figure or does not time:
+Four scripts judge the final layouts of all three revisions and of the
+compact derivative on what sign-off does not hold to the specification's
+figure or does not time:
 
 - ``make port-skew`` (``flow/port_skew.tcl``, ``scripts/check_port_skew.py``)
   finds the registers on port paths with the timer and holds each to 30 ps
@@ -763,8 +764,26 @@ does not hold to the specification's figure or does not time:
   a cell removed, a spare flop off its chain, a flop behind a clock gate and a
   ``clk_ring`` flop on the core clock.
 - ``make check-floorplan`` holds the placed design to the outline, the
-  utilization at start (frozen at 53%, at most 55%) and the scan targets. It
-  was seen to fail on the grade's netlist with the ceiling set to 53%.
+  utilization at start (frozen at 53%, at most 55%, and 60.4% to 61.5% for
+  the compact derivative, from its footprint's settings) and the scan
+  targets. It was seen to fail on the grade's netlist with the ceiling set to
+  53%, and it fails when a footprint's setting is missing.
+
+Three more scripts hold the footprints to each other:
+
+- ``scripts/def_digest.py`` (``make layout-digest`` in ``make signoff``,
+  ``make place-digest`` in CI) holds the released layout's final and placed
+  DEF, without their headers, to release 1.2's digests. Its unit tests show
+  it fail on a moved cell, a cut-off DEF and an unreadable digest file.
+- ``scripts/compare_footprints.py`` (``make FOOTPRINT=compact
+  compare-footprints``) holds the compact derivative's abstract to the
+  released one: the same height, every pin on the same edge in the same
+  order, and the west and east pins at the released heights. Its unit tests
+  show it fail on a west pin moved by 1 um, two north pins swapped, another
+  height, a pin on another edge and a missing file.
+- The compact derivative runs the same bench, mutants and gate rules as the
+  base, since it has the base's RTL and netlist; its sign-off configurations
+  run them at both grades.
 
 Change order revision
 ---------------------
