@@ -1231,7 +1231,7 @@ derivative's abstract to the released one: the same height, every pin on the
 same edge in the same order, and the west and east pins at the released
 heights.
 
-Its sign-off figures at 1.0 GHz (run 022, ``build/compact/signoff/full``):
+Its sign-off figures at 1.0 GHz (runs 022 and 023, ``build/compact/signoff/full``):
 setup +74.6 ps at SS, hold +11.1 ps at FF and +28.0 ps at SS, clock skew
 27.3 ps, port register skew 20.9 ps, 57.1 mW and a static drop of 2.11%
 (the same pessimistic SRAM power as the released footprint's figures), cell

@@ -217,7 +217,45 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 4 tracks over the adjusted capacity, free tracks left
      - 0 (router), no judged KLayout marker
      - 12,259 (base and metal) and 12,286
+   * - 021 release 1.2 rebuilt, compact trials
+     - e94fb21, e8352a0, 5e74203
+     - release 1.2 rebuilt to its digests; compact derivative placed and
+       routed globally in five trials, two routed
+     - trial 5: +45.1 placed, +5.2 global route (909 ps, flow); grade
+       +25.2 (sign-off)
+     - 0
+     - +11.1 (fast, sign-off, trial 5)
+     - trial 1: 6 tracks in the band; trials 3 to 5: none
+     - 0 (router)
+     - 12,328 (compact, sign-off's cell area)
+   * - 022 compact signed off, change order's hold
+     - 5e74203, 19aa67d
+     - compact derivative's whole runs at both grades (grade PASS, 1.0 GHz
+       all but the missing record row) and own scripts pass; change order
+       with its hold repair at the grade
+     - compact 1.0 GHz +74.6, grade +25.2; change order grade +31.7
+       (sign-off)
+     - 0
+     - compact +11.1, change order +10.1 (fast, sign-off)
+     - none (compact)
+     - 0 (router), no judged KLayout marker
+     - 12,328 (compact)
+   * - 023 release 1.3
+     - f0f30c5
+     - whole sign-off of all eight configurations (three revisions and the
+       compact derivative, two grades) under the release bars, PASS; own
+       scripts, four equivalence proofs, the abstract comparisons and the
+       released layout's digest pass
+     - 1.0 GHz +87.6, grade +31.7 (three revisions); compact +74.6, +25.2
+       (sign-off)
+     - 0
+     - +10.1 (three revisions), +11.1 (compact) (fast, sign-off)
+     - released 4 tracks over the adjusted capacity, free tracks left;
+       compact none
+     - 0 (router), no judged KLayout marker
+     - 12,259 (base and metal), 12,287, 12,328 (compact)
 
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
-base layout of run 020, drawn by ``flow/picture.tcl`` and reduced to 480
-pixels wide with ImageMagick's ``convert -resize 480x -colors 64``.
+base layout of run 020 and ``compact.png`` the routed compact derivative of
+run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
+ImageMagick's ``convert -resize 480x -colors 64``.
