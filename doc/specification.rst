@@ -885,9 +885,13 @@ the nearest register on it.
 
 The new flops load three clock leaves, which moves the hold of the other
 registers on them. After routing, the change order's stage repairs hold on
-those leaves and on every path that the new logic reaches to 12 ps at FF, the
-compact derivative's routed margin, with a buffer in front of each data pin
-that misses it. The base's cells keep their places and sizes. In run 022 this
+those leaves and on every path that the new logic reaches to 12 ps at FF, with
+a buffer in front of each data pin that misses it. The 12 ps are the stage's
+own margin, set in the stage script on both footprints, and apart from the
+footprint's routed margin (9 ps released, 12 ps compact): taken from the
+released footprint's file, the repair would stop at 9 ps, and the scan hop
+from ``first_stage[8]`` to ``first_stage[9]`` would sign off at 8.993 ps as in
+release 1.2. The base's cells keep their places and sizes. In run 022 this
 took 10 buffers for 10 of 310 such ends (the worst at 8.7 ps), so the change
 adds 219 cells in all.
 
@@ -1013,8 +1017,9 @@ times. The compact derivative is a second footprint of the same netlist: the
 base revision's RTL and its synthesis for 909 ps, the spare cells and ``ID``
 0x4C50_0100, on an outline of the released height and at most 27,860 um2. It
 is closed at 909 ps and signed off under the limits of both grades. The
-released footprint and its metal revision are unchanged by it, and the change
-order and the metal revision are built on the released footprint only.
+released footprint and its metal revision are unchanged by it. The change
+order is built on both footprints (see Change order on the compact
+derivative); the metal revision on the released footprint only.
 
 Outline
 ~~~~~~~
@@ -1067,8 +1072,9 @@ they are left out.
 The band has no room to give. It is already at the released density target
 at placement, and its busiest stretch (75% final, x = 57 to 67 um) is where the
 released global route ends 4 tracks over. The band also carries the west to
-east routes on M2 and M4, which cannot cross the buffer SRAMs. So the band
-keeps its released density, and the west and east take the extra fill:
+east routes on M2 and M4, which cannot cross the buffer SRAMs. So the band is
+held to at most its released density, and the west and east take the extra
+fill:
 
 - West: 34.0 um (from 35.0), since its logic sits behind the west pins, whose
   heights are fixed.
@@ -1081,9 +1087,11 @@ keeps its released density, and the west and east take the extra fill:
   block's east edge, at the core's middle height, 3 um apart, pins facing east
   to the lane.
 
-A density cap of 65% holds the band to its released fill during global
-placement. The legalizer reads such a cap as a hard blockage over the fixed
-taps and spares beneath it, so it is taken off after global placement.
+A density cap of 65% bounds the band's fill during global placement. The
+legalizer reads such a cap as a hard blockage over the fixed taps and spares
+beneath it, so it is taken off after global placement. The cap is a bound, not
+a target: the band ends well under its released fill (measured below), and
+the west and east take more than the table's share.
 
 Placement sees more than the starting fill: the scan swap adds about
 1,016 um2 and the halos take 1,875 um2 of rows. The placer reports the least
@@ -1135,7 +1143,14 @@ pairs. Trial 5 routed with no violation, and at the 1.1 GHz grade it read
 
 Trial 5 ends with 2,889, 1,645 and 6,766 um2 of cells placed in the west,
 band and east, and 3,252, 1,771 and 7,124 um2 final (82.5%, 52.9% and 78.1%
-of their rows).
+of their rows). So the band does not keep its released density: the floorplan
+check reads it at 44% at placement (its rows less the cap's blockage) and the
+final layout at 52.9%, against 64.9% released, while the west and east end at
+82.5% and 78.1% (released 64.3% and 61.5%). The cost is room for later
+changes: a change order in the west or east has about a fifth of the free
+rows that the released footprint gives it there, and one in the band more.
+The change order on the compact derivative (below) sits in the east and was
+judged on that ground.
 
 Pins
 ~~~~
@@ -1188,3 +1203,86 @@ search, the inverter pairs) leaves the released layout as it was: its final
 DEF is held to a digest of release 1.2's on every rebuild by ``make
 signoff``, and its placed DEF to the released one's in CI, since the metal
 revision names the spare cells it uses.
+
+Change order on the compact derivative
+--------------------------------------
+
+A chip that takes the compact footprint for its area needs the change order's
+clamp as well, so the change order is made a second time, on the compact
+derivative's routed database, and signed off at both grades under the
+compact's limits. Its function, its patch, ``ID`` 0x4C50_0101 and its bench
+are the released change order's. The released base, the released change
+order, the metal revision and the compact base come out as in release 1.3,
+and the metal revision stays on the released footprint.
+
+One patched copy
+~~~~~~~~~~~~~~~~
+
+The patched sources, the clamp's synthesis (mapped for area under the 909 ps
+constraints, as released), the splice and the equivalence reference are
+made once, in ``build/eco``, and serve both footprints. The change on the
+routed database, its own checks, its views and its whole sign-off runs are
+made in the footprint's build folder: ``make eco`` in ``build/eco``, ``make
+FOOTPRINT=compact eco`` in ``build/compact/eco``. The compact's
+configurations (``lander_pucch_compact_eco`` and its 1.1 GHz twin) include
+the compact's limits and name the compact's databases, its base DEF for the
+frozen checks and its feed points. The metal revision's targets stop with a
+message when asked for the compact footprint.
+
+The stage
+~~~~~~~~~
+
+The same stage script runs on the compact's routed database: base cells and
+spares locked, SRAMs, clock tree and pins frozen; the 30 new flops on
+existing ``clk_core`` leaves that clock no port register, spliced into the
+nearest chain on their leaf; the new logic next to its loads; the revision
+bit's tie cell swapped. Its hold repair keeps the stage's own 12 ps at FF on
+the paths it changes (see Change order revision), whatever the footprint's
+routed margin. The stage stops if more than 250 cells would be added or
+moved, hold buffers included.
+
+Trial first
+~~~~~~~~~~~
+
+The east region, where the lane and the clamp sit, ends at 78% of its rows
+and the west at 82%, and the new flops join existing scan-enable nets. The
+trial is judged as the released change order was in run 022, before any
+whole run: sign-off's ``slack``, ``electrical``, ``frozen`` and ``goals`` at
+the grade, no cell left unplaced, no routing violation, and the clamp stage
+(``loop_prop_q`` to ``loop_prop_next_q``) with its slack at both periods on
+sign-off's parasitics. ``electrical`` covers the slew and capacitance of the
+scan-enable nets that the new flops join, where the compact's trial 3 failed
+on 84 pins.
+
+If the change cannot close on the compact base as released, the cause is to
+be found in the placement and congestion reports; the compact base may then
+change only for that reason, keeping its abstract, and becomes a new compact
+release with its own digest and sign-off.
+
+Digests and hold
+~~~~~~~~~~~~~~~~
+
+Chips may already hold release 1.3's layouts, and this change edits the make
+files that rebuild them. Digests of release 1.3's final DEFs of the released
+change order, the metal revision and the compact base are kept beside the
+released base's (``eco/released_final.sha256``, ``metal/final.sha256``,
+``flow/footprints/compact_final.sha256``), and ``make signoff`` checks each
+on every rebuild; CI holds the compact's placed DEF to its digest as it does
+the released one's. The compact change order is new and has no earlier
+digest.
+
+Sign-off passes any hold slack above zero, while the chip is promised at
+least +9.0 ps at FF. Every configuration therefore has a goal on
+``hold_slack_ns`` of at least 0.009 ns, as the change orders have on
+``eco_cells``.
+
+Targets
+~~~~~~~
+
+Setup at SS with slack at both grades; hold at SS and FF, FF at least
++9.0 ps; no base cell moved and the frozen checks; equivalence proved
+against the patched RTL; the new flops on existing leaves and chains, with
+every chain shifted; port-register skew within 30 ps; shift phase and
+capture; reset; spare cells; static drop at most 3% per rail; DRC, LVS and
+routing clean; at most 250 cells added or moved. Hand-off views as for the
+released change order, and its abstract equal to the compact base's.
