@@ -125,7 +125,10 @@ mutants:
 	$(SIGNOFF_RUN) --only mutants --out $(BUILD)/signoff/mutants
 
 # The whole run, on a layout rebuilt from the sources to GDS, under both
-# grades, then the change order's own checks and whole runs on its database.
+# grades, then the change order's own checks and whole runs on its database,
+# the metal revision's, the compact derivative's, and the change order's on
+# the compact derivative. Each rebuilt layout of release 1.3 is held to its
+# digest.
 # The configurations list the supply feed points, which must still lie on
 # the layout's M8 straps. After a change that moves the main figures,
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. GRADE_FLAGS are the
@@ -139,17 +142,19 @@ SIGNOFF_FLAGS ?=
 GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 
-# The released layout must equal release 1.2's, since the metal revision
-# names the spare cells it uses.
-RELEASED_DIGEST       := flow/footprints/released_final.sha256
-RELEASED_PLACE_DIGEST := flow/footprints/released_place.sha256
+# Each footprint's layout must equal its release's: the released one release
+# 1.2's, since the metal revision names the spare cells it uses, and the
+# compact one release 1.3's, which chips may already hold. The change order's
+# and the metal revision's digests are in eco/ and metal/.
+FOOTPRINT_DIGEST       := flow/footprints/$(FOOTPRINT)_final.sha256
+FOOTPRINT_PLACE_DIGEST := flow/footprints/$(FOOTPRINT)_place.sha256
 
 .PHONY: layout-digest place-digest
 layout-digest: $(FINAL_DEF)
-	python3 scripts/def_digest.py $(FINAL_DEF) --check $(RELEASED_DIGEST)
+	python3 scripts/def_digest.py $(FINAL_DEF) --check $(FOOTPRINT_DIGEST)
 
 place-digest: $(PLACED_DEF)
-	python3 scripts/def_digest.py $(PLACED_DEF) --check $(RELEASED_PLACE_DIGEST)
+	python3 scripts/def_digest.py $(PLACED_DEF) --check $(FOOTPRINT_PLACE_DIGEST)
 
 # The compact derivative is built, checked and signed off from here as well,
 # in build/compact, while the change order's and the metal revision's runs go.
@@ -168,21 +173,29 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
 	  $(GRADE_RUN) $(GRADE_FLAGS) --out $(BUILD)/signoff/full_1100 || status=1; \
 	  wait $$own || { echo "FAIL: own checks"; status=1; }; cat $(SIGNOFF_LOGS)/own-checks.log; \
 	  wait $$eco || { echo "FAIL: change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/eco-checks.log; \
+	  $(MAKE) eco-digest || status=1; \
 	  $(MAKE) metal-checks > $(SIGNOFF_LOGS)/metal-checks.log 2>&1 & metal=$$!; \
 	  $(MAKE) views eco-views compare-lef > $(SIGNOFF_LOGS)/views.log 2>&1 & views=$$!; \
 	  $(COMPACT) compact-layout > $(SIGNOFF_LOGS)/compact-layout.log 2>&1 & compact=$$!; \
 	  $(MAKE) eco-signoff-runs || status=1; \
 	  wait $$metal || { echo "FAIL: metal revision's checks"; status=1; }; cat $(SIGNOFF_LOGS)/metal-checks.log; \
+	  $(MAKE) metal-digest || status=1; \
 	  wait $$views || { echo "FAIL: views"; status=1; }; cat $(SIGNOFF_LOGS)/views.log; \
 	  wait $$compact || { echo "FAIL: compact derivative's layout"; status=1; }; cat $(SIGNOFF_LOGS)/compact-layout.log; \
+	  $(COMPACT) layout-digest || status=1; \
 	  $(MAKE) metal-views compare-metal-lef > $(SIGNOFF_LOGS)/metal-views.log 2>&1 & views=$$!; \
 	  $(COMPACT) own-checks > $(SIGNOFF_LOGS)/compact-checks.log 2>&1 & checks=$$!; \
 	  $(MAKE) metal-signoff-runs || status=1; \
 	  wait $$views || { echo "FAIL: metal revision's views"; status=1; }; cat $(SIGNOFF_LOGS)/metal-views.log; \
 	  wait $$checks || { echo "FAIL: compact derivative's own checks"; status=1; }; cat $(SIGNOFF_LOGS)/compact-checks.log; \
 	  $(COMPACT) views compare-footprints > $(SIGNOFF_LOGS)/compact-views.log 2>&1 & views=$$!; \
+	  $(COMPACT) eco-checks > $(SIGNOFF_LOGS)/compact-eco-checks.log 2>&1 & checks=$$!; \
 	  $(COMPACT) footprint-signoff-runs || status=1; \
 	  wait $$views || { echo "FAIL: compact derivative's views"; status=1; }; cat $(SIGNOFF_LOGS)/compact-views.log; \
+	  wait $$checks || { echo "FAIL: compact change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/compact-eco-checks.log; \
+	  $(COMPACT) eco-views compare-lef > $(SIGNOFF_LOGS)/compact-eco-views.log 2>&1 & views=$$!; \
+	  $(COMPACT) eco-signoff-runs || status=1; \
+	  wait $$views || { echo "FAIL: compact change order's views"; status=1; }; cat $(SIGNOFF_LOGS)/compact-eco-views.log; \
 	  exit $$status
 else
 signoff:
@@ -289,10 +302,11 @@ ci:
 	$(MAKE) eco-bench
 	$(MAKE) metal-bench
 
-# A second footprint through placement, with its early sign-off and the
-# floorplan and spare-cell checks
+# A second footprint through placement, held to its placed digest, with its
+# early sign-off and the floorplan and spare-cell checks
 .PHONY: ci-footprint
 ci-footprint: place
+	$(MAKE) place-digest
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) spares
@@ -314,8 +328,17 @@ ci-base: bench
 clean:
 	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
 
-# Change order and metal revision, on the released footprint only
-ifeq ($(FOOTPRINT),released)
+# The change order, on either footprint; the metal revision, on the released
+# footprint only
 include eco/eco.mk
+ifeq ($(FOOTPRINT),released)
 include metal/metal.mk
+else
+METAL_TARGETS := metal-src metal-synth metal-logic metal metal-reports metal-gds metal-picture \
+                 metal-scan-sim metal-signoff metal-equiv metal-port-skew metal-shift-phase \
+                 metal-reset-sim metal-spares metal-checks metal-bench metal-signoff-runs \
+                 metal-views compare-metal-lef metal-digest
+.PHONY: $(METAL_TARGETS)
+$(METAL_TARGETS):
+	@echo "$@: the metal revision is built on the released footprint only, not on the $(FOOTPRINT) footprint"; exit 1
 endif

@@ -1,15 +1,22 @@
 # Change order: the patched sources, their synthesis, and the change made on
-# the base revision's routed database
+# a footprint's routed database
+# The patched sources, the clamp's synthesis, the splice and the equivalence
+# reference are made once, in build/eco, and serve both footprints. The
+# change on the routed database, its checks, views and sign-off runs are
+# made in the footprint's build folder: build/eco for the released
+# footprint, build/compact/eco for the compact derivative.
 
+ECO_COMMON   := build/eco
+ECO_COMMON_STAMPS := $(ECO_COMMON)/stamps
 ECO_DIR      := $(BUILD)/eco
-ECO_SRC      := $(ECO_DIR)/src
+ECO_SRC      := $(ECO_COMMON)/src
 ECO_STAMPS   := $(ECO_DIR)/stamps
 ECO_LOGS     := $(ECO_DIR)/logs
 ECO_REPORTS  := $(ECO_DIR)/reports
 ECO_THREADS  := 4
 ECO_PATCHES  ?= eco/rtl.patch eco/bench.patch
-ECO_CONFIG   := signoff/$(TOP)_eco.toml
-ECO_GRADE_CONFIG := signoff/$(TOP)_eco_1100.toml
+ECO_CONFIG   := signoff/$(CONFIG)_eco.toml
+ECO_GRADE_CONFIG := signoff/$(CONFIG)_eco_1100.toml
 
 include tools/eco.mk
 
@@ -24,10 +31,10 @@ ECO_PATCHED      := $(ECO_SRC)/patched
 
 eco-src: $(ECO_PATCHED)
 
-$(ECO_STAMPS)/src.sha: $(ECO_PATCHES) $(ECO_BASE_SOURCES) eco/design.json eco/design_1100.json scripts/eco_design.py FORCE
+$(ECO_COMMON_STAMPS)/src.sha: $(ECO_PATCHES) $(ECO_BASE_SOURCES) eco/design.json eco/design_1100.json scripts/eco_design.py FORCE
 	$(call stamp,eco-src $(ECO_PATCHES))
 
-$(ECO_PATCHED): $(ECO_STAMPS)/src.sha
+$(ECO_PATCHED): $(ECO_COMMON_STAMPS)/src.sha
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb model tests design.json design_1100.json $(ECO_SRC)/
@@ -44,15 +51,15 @@ $(ECO_PATCHED): $(ECO_STAMPS)/src.sha
 	touch $@
 
 # Synthesis of the patched RTL, as the base's, for the equivalence reference
-ECO_SYNTH_DIR     := $(ECO_DIR)/synth
+ECO_SYNTH_DIR     := $(ECO_COMMON)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-$(ECO_STAMPS)/synth.sha: $(ECO_PATCHED) $(ECO_STAMPS)/src.sha $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+$(ECO_COMMON_STAMPS)/synth.sha: $(ECO_PATCHED) $(ECO_COMMON_STAMPS)/src.sha $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_RUN) $(ECO_THREADS) $(LIBERTY_FILES))
 
-$(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sha
+$(ECO_SYNTH_NETLIST): $(ECO_COMMON_STAMPS)/synth.sha
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
 	package=$(ECO_SRC)/$(RTL_PACKAGE); \
@@ -66,28 +73,28 @@ $(ECO_SYNTH_NETLIST): $(ECO_STAMPS)/synth.sha
 # the names that synthesis gives them in the patched netlist.
 ECO_LOGIC_SOURCE := eco/clamp_logic.sv
 ECO_LOGIC_SDC    := eco/clamp_logic.sdc
-ECO_LOGIC_DIR    := $(ECO_DIR)/logic
+ECO_LOGIC_DIR    := $(ECO_COMMON)/logic
 ECO_LOGIC        := $(ECO_LOGIC_DIR)/clamp_logic.v
 ECO_SPLICE       := $(ECO_LOGIC_DIR)/splice.tcl
 
 eco-logic: $(ECO_SPLICE)
 
-$(ECO_STAMPS)/logic.sha: $(ECO_LOGIC_SOURCE) $(ECO_LOGIC_SDC) $(ECO_LOGIC_SYNTH_SCRIPT) tools/eco.mk FORCE
+$(ECO_COMMON_STAMPS)/logic.sha: $(ECO_LOGIC_SOURCE) $(ECO_LOGIC_SDC) $(ECO_LOGIC_SYNTH_SCRIPT) tools/eco.mk FORCE
 	$(call stamp,$(ECO_LOGIC_SYNTH_RUN) $(ECO_THREADS) $(LIBERTY_FILES))
 
-$(ECO_LOGIC): $(ECO_STAMPS)/logic.sha
+$(ECO_LOGIC): $(ECO_COMMON_STAMPS)/logic.sha
 	rm -rf $(ECO_LOGIC_DIR)
 	mkdir -p $(ECO_LOGIC_DIR)
 	$(ECO_LOGIC_SYNTH_RUN) $(ECO_THREADS) $(ECO_LOGIC_DIR) $(ECO_LOGIC_SDC) $(ECO_LOGIC_SOURCE) \
 	  > $(ECO_LOGIC_DIR)/synth.log 2>&1 || { tail -n 40 $(ECO_LOGIC_DIR)/synth.log; exit 1; }
 	$(SYNTH_SUMMARY) $(ECO_LOGIC_DIR)/synth.log || true
 
-$(ECO_STAMPS)/splice.sha: $(ECO_LOGIC) $(ECO_SYNTH_NETLIST) scripts/eco_splice.py FORCE
+$(ECO_COMMON_STAMPS)/splice.sha: $(ECO_LOGIC) $(ECO_SYNTH_NETLIST) scripts/eco_splice.py FORCE
 	$(call stamp,eco_splice $(ECO_SCOPES))
 
 ECO_SCOPES := register_file sweep_controller lane_detector.lane
 
-$(ECO_SPLICE): $(ECO_STAMPS)/splice.sha
+$(ECO_SPLICE): $(ECO_COMMON_STAMPS)/splice.sha
 	python3 scripts/eco_splice.py $(ECO_LOGIC) --reference $(ECO_SYNTH_NETLIST) \
 	  $(addprefix --scope ,$(ECO_SCOPES)) --output $@
 
@@ -185,7 +192,7 @@ $(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
 
 # Own checks of the changed layout: scan shift through the changed chains,
 # and control outputs after reset
-.PHONY: eco-reset-sim eco-checks
+.PHONY: eco-reset-sim eco-spares eco-checks
 
 eco-scan-sim: $(SIM_CELLS) $(ECO_NETLIST) $(ECO_CHAINS)
 	$(SIM_BENCH) $(ECO_DIR)/sim/scan_shift.log "SCAN PASS" scan_shift_tb \
@@ -196,8 +203,20 @@ eco-reset-sim: $(SIM_CELLS) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST)
 	  $(SIM_BENCH) $(ECO_DIR)/sim/reset_$(basename $(notdir $(netlist))).log "RESET PASS" reset_x_tb \
 	    $(SIM_CELLS) $(SRAM_MODELS) $(netlist) tb/reset_x_tb.sv &&) true
 
-eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase
+eco-spares: $(ECO_DEF)
+	$(call check_spares,$(ECO_DEF),$(ECO_REPORTS)/check_spares.txt)
+
+eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase eco-spares
 	python3 scripts/vt_share.py $(ECO_NETLIST)
+
+# The released change order's final DEF must equal release 1.3's. The
+# compact change order is new in release 1.4 and has no digest yet.
+ECO_DIGEST := eco/$(FOOTPRINT)_final.sha256
+
+.PHONY: eco-digest
+eco-digest: $(ECO_DEF)
+	@test -f $(ECO_DIGEST) || { echo "eco-digest: FAIL no digest kept for the change order on the $(FOOTPRINT) footprint"; exit 1; }
+	python3 scripts/def_digest.py $(ECO_DEF) --check $(ECO_DIGEST)
 
 # The change order's bench, on the patched sources alone, for CI
 .PHONY: eco-bench

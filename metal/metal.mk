@@ -189,6 +189,13 @@ metal-spares: $(METAL_DEF)
 metal-checks: metal-equiv metal-scan-sim metal-reset-sim metal-port-skew metal-shift-phase metal-spares
 	python3 scripts/vt_share.py $(METAL_NETLIST)
 
+# The metal revision's final DEF must equal release 1.3's
+METAL_DIGEST := metal/final.sha256
+
+.PHONY: metal-digest
+metal-digest: $(METAL_DEF)
+	python3 scripts/def_digest.py $(METAL_DEF) --check $(METAL_DIGEST)
+
 # The metal revision's bench, on the patched sources alone, for CI
 .PHONY: metal-bench
 metal-bench: $(METAL_PATCHED)
