@@ -154,3 +154,11 @@ reason = "address, direction and write data are held while the request is up, an
 scheme = "qualified"
 from = ["bridge_core.read_data*", "bridge_core.error*"]
 reason = "read data and status are held with the acknowledge, and the ring node takes them only once the synchronized acknowledge has arrived"
+
+# Hold promised to the chip
+# Sign-off passes any hold slack above zero, while the chip is promised at
+# least +9.0 ps at the fast corner (release 1.1's figure, which the chip's
+# flat timing relies on), so the worst hold slack of the run is bounded here.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.009
