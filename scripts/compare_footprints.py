@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Holds a derivative's abstract to the released one: same height, every pin on
-the same edge in the same order, and west and east pins at the same heights."""
+the same edge in the same order, west and east pins at the same heights, and
+north and south pins at the same spacing (each edge's pins moved together by
+one offset)."""
 
 import argparse
 import re
@@ -72,9 +74,18 @@ def compare(reference_path, derivative_path):
     for side in sorted(ref_order):
         if ref_order[side] != order.get(side):
             failed.append(f"{side} edge: pins in another order")
+    offsets = {}
+    for side in ("north", "south"):
+        moves = [pins[name][0] - ref_pins[name][0] for name in common if ref_edges[name] == side]
+        if not moves:
+            continue
+        offsets[side] = moves[0]
+        if max(moves) - min(moves) > TOLERANCE:
+            failed.append(f"{side} edge: pins at another spacing, moved by {min(moves):+.3f} to {max(moves):+.3f} um")
     counts = ", ".join(f"{side} {len(names)}" for side, names in sorted(ref_order.items()))
+    moved = ", ".join(f"{side} moved {offset:+.3f} um" for side, offset in sorted(offsets.items()))
     summary = (f"{width:.3f} x {height:.3f} um against {ref_width:.3f} x {ref_height:.3f} um, "
-               f"{len(common)} pins ({counts})")
+               f"{len(common)} pins ({counts}; {moved})")
     return failed, summary
 
 
@@ -93,7 +104,7 @@ def main():
     if failed:
         print(f"compare_footprints: FAIL {summary}")
         sys.exit(1)
-    print(f"compare_footprints: PASS {summary}: same height, edges and order, west and east pins at the released heights")
+    print(f"compare_footprints: PASS {summary}: same height, edges and order, west and east pins at the released heights, north and south pins at the released spacing")
 
 
 if __name__ == "__main__":

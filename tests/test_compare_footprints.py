@@ -1,4 +1,4 @@
-"""The footprint comparison fails on a moved, reordered or missing pin."""
+"""The footprint comparison fails on a moved, reordered, respaced or missing pin."""
 
 import subprocess
 import sys
@@ -11,7 +11,7 @@ PINS = {
     "re_a": (0.0, 10.0), "re_b": (0.0, 20.0),
     "rpt_a": (None, 15.0), "rpt_b": (None, 30.0),
     "ring_a": (40.0, "top"), "ring_b": (41.0, "top"),
-    "clk_core": (50.0, 0.0),
+    "clk_core": (50.0, 0.0), "scan_in0": (60.0, 0.0),
 }
 
 
@@ -67,3 +67,13 @@ def test_missing_file_fails(tmp_path):
     result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "none.lef"), str(tmp_path / "none.lef")],
                             capture_output=True, text=True, check=False)
     assert result.returncode == 1 and "ERROR" in result.stdout
+
+
+def test_respaced_north_pins_fail(tmp_path):
+    result = compare(tmp_path, moves={"ring_a": lambda x, y: (x - 3.0, y), "ring_b": lambda x, y: (x - 2.5, y)})
+    assert result.returncode == 1 and "north edge: pins at another spacing" in result.stdout
+
+
+def test_respaced_south_pin_fails(tmp_path):
+    result = compare(tmp_path, moves={"clk_core": lambda x, y: (x - 0.5, y)})
+    assert result.returncode == 1 and "south edge: pins at another spacing" in result.stdout
