@@ -184,6 +184,20 @@ $(ECO_GDS): $(ECO_DEF) flow/gds.py
 	  || { tail -n 20 $(ECO_LOGS)/gds.log; exit 1; }
 	test -s $@
 
+# The change's new cells alone, with the macros around them
+ECO_CELLS_PICTURE := $(ECO_FINAL)_new_cells.png
+ECO_NEW_CELLS     := eco* *clamp*
+
+.PHONY: eco-cells-picture
+eco-cells-picture: $(ECO_CELLS_PICTURE)
+
+$(ECO_CELLS_PICTURE): $(ECO_DEF) flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_DEF) FLOW_PICTURE=$@ FLOW_PICTURE_CELLS="$(ECO_NEW_CELLS)" \
+	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/picture.tcl > $(ECO_LOGS)/cells_picture.log 2>&1 \
+	  || { tail -n 20 $(ECO_LOGS)/cells_picture.log; exit 1; }
+	grep -h '^Picture:' $(ECO_LOGS)/cells_picture.log
+	test -s $@
+
 $(ECO_PICTURE): $(ECO_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_DEF) FLOW_PICTURE=$@ \
 	  $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/picture.tcl > $(ECO_LOGS)/picture.log 2>&1 \
