@@ -193,6 +193,7 @@ signoff: $(SYNTH_NETLIST) $(FINAL_DEF) $(FINAL_GDS) $(SIM_CELLS)
 	  $(COMPACT) footprint-signoff-runs || status=1; \
 	  wait $$views || { echo "FAIL: compact derivative's views"; status=1; }; cat $(SIGNOFF_LOGS)/compact-views.log; \
 	  wait $$checks || { echo "FAIL: compact change order's checks"; status=1; }; cat $(SIGNOFF_LOGS)/compact-eco-checks.log; \
+	  $(COMPACT) eco-digest || status=1; \
 	  $(COMPACT) eco-views compare-lef > $(SIGNOFF_LOGS)/compact-eco-views.log 2>&1 & views=$$!; \
 	  $(COMPACT) eco-signoff-runs || status=1; \
 	  wait $$views || { echo "FAIL: compact change order's views"; status=1; }; cat $(SIGNOFF_LOGS)/compact-eco-views.log; \
@@ -292,6 +293,7 @@ gate-rules: $(SIM_CELLS)
 CI_LOGS := $(BUILD)/ci
 
 ci:
+	@test "$(FOOTPRINT)" = released || { echo "make ci runs from the released footprint and places the $(FOOTPRINT) footprint as well"; exit 1; }
 	mkdir -p $(CI_LOGS)
 	$(MAKE) eco-src metal-src > $(CI_LOGS)/revision-sources.log 2>&1 & sources=$$!; \
 	  $(COMPACT) ci-footprint > $(CI_LOGS)/compact.log 2>&1 & compact=$$!; \

@@ -110,6 +110,10 @@ ECO_CHAINS   := $(ECO_REPORTS)/4_scan_chains.rpt
 
 eco: $(ECO_DB)
 
+# The base's chain report is written by scan stitching, which makes no rule
+# for it
+$(LAYOUT_REPORTS)/4_scan_chains.rpt: $(SCAN_STITCH_DB)
+
 $(ECO_STAMPS)/eco.sha: $(FINAL_DB) $(FINAL_SPEF) $(ECO_SPLICE) $(FLOW_TIMED) tools/eco.mk flow/eco.tcl $(LAYOUT_REPORTS)/4_scan_chains.rpt FORCE
 	$(call stamp,$(ECO_PNR_RUN) eco)
 
@@ -220,11 +224,12 @@ eco-reset-sim: $(SIM_CELLS) $(ECO_SYNTH_NETLIST) $(ECO_NETLIST)
 eco-spares: $(ECO_DEF)
 	$(call check_spares,$(ECO_DEF),$(ECO_REPORTS)/check_spares.txt)
 
-eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase eco-spares
+# The GDS is made here, ahead of the sign-off runs and views that read it
+eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase eco-spares $(ECO_GDS)
 	python3 scripts/vt_share.py $(ECO_NETLIST)
 
-# The released change order's final DEF must equal release 1.3's. The
-# compact change order is new in release 1.4 and has no digest yet.
+# The released change order's final DEF must equal release 1.3's, and the
+# compact one the layout judged in its trial
 ECO_DIGEST := eco/$(FOOTPRINT)_final.sha256
 
 .PHONY: eco-digest

@@ -484,12 +484,17 @@ detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
 
 # Hold repair of the change's own paths
 # The new flops load three clock leaves, so the other registers on those
-# leaves and every end that the new logic reaches are held to the compact
-# footprint's routed margin at the fast corner. A buffer goes in front of each
-# data pin that misses it. The base's cells keep their places and sizes, and
-# the goal of 250 cells bounds the count.
+# leaves and every end that the new logic reaches are held to the stage's own
+# margin at the fast corner, on either footprint and whatever the footprint's
+# routed margin. A buffer goes in front of each data pin that misses it. The
+# base's cells keep their places and sizes, and the goal of 250 cells bounds
+# the count, hold buffers included. Timing here keeps the base's parasitics
+# for the nets it read them for, so sign-off's extraction has the last word.
 set eco_hold_margin 12
 set eco_cell_limit 250
+if {[llength $eco_cells] > $eco_cell_limit} {
+    error "the change needs [llength $eco_cells] cells, more than $eco_cell_limit"
+}
 set hold_buffer BUFx2_ASAP7_75t_L
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 

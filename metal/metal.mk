@@ -186,7 +186,8 @@ metal-reset-sim: $(SIM_CELLS) $(METAL_SYNTH_NETLIST) $(METAL_NETLIST)
 metal-spares: $(METAL_DEF)
 	$(call check_spares,$(METAL_DEF),$(METAL_REPORTS)/check_spares.txt)
 
-metal-checks: metal-equiv metal-scan-sim metal-reset-sim metal-port-skew metal-shift-phase metal-spares
+# The GDS is made here, ahead of the sign-off runs and views that read it
+metal-checks: metal-equiv metal-scan-sim metal-reset-sim metal-port-skew metal-shift-phase metal-spares $(METAL_GDS)
 	python3 scripts/vt_share.py $(METAL_NETLIST)
 
 # The metal revision's final DEF must equal release 1.3's
