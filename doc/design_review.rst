@@ -526,3 +526,170 @@ released layout. Rows C1 to C7 are the faults that those cases showed.
        released placed DEF to its digest.
      - ``make place-digest`` in CI, ``make layout-digest`` in
        ``make signoff``
+
+The change order on the compact derivative
+------------------------------------------
+
+The plan of the change order on the compact derivative (see the
+specification, Change order on the compact derivative) was first reviewed
+with rows K1 to K5. Its section was then read with the requirements, after
+the specification and before the trial's record, by a reader with no part in
+it, who worked the make targets of both footprints from an empty build
+folder, the released change order's rebuild against its digest, hold and
+slew on the new flops' scan-enable nets, the clamp stage in the compact's
+lane, the 250-cell bound with hold buffers and the release run's length. The
+reader ran no build and used ``make -n`` in a fresh clone and the trial's
+outputs. Rows E1 to E11 are the faults that those cases showed. Rows F1 to
+F3 came from the review of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - Taking the stage's hold margin from the footprint file would take the
+       released change order back to a 9 ps repair and its scan hop
+       ``first_stage[8]`` to ``first_stage[9]`` to 8.993 ps.
+     - high
+     - The 12 ps stay the stage's own, set in the stage script on both
+       footprints.
+     - ``make eco-digest`` (the released change order equals release 1.3's);
+       hold goal in both change orders' configurations (run 024)
+   * - K2
+     - The change order's make include was read for the released footprint
+       alone; read for the compact, its folder, its patched-design check and
+       its configurations all pointed at the released build.
+     - high
+     - One patched copy in ``build/eco``; the change, its checks, views and
+       runs in the footprint's build folder; the compact's configurations
+       name the compact's databases.
+     - ``make FOOTPRINT=compact eco eco-checks eco-views compare-lef``
+       (run 024), ``make -n`` from an empty clone
+   * - K3
+     - Only the released base was held by a digest, while this change edits
+       the make files that rebuild the change order and the metal revision,
+       and chips may already hold release 1.3's compact base.
+     - medium
+     - Digests of release 1.3's change order, metal revision and compact
+       base, checked in ``make signoff``; the compact placement's in CI.
+     - ``make eco-digest``, ``metal-digest``, ``layout-digest`` and
+       ``place-digest`` on both footprints, each seen to fail on a DEF with
+       one cell moved (run 024)
+   * - K4
+     - No configuration bounded hold slack, so run 020 passed the change
+       order at 8.993 ps.
+     - medium
+     - A goal of at least 0.009 ns on ``hold_slack_ns`` in all ten
+       configurations.
+     - the goal fails at a bound of 0.012 ns on the compact change order's
+       +11.1 ps (run 024)
+   * - K5
+     - A trial read on the clamp stage, DRC and hold alone can pass and then
+       fail the whole run on scan-enable slew or on a lane path under a
+       rerouted leaf.
+     - medium
+     - The trial is judged by sign-off's ``slack``, ``electrical`` and
+       ``frozen`` at the grade, as the released change order's was.
+     - run 024
+   * - E1
+     - The section put the change in the east. On this footprint the lane's
+       loop-gain leaf lies in the band, so 179 of the 209 new cells sit
+       there, about 60 um from the loop registers, and the clamp stage has
+       +56.7 ps at 909 ps against +115.6 ps released.
+     - medium
+     - The section gives where the cells sit, the risk (distance and skew,
+       not fill) and both periods' slack.
+     - run 024 (clamp stage at both periods on sign-off's parasitics)
+   * - E2
+     - The change order's and the metal revision's GDS were each made by two
+       makes side by side in ``make signoff``, each removing the other's file.
+     - medium
+     - The GDS is made in the revision's checks, ahead of the views and
+       runs.
+     - ``make -n signoff`` from an empty clone streams each of the five
+       GDS once
+   * - E3
+     - ``runs/signoff.csv`` had no rows for the compact change order, so its
+       whole runs would fail ``record`` in the release run.
+     - medium
+     - Both whole runs made with ``--record`` and their rows committed before
+       the release run.
+     - run 024
+   * - E4
+     - The trial's ``goals`` cannot pass a partial run, which does not
+       measure the bench and die-area figures.
+     - medium
+     - The section names the goals that the trial judges (``eco_cells`` and
+       ``hold_slack_ns``); the whole runs judge the rest.
+     - run 024
+   * - E5
+     - The integration notes and README still said the change order is built
+       on the released footprint only.
+     - medium
+     - Both give the footprints of each revision and the compact change
+       order's targets.
+     - release run 025
+   * - E6
+     - The stage reads hold with the base's parasitics for the nets it had
+       them for, so its 12 ps are not those of the changed layout.
+     - low
+     - The section and the stage's comment say so, and sign-off's
+       extraction decides.
+     - run 024 (nearest changed end +12.1 ps at FF in sign-off)
+   * - E7
+     - ``make FOOTPRINT=compact ci`` built the compact layout twice side by
+       side and stopped on the metal revision.
+     - low
+     - Refused with a message, as ``make signoff`` is.
+     - ``make FOOTPRINT=compact ci`` exits 1
+   * - E8
+     - The base's chain report had no make rule, so ``make -j`` of the
+       compact change order from an empty folder could stop.
+     - low
+     - A rule ties the report to scan stitching.
+     - ``make -n FOOTPRINT=compact eco`` from an empty clone
+   * - E9
+     - The new digest files named a run with no record.
+     - low
+     - Run 024 is recorded.
+     - ``runs/024_compact_change_order_trial.rst``
+   * - E10
+     - The stage checked the 250-cell bound only inside the hold repair, so
+       a change with no hold miss was never counted.
+     - low
+     - The bound is checked before the repair as well; sign-off's
+       ``eco_cells`` goal counts the same cells.
+     - both stages rebuilt to the same DEFs (run 024)
+   * - E11
+     - All 30 new flops join chain 15, which grows to 904 flops, 3.4% more
+       shift cycles than the released change order's longest chain.
+     - low
+     - Stated in the section and the README.
+     - ``make FOOTPRINT=compact eco-scan-sim`` (run 024)
+   * - F1
+     - The specification and README said the band keeps its released
+       density; the floorplan check read 44% at placement and 52.9% final,
+       against 64.9% released, while the west and east end at 82.5% and
+       78.1%.
+     - medium
+     - The section states what was measured and its cost (less room for a
+       later change in the west and east).
+     - run 021 figures, restated
+   * - F2
+     - ``compare_footprints.py`` held the north and south pins to their
+       order, not to the spacing that the README claimed.
+     - low
+     - It also holds each edge's pins to one common offset, with tests that
+       fail on respaced pins.
+     - ``make compare-footprints`` (north and south moved -2.400 um)
+   * - F3
+     - The compact's worst setup paths at SS at each grade and its worst
+       hold path at FF were not named.
+     - low
+     - Named in the README and the run record.
+     - runs 023 and 024

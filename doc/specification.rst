@@ -1238,21 +1238,37 @@ existing ``clk_core`` leaves that clock no port register, spliced into the
 nearest chain on their leaf; the new logic next to its loads; the revision
 bit's tie cell swapped. Its hold repair keeps the stage's own 12 ps at FF on
 the paths it changes (see Change order revision), whatever the footprint's
-routed margin. The stage stops if more than 250 cells would be added or
-moved, hold buffers included.
+routed margin. The stage reads that hold with the base's parasitics for the
+nets it had them for, so sign-off's extraction of the changed layout decides.
+The stage stops if more than 250 cells would be added or moved, hold buffers
+included.
 
 Trial first
 ~~~~~~~~~~~
 
-The east region, where the lane and the clamp sit, ends at 78% of its rows
-and the west at 82%, and the new flops join existing scan-enable nets. The
-trial is judged as the released change order was in run 022, before any
-whole run: sign-off's ``slack``, ``electrical``, ``frozen`` and ``goals`` at
-the grade, no cell left unplaced, no routing violation, and the clamp stage
-(``loop_prop_q`` to ``loop_prop_next_q``) with its slack at both periods on
-sign-off's parasitics. ``electrical`` covers the slew and capacitance of the
-scan-enable nets that the new flops join, where the compact's trial 3 failed
-on 84 pins.
+The east region, where the lane's loop registers sit, ends at 78% of its
+rows and the west at 82%, and the new flops join existing scan-enable nets.
+The trial is judged as the released change order was in run 022, before any
+whole run: sign-off's ``slack``, ``electrical`` and ``frozen`` at the grade,
+the goals that those checks measure (``eco_cells`` and ``hold_slack_ns``; the
+bench and die-area goals need the whole run), no cell left unplaced, no
+routing violation, and the clamp stage (``loop_prop_q`` to
+``loop_prop_next_q``) with its slack at both periods on sign-off's
+parasitics. ``electrical`` covers the slew and capacitance of the scan-enable
+nets that the new flops join, where the compact's trial 3 failed on 84 pins.
+
+The new flops follow their clock leaves, and on this footprint the lane's
+loop-gain leaf lies in the band between the banks, about 60 um west of
+``loop_prop_q`` and ``loop_prop_next_q``. So 179 of the 209 new cells sit in
+the band (72 in the released change order), 29 in the east and one in a pin
+channel, each legalized within 6.7 um of where the stage put it. The clamp stage's risk here is
+that distance and the clock skew between the two ends, not the east's fill.
+In the trial (run 024) it meets 909 ps with +56.7 ps at SS and 1.0 GHz with
++147.7 ps, against +115.6 and +206.6 ps released; the launch clock arrives
+43 ps after the capture clock on its worst path. All 30 new flops join
+chain 15, the nearest on each of their leaves, which grows from 874 to 904
+flops (3.4% more shift cycles than the released change order's longest
+chain of 885).
 
 If the change cannot close on the compact base as released, the cause is to
 be found in the placement and congestion reports; the compact base may then
