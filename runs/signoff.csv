@@ -59,6 +59,38 @@ lander_pucch_compact_1100,setup_slack_ns,0.025156
 lander_pucch_compact_1100,synth_cells,65533
 lander_pucch_compact_1100,timed_endpoints,57662
 lander_pucch_compact_1100,wire_length_um,428558
+lander_pucch_compact_eco,bench_latency_cycles,952
+lander_pucch_compact_eco,bench_sweep_cycles,896
+lander_pucch_compact_eco,cell_area_um2,12355.2
+lander_pucch_compact_eco,core_area_um2,26375.5
+lander_pucch_compact_eco,die_area_um2,27857.8
+lander_pucch_compact_eco,eco_cells,209
+lander_pucch_compact_eco,excepted_endpoints,6398
+lander_pucch_compact_eco,exceptions,13
+lander_pucch_compact_eco,hold_slack_ns,0.011097
+lander_pucch_compact_eco,max_delays_ns,1
+lander_pucch_compact_eco,period_ns,1
+lander_pucch_compact_eco,power_mw,57.1045
+lander_pucch_compact_eco,setup_slack_ns,0.074592
+lander_pucch_compact_eco,synth_cells,65462
+lander_pucch_compact_eco,timed_endpoints,57783
+lander_pucch_compact_eco,wire_length_um,432586
+lander_pucch_compact_eco_1100,bench_latency_cycles,952
+lander_pucch_compact_eco_1100,bench_sweep_cycles,896
+lander_pucch_compact_eco_1100,cell_area_um2,12355.2
+lander_pucch_compact_eco_1100,core_area_um2,26375.5
+lander_pucch_compact_eco_1100,die_area_um2,27857.8
+lander_pucch_compact_eco_1100,eco_cells,209
+lander_pucch_compact_eco_1100,excepted_endpoints,6398
+lander_pucch_compact_eco_1100,exceptions,13
+lander_pucch_compact_eco_1100,hold_slack_ns,0.011097
+lander_pucch_compact_eco_1100,max_delays_ns,0.909
+lander_pucch_compact_eco_1100,period_ns,0.909
+lander_pucch_compact_eco_1100,power_mw,60.6843
+lander_pucch_compact_eco_1100,setup_slack_ns,0.024842
+lander_pucch_compact_eco_1100,synth_cells,65462
+lander_pucch_compact_eco_1100,timed_endpoints,57783
+lander_pucch_compact_eco_1100,wire_length_um,432586
 lander_pucch_eco,bench_latency_cycles,952
 lander_pucch_eco,bench_sweep_cycles,896
 lander_pucch_eco,cell_area_um2,12286.4
