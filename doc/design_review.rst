@@ -640,7 +640,8 @@ F3 came from the review of release 1.3.
      - low
      - The section and the stage's comment say so, and sign-off's
        extraction decides.
-     - run 024 (nearest changed end +12.1 ps at FF in sign-off)
+     - run 024 (in sign-off at FF, +12.8 ps at the clamp's registers and
+       +11.1 ps worst, on an SRAM input that the change does not touch)
    * - E7
      - ``make FOOTPRINT=compact ci`` built the compact layout twice side by
        side and stopped on the metal revision.
@@ -657,7 +658,7 @@ F3 came from the review of release 1.3.
      - The new digest files named a run with no record.
      - low
      - Run 024 is recorded.
-     - ``runs/024_compact_change_order_trial.rst``
+     - ``runs/024_compact_change_order.rst``
    * - E10
      - The stage checked the 250-cell bound only inside the hold repair, so
        a change with no hold miss was never counted.

@@ -1153,7 +1153,33 @@ same base layers up to the change that sets each one apart:
 
 A chip that has taped out its base layers with the base revision can take
 the metal revision with new metal masks alone. The change order needs its
-own base layers. The revision is read on the ring at ``ID``, whose low byte
+own base layers.
+
+The revisions are built on these footprints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Released footprint (246.56 x 125.55 um)
+     - Compact derivative (221.89 x 125.55 um)
+   * - base
+     - ``lander_pucch``, ``build/layout``
+     - ``lander_pucch_compact``, ``build/compact/layout``
+   * - change order
+     - ``lander_pucch_eco``, ``build/eco``
+     - ``lander_pucch_compact_eco``, ``build/compact/eco`` (from release 1.4)
+   * - metal
+     - ``lander_pucch_metal``, ``build/metal``
+     - not built
+
+Each configuration has a twin at the 1.1 GHz grade (``_1100``). The change
+order has one patched RTL and one synthesis of its clamp, made in
+``build/eco`` and shared by both footprints, and its abstract equals its
+footprint's base abstract, so a chip that takes the compact footprint can
+take the compact change order in the same place. The metal revision exists
+on the released footprint alone, and its make targets refuse the compact
+one. The revision is read on the ring at ``ID``, whose low byte
 comes from tie cells behind ``lander_revision``. Every revision has the same
 pins and timing budgets, so a chip can take any revision's views. The grade
 is not a build choice: every build gives the one layout, and the chip picks
@@ -1186,10 +1212,19 @@ the constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,
        ``build/compact/layout`` and its views in ``build/compact/views``
    * - ``make FOOTPRINT=compact compare-footprints``
      - the compact derivative's abstract held to the released one
+   * - ``make FOOTPRINT=compact eco eco-gds eco-views``
+     - the change order made on the compact base's routed database in
+       ``build/compact/eco``, its GDS and its views in
+       ``build/compact/eco/views``
+   * - ``make FOOTPRINT=compact compare-lef``
+     - the compact change order's abstract compared with the compact base's
    * - ``make signoff``
-     - all three revisions and the compact derivative from the RTL to GDS
-       with their whole sign-off runs at both grades, and the released
-       layout held to release 1.2's digest
+     - all three revisions, the compact derivative and the compact change
+       order from the RTL to GDS with their whole sign-off runs at both
+       grades (ten configurations); the released base held to release 1.2's
+       digest, and the released change order, the metal revision and the
+       compact base to release 1.3's (the compact change order to the layout
+       of its trial, run 024)
 
 Compact derivative
 ------------------
@@ -1197,9 +1232,9 @@ Compact derivative
 The compact derivative is the base revision on a second footprint, 10%
 smaller, for chips that place the eight copies close. Its RTL, netlist,
 spare cells, ``ID`` (0x4C50_0100), register map, cycle timing and port
-budgets are the base revision's. The change order and the metal revision are
-built on the released footprint only, so a chip that takes the derivative
-takes the base revision's function.
+budgets are the base revision's. From release 1.4 the change order is also
+built on it (see Choosing and building a revision); the metal revision is
+built on the released footprint only.
 
 .. list-table::
    :header-rows: 1
@@ -1228,8 +1263,9 @@ edge as for the released footprint (``VDD`` at x = 6.25 + 25 k um, ``VSS`` at
 18.75 + 25 k um). Other offsets give some M8 straps eight crossings instead of
 nine, and were not analysed. ``make compare-footprints`` holds the
 derivative's abstract to the released one: the same height, every pin on the
-same edge in the same order, and the west and east pins at the released
-heights.
+same edge in the same order, the west and east pins at the released
+heights, and the north and south pins at the released spacing (each edge
+moved by one offset).
 
 Its sign-off figures at 1.0 GHz (runs 022 and 023, ``build/compact/signoff/full``):
 setup +74.6 ps at SS, hold +11.1 ps at FF and +28.0 ps at SS, clock skew
