@@ -771,19 +771,36 @@ figure or does not time:
 
 Three more scripts hold the footprints to each other:
 
-- ``scripts/def_digest.py`` (``make layout-digest`` in ``make signoff``,
-  ``make place-digest`` in CI) holds the released layout's final and placed
-  DEF, without their headers, to release 1.2's digests. Its unit tests show
-  it fail on a moved cell, a cut-off DEF and an unreadable digest file.
+- ``scripts/def_digest.py`` holds final and placed DEFs, without their
+  headers, to kept digests. ``make signoff`` checks the released base's
+  final DEF against release 1.2's, the released change order's, the metal
+  revision's and the compact base's against release 1.3's, and the compact
+  change order's against the layout of its trial (``make layout-digest``,
+  ``eco-digest``, ``metal-digest``, each with ``FOOTPRINT=compact`` where
+  it applies); CI checks both footprints' placed DEFs (``make
+  place-digest``). Its unit tests show it fail on a moved cell, a cut-off
+  DEF and an unreadable digest file, and each make target failed once on a
+  copy of its DEF with one cell moved by 1 nm (run 024).
 - ``scripts/compare_footprints.py`` (``make FOOTPRINT=compact
   compare-footprints``) holds the compact derivative's abstract to the
   released one: the same height, every pin on the same edge in the same
-  order, and the west and east pins at the released heights. Its unit tests
-  show it fail on a west pin moved by 1 um, two north pins swapped, another
-  height, a pin on another edge and a missing file.
+  order, the west and east pins at the released heights, and the north and
+  south pins moved by one offset per edge, so at the released spacing. Its
+  unit tests show it fail on a west pin moved by 1 um, two north pins
+  swapped, north pins moved by different offsets, one south pin moved,
+  another height, a pin on another edge and a missing file.
 - The compact derivative runs the same bench, mutants and gate rules as the
   base, since it has the base's RTL and netlist; its sign-off configurations
-  run them at both grades.
+  run them at both grades. The compact change order runs the released change
+  order's patched bench and mutants, since it has the same patched RTL, and
+  its own scripts (``make FOOTPRINT=compact eco-checks``) are the released
+  change order's on its own layout, with the spare-cell check added for
+  both.
+
+Every configuration has a sign-off goal of at least 0.009 ns on
+``hold_slack_ns``, the +9.0 ps at FF promised to the chip. The goal was seen
+to fail with its bound raised to 0.012 ns on the compact change order's
++11.1 ps (run 024).
 
 Change order revision
 ---------------------

@@ -154,7 +154,7 @@ rows of ``runs/signoff.csv``, which the release run compares.
    * - Setup at SS, func
      - +74.6 ps, +25.2 ps at the grade
      - +74.6 ps (``re_tlast`` to ``re_tready``)
-     - +24.8 ps (``rotated[49]`` into the detectors ``term_iq[1][24]``)
+     - +24.8 ps (``rotated[49]`` into the detector's ``term_iq[1][24]``)
    * - Hold at FF, at SS
      - +11.1 ps, +28.0 ps
      - +11.1 ps, +28.0 ps

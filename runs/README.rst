@@ -255,7 +255,23 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 12,259 (base and metal), 12,287, 12,328 (compact)
 
+   * - 024 change order on the compact derivative
+     - 4013bf4 to a7b604f, records 1fc93b2
+     - trial at the grade (slack, electrical, frozen), clamp stage at both
+       periods, own scripts, views and whole runs at both grades with
+       ``--record``, PASS; digests of release 1.3's layouts, each seen to
+       fail on a moved cell
+     - 1.0 GHz +74.6, grade +24.8 (sign-off); clamp stage +147.7, +56.7
+     - 0
+     - +11.1 (fast, sign-off)
+     - none (no congestion report from the stage's incremental route)
+     - 0 (router), no judged KLayout marker
+     - 12,355
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 base layout of run 020 and ``compact.png`` the routed compact derivative of
 run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
-ImageMagick's ``convert -resize 480x -colors 64``.
+ImageMagick's ``convert -resize 480x -colors 64``. ``compact_eco_cells.png``
+shows the compact change order's new cells alone with the macros around
+them (run 024, ``make FOOTPRINT=compact eco-cells-picture``, reduced to 720
+pixels wide).
