@@ -268,6 +268,22 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - 12,355
 
+   * - 025 release 1.4
+     - 7fb2e76
+     - whole sign-off of all ten configurations (three revisions, the
+       compact derivative and its change order, two grades) under the
+       release bars, PASS; own scripts, five equivalence proofs, the
+       abstract comparisons and five layout digests pass
+     - 1.0 GHz +87.6, grade +31.7 (released footprint); compact +74.6,
+       +25.2; compact change order +74.6, +24.8 (sign-off)
+     - 0
+     - +10.1 (released footprint), +11.1 (compact, both revisions) (fast,
+       sign-off)
+     - as run 023; compact change order none
+     - 0 (router), no judged KLayout marker
+     - 12,259 (base and metal), 12,287, 12,328, 12,355 (compact change
+       order)
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 base layout of run 020 and ``compact.png`` the routed compact derivative of
 run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
