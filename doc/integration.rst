@@ -830,14 +830,17 @@ What the ports show:
        RE beat
      - unaffected
    * - ``rpt_tvalid``, ``rpt_tlast``
-     - low, and a report not yet handshaken is withdrawn with the queue
+     - ``rpt_tvalid`` low in every reset cycle, ``rpt_tlast`` low from the
+       second reset cycle, and a report not yet handshaken is withdrawn with
+       the queue
      - low until the next slot's reports
      - unaffected
    * - ``ring_out_valid``, ``ring_out_data``
-     - every request is answered at once with an error status and read data
-       zero
+     - every request is answered with an error status and read data zero,
+       its response's first byte leaving in the ``clk_ring`` cycle after the
+       request's last byte once the ring side has seen the reset
      - normal
-     - ``ring_out_valid`` low
+     - ``ring_out_valid`` low from the second reset cycle
 
 A core reset alone also closes any open slot, stops the sweep, loses the
 reports of slots not yet sent, sets every register to its reset value (every

@@ -182,7 +182,10 @@ Requests that meet
      - Refused with an error status, unless it changes only the enable.
        Enable changes take effect at the next slot strobe.
    * - Ring access while the core is in reset
-     - Answered at once with an error status, read data zero, and no effect.
+     - Answered with an error status, read data zero, and no effect. Its
+       response's first byte leaves in the ``clk_ring`` cycle after the
+       request's last byte, once the ring side has seen the reset (two to
+       three ``clk_ring`` cycles after the core's synchronized reset begins).
    * - Core reset while a ring access is in the bridge, from the request's
        last byte until its response, at any offset from the core's
        acknowledge
@@ -268,8 +271,9 @@ two-flop synchronizers on request and acknowledge, and address, data and
 direction held while the request is up. The core makes the access in one
 cycle when it sees the request, holds the read data and status with the
 acknowledge, and drops the acknowledge when the request falls. The node sends
-its response after the acknowledge has fallen again. A response normally
-arrives within 8 ``clk_ring`` cycles of the request's last byte.
+its response after the acknowledge has fallen again. Without a reset, the
+response's first byte leaves at most 8 ``clk_ring`` cycles after the
+request's last byte.
 
 Core reset during a ring access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -347,12 +351,14 @@ read as zero and ignore writes.
      - ``REPORT_DROPS``
      - read, write clears
      - 0
-     - 15:0 user reports dropped, saturating
+     - 15:0 user reports dropped, saturating; a drop in the cycle of the
+       clearing write is counted
    * - 0x03
      - ``BEAT_DROPS``
      - read, write clears
      - 0
-     - 15:0 RE beats dropped, saturating
+     - 15:0 RE beats dropped, saturating; a drop in the cycle of the clearing
+       write is counted
    * - 0x04
      - ``SLOT_COUNT``
      - read
@@ -391,6 +397,12 @@ A read of an address not in the table returns zero with an error status. A
 write to such an address, or to ``ID`` or ``SLOT_COUNT``, returns an error
 status and has no effect. ``SLOT_COUNT`` counts last-RE handshakes of open
 slots.
+
+A dropped user report is counted in ``REPORT_DROPS``, and sets ``STATUS`` bit 0
+(and bit 2 for an error report), from the cycle after the report's push.
+Dropped RE beats are counted in ``BEAT_DROPS`` and set bit 1 from the second
+cycle after the handshake of the beat that ends their block (the beat itself
+when no slot is open, the last beat for a partial block).
 
 User entry
 ~~~~~~~~~~

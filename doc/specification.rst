@@ -127,7 +127,7 @@ exactly 896 cycles (``sweep_cycles``). With full slots of 64 users the RE
 stream, at one RE per cycle (10,752 cycles), is the limit.
 
 A bank can take a new slot once its previous sweep has read its last
-position. The strobe of a slot can be handshaken in cycle ``t`` only when no
+position. ``slot_tready`` is high in a running cycle ``t`` exactly when no
 slot is open at the start of ``t`` and the bank it would take was last swept
 from a last-RE handshake ``T_bank`` with ``t >= T_bank + 920`` (or has never
 been used since reset).
@@ -474,7 +474,8 @@ other field zero. A DTX report keeps its metric, mode and frequency, and only
 ``harq`` and ``sr`` are zero. The marker's error count, like ``STATUS`` bit 2,
 counts every error report the sweep produced, including any that the queue
 then dropped. The marker's beat count covers the beats dropped after the
-previous last-RE handshake up to and including this slot's.
+previous slot's last-RE handshake (a last beat that finds no open slot is one
+of the dropped beats) up to and including this slot's.
 
 Report path
 -----------
@@ -486,9 +487,9 @@ reports are pushed one cycle before their handshake cycle above, and the
 marker in cycle ``T + 951``. ``occupancy(c)`` is the number of words held at
 the start of cycle ``c``, the output register included.
 
-Each accepted last RE reserves an entry for its marker from the next cycle
-until the marker is pushed, and ``reserved(c)`` counts these reservations. A
-user report pushed in cycle ``c`` is kept only if
+Each last RE accepted while a slot is open reserves an entry for its marker
+from the next cycle until the marker is pushed, and ``reserved(c)`` counts
+these reservations. A user report pushed in cycle ``c`` is kept only if
 ``occupancy(c) + reserved(c) <= 15``, and is otherwise dropped and counted.
 The marker is always kept. Because the last RE is accepted only while an entry
 can be reserved, the marker always has a place, also when back-pressure spans
@@ -542,9 +543,11 @@ A core reset alone:
   is disabled, and sets every fresh bit,
 - leaves the SRAM contents as they are (the fresh bits keep them unused).
 
-While the core is in reset, the ring node answers every request at once with
-an error status. The first cycle after the reset ends can carry a slot
-strobe or an RE beat.
+While the core is in reset, the ring node answers every request with an
+error status. Its response's first byte leaves in the ``clk_ring`` cycle after
+the request's last byte, once the ring side has seen the reset (two to three
+``clk_ring`` cycles after the core's synchronized reset begins). The first
+cycle after the reset ends can carry a slot strobe or an RE beat.
 
 A ring reset alone clears the ring node and the ring side of the bridge, and
 drops ``ring_out_valid``. A request whose bridge handshake was in flight may
