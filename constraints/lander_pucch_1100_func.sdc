@@ -85,8 +85,10 @@ set_false_path -hold -from [get_ports {rst_core_n rst_ring_n}]
 
 # Crossings between clk_core and clk_ring
 # The two clocks are asynchronous. Every path between them ends at a bridge
-# synchronizer or at a register loaded only while its synchronized handshake
-# holds the data still, so each is bounded to one core period.
+# synchronizer or at a register loaded only once the synchronized handshake
+# has arrived. The far side loads the data once a request and holds it until
+# the handshake falls, across a reset of either domain, so each path is
+# bounded to one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 

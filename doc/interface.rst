@@ -191,8 +191,9 @@ Requests that meet
        acknowledge
      - The access gets exactly one response and is made at most once: before
        the reset, or after it only if its request reaches the core after the
-       reset has ended. A request that is still up when the core leaves
-       reset is answered with an error and not made. A write made before the
+       reset has ended. A request that the core first sees during the reset,
+       or that is still up when the core leaves reset without an answer from
+       before the reset, is answered with an error and not made. A write made before the
        reset is cleared by it. A response without error means the access was
        made: a read returns the register's value before the reset, or its
        reset value if it was made after the reset. A response with an error
@@ -268,24 +269,28 @@ Bridge
 
 The node passes a request to the core through a four-phase handshake, with
 two-flop synchronizers on request and acknowledge, and address, data and
-direction held while the request is up. The core makes the access in one
-cycle when it sees the request, holds the read data and status with the
-acknowledge, and drops the acknowledge when the request falls. The node sends
-its response after the acknowledge has fallen again. Without a reset, the
-response's first byte leaves at most 8 ``clk_ring`` cycles after the
-request's last byte.
+direction held while the request is up. In the first cycle in which the core
+sees the request, it makes the access and loads the read data and status,
+which then stay still from its acknowledge until the request falls. The
+acknowledge follows the synchronized request and falls after it. The node
+takes the result once it sees the acknowledge, and sends its response after
+the acknowledge has fallen again. Without a reset, the response's first byte
+leaves at most 8 ``clk_ring`` cycles after the request's last byte.
 
 Core reset during a ring access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core's request synchronizer is not reset, and after a core reset the core
-serves requests only once it has seen the request low. A request that is
-still up when the core leaves reset is acknowledged with an error and not
-made, so it can't be served again with the ring node's data register already
-holding the response. The ring side learns of a core reset through a
-two-flop synchronizer on ``clk_ring``. At the edge after the synchronizer
-shows the reset, it drops a request that the core has not acknowledged and
-answers with an error.
+The core's request synchronizer and its acknowledge are not reset, so the
+core answers each request exactly once, and the read data and status of that
+answer stay still until the request falls, also when a core reset comes
+between the acknowledge and the ring side's capture. After a core reset the
+core makes accesses only once it has seen the request low. A request that it
+answers during the reset, or that is still up when it leaves reset and was
+not answered before, gets an error and is not made, so it can't be served
+again with the ring node's data register already holding the response. The
+ring side learns of a core reset through a two-flop synchronizer on
+``clk_ring``. At the edge after the synchronizer shows the reset, it drops a
+request that the core has not acknowledged and answers with an error.
 
 For the ring side to see the reset before the core leaves it, the pulse must
 outlast the ring side's reaction. With the core's internal reset rising at
@@ -317,8 +322,7 @@ at 0.909 ns. A reset rising 0.3 ns after a ``clk_ring`` edge and held 30
 cycles is seen by the ring side at 20 ns, which drops the request at 30 ns,
 while the core leaves reset at 27.6 ns and samples the still-high request at
 28.5 ns. The core then answers the request with an error and does not make
-it. Before the synchronizer kept running through the reset, the core made
-the access at 30.3 ns, with the data register already cleared.
+it.
 
 Register map
 ------------

@@ -15,10 +15,11 @@ module lander_bridge_core (
   logic respond;
   logic armed;
 
-  // The request synchronizer has no reset. A request that is still up when
-  // the core leaves reset keeps armed low until it falls, so it is answered
-  // with an error and never served again with data that the ring node may
-  // already have replaced by its response.
+  // The request synchronizer and the acknowledge have no reset, so each
+  // request is answered once and its result stays still until the request
+  // falls, across a core reset too. armed is low from a core reset until the
+  // request falls, so a request answered in that time gets an error and no
+  // access.
   lander_sync_bit request_sync (
     .clk(clk),
     .rst(1'b0),
@@ -30,16 +31,18 @@ module lander_bridge_core (
   assign access = respond && armed;
 
   always_ff @(posedge clk) begin
+    acknowledge <= request_seen;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      acknowledge <= 1'b0;
       armed <= 1'b0;
     end else begin
-      acknowledge <= request_seen;
       armed <= armed || !request_seen;
     end
   end
 
-  // Result held with the acknowledge, kept through a core reset
+  // Result held with the acknowledge
   always_ff @(posedge clk) begin
     if (respond) begin
       read_data <= access_read_data;

@@ -168,7 +168,7 @@ reason = "address, direction and write data are held while the request is up, an
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_core.read_data*", "bridge_core.error*"]
-reason = "read data and status are held with the acknowledge, and the ring node takes them only once the synchronized acknowledge has arrived"
+reason = "read data and status are loaded once a request and held from the acknowledge until the request falls, across a core reset too, and the ring node takes them only once the synchronized acknowledge has arrived"
 
 # Hold promised to the chip
 # Sign-off passes any hold slack above zero, while the chip is promised at
