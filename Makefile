@@ -75,13 +75,48 @@ synth: $(SYNTH_NETLIST)
 $(STAMPS)/synth.sha: $(RTL_FILES) $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
 	$(call stamp,$(SYNTH_RUN) $(SYNTH_THREADS) $(LIBERTY_FILES))
 
+define synthesize
+rm -rf $(1)/stages $@
+mkdir -p $(1)
+$(SYNTH_RUN) $(SYNTH_THREADS) $(1) $(SDC_CLOSE) $(2) > $(1)/synth.log 2>&1 \
+  || { tail -n 40 $(1)/synth.log; exit 1; }
+$(SYNTH_SUMMARY) $(1)/synth.log || true
+python3 scripts/vt_share.py $@
+endef
+
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
-	rm -rf $(SYNTH_STAGES) $@
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH_RUN) $(SYNTH_THREADS) $(SYNTH_DIR) $(SDC_CLOSE) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
-	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log || true
-	python3 scripts/vt_share.py $@
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
+
+# Base layers
+# Every layout keeps the cells, places and clock tree of release 1.4, which
+# were made from the RTL before the bridge's mend. flow/base_rtl.patch gives
+# that RTL back from rtl/ for the layout's synthesis, and the mend is then
+# made in metal on the routed database (flow/mend.tcl). Sign-off and the
+# final equivalence proof take the synthesis of rtl/ itself.
+BASE_RTL_DIR      := $(BUILD)/base_rtl
+BASE_RTL_PATCH    := flow/base_rtl.patch
+BASE_RTL_FILES    := $(addprefix $(BASE_RTL_DIR)/,$(RTL_FILES))
+BASE_SYNTH_DIR    := $(BUILD)/base_synth
+BASE_NETLIST      := $(BASE_SYNTH_DIR)/$(TOP).v
+BASE_SYNTH_STAGES := $(BASE_SYNTH_DIR)/stages
+
+$(STAMPS)/base_rtl.sha: $(RTL_FILES) $(BASE_RTL_PATCH) FORCE
+	$(call stamp,base-rtl)
+
+$(BASE_RTL_DIR)/patched: $(STAMPS)/base_rtl.sha
+	rm -rf $(BASE_RTL_DIR)
+	mkdir -p $(BASE_RTL_DIR)/rtl
+	cp $(RTL_FILES) $(BASE_RTL_DIR)/rtl/
+	patch -d $(BASE_RTL_DIR) -p1 --forward --batch --no-backup-if-mismatch < $(BASE_RTL_PATCH)
+	touch $@
+
+$(BASE_RTL_FILES): $(BASE_RTL_DIR)/patched ;
+
+$(STAMPS)/base_synth.sha: $(BASE_RTL_FILES) $(SDC_CLOSE) $(SYNTH_SCRIPT) tools/tools.mk FORCE
+	$(call stamp,$(SYNTH_RUN) $(SYNTH_THREADS) $(LIBERTY_FILES))
+
+$(BASE_NETLIST): $(STAMPS)/base_synth.sha
+	$(call synthesize,$(BASE_SYNTH_DIR),$(BASE_RTL_FILES))
 
 # Layout (floorplan, place, cts, global-route, route, gds, layout-reports, views)
 include flow/flow.mk
@@ -94,18 +129,22 @@ EQUIV_DIR := $(BUILD)/equiv
 equiv: $(EQUIV_DIR)/placed/passed
 equiv-final: $(EQUIV_DIR)/final/passed
 
-$(STAMPS)/equiv_placed.sha: $(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py FORCE
+$(STAMPS)/equiv_placed.sha: $(BASE_RTL_FILES) $(PLACED_NETLIST) $(BASE_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py FORCE
 	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
 
 $(STAMPS)/equiv_final.sha: $(RTL_FILES) $(FINAL_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh scripts/drop_output.py scripts/drop_spares.py FORCE
 	$(call stamp,$(EQUIV_RUN) $(EQUIV_THREADS) $(EQUIV_WALL_S) $(LIBERTY_FILES))
 
+# The placed netlist is proved against the RTL of its base layers, the final
+# one against rtl/
 $(EQUIV_DIR)/placed/passed: NETLIST = $(PLACED_NETLIST)
+$(EQUIV_DIR)/placed/passed: REFERENCE = $(BASE_SYNTH_STAGES) $(BASE_RTL_FILES)
 $(EQUIV_DIR)/final/passed: NETLIST = $(FINAL_NETLIST)
+$(EQUIV_DIR)/final/passed: REFERENCE = $(SYNTH_STAGES) $(RTL_FILES)
 $(EQUIV_DIR)/%/passed: $(STAMPS)/equiv_%.sha
 	rm -f $@
 	EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL_S=$(EQUIV_WALL_S) \
-	  $(EQUIV_RUN) $(@D) $(NETLIST) $(SYNTH_STAGES) $(RTL_FILES)
+	  $(EQUIV_RUN) $(@D) $(NETLIST) $(REFERENCE)
 	touch $@
 
 # Sign-off
@@ -142,15 +181,18 @@ SIGNOFF_FLAGS ?=
 GRADE_FLAGS   ?= $(SIGNOFF_FLAGS)
 SIGNOFF_LOGS  := $(BUILD)/signoff/logs
 
-# Each footprint's layout must equal its release's: the released one release
-# 1.2's, since the metal revision names the spare cells it uses, and the
-# compact one release 1.3's, which chips may already hold. The change order's
-# and the metal revision's digests are in eco/ and metal/.
+# Each footprint's routed layout, before the bridge's mend, must equal its
+# release's: the released one release 1.2's, since the metal revision names
+# the spare cells it uses, and the compact one release 1.3's, which chips may
+# already hold. The final layout, with the mend, is held to its own digest.
+# The change order's and the metal revision's digests are in eco/ and metal/.
+FOOTPRINT_ROUTE_DIGEST := flow/footprints/$(FOOTPRINT)_route.sha256
 FOOTPRINT_DIGEST       := flow/footprints/$(FOOTPRINT)_final.sha256
 FOOTPRINT_PLACE_DIGEST := flow/footprints/$(FOOTPRINT)_place.sha256
 
 .PHONY: layout-digest place-digest
-layout-digest: $(FINAL_DEF)
+layout-digest: $(ROUTED_DEF) $(FINAL_DEF)
+	python3 scripts/def_digest.py $(ROUTED_DEF) --check $(FOOTPRINT_ROUTE_DIGEST)
 	python3 scripts/def_digest.py $(FINAL_DEF) --check $(FOOTPRINT_DIGEST)
 
 place-digest: $(PLACED_DEF)
@@ -328,7 +370,7 @@ ci-base: bench
 	$(MAKE) reset-sim RESET_NETLISTS="$(SYNTH_NETLIST) $(PLACED_NETLIST)"
 
 clean:
-	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
+	rm -rf $(SYNTH_NETLIST) $(SYNTH_STAGES) $(BASE_RTL_DIR) $(BASE_SYNTH_DIR) $(STAMPS) $(EQUIV_DIR) $(BUILD)/signoff $(VIEWS_DIR) $(SIM_DIR)
 
 # The change order, on either footprint; the metal revision, on the released
 # footprint only

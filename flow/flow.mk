@@ -17,7 +17,7 @@ PLACED_PICTURE := $(LAYOUT_DIR)/5_place.png
 
 FLOW_COMMON := flow/settings.tcl $(FLOW_FOOTPRINT) flow/flow.mk tools/tools.mk
 
-export FLOW_NETLIST := $(SYNTH_NETLIST)
+export FLOW_NETLIST := $(BASE_NETLIST)
 export FLOW_SDC     := $(SDC_CLOSE)
 export FLOW_SHIFT_SDC := $(SDC_SHIFT)
 export FLOW_RESULTS := $(LAYOUT_DIR)
@@ -39,7 +39,7 @@ floorplan: $(FLOORPLAN_DB)
 place: $(PLACED_DB) $(PLACED_PICTURE)
 
 # Floorplan: outline, macros, rows and taps, power grid, pins
-$(STAMPS)/floorplan.sha: $(SYNTH_NETLIST) $(SDC_CLOSE) $(FLOW_COMMON) \
+$(STAMPS)/floorplan.sha: $(BASE_NETLIST) $(SDC_CLOSE) $(FLOW_COMMON) \
     flow/floorplan.tcl flow/macros.tcl flow/pdn.tcl flow/pins.tcl flow/pin_places.tcl flow/spares.tcl FORCE
 	$(call stamp,$(PNR_RUN) floorplan)
 
@@ -113,6 +113,8 @@ spares-final: $(FINAL_DEF)
 # Clock tree, repair at both corners and in both modes
 CTS_DB          := $(LAYOUT_DIR)/6_cts.odb
 GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/7_global_route.odb
+ROUTED_DB       := $(LAYOUT_DIR)/8_route.odb
+ROUTED_DEF      := $(LAYOUT_DIR)/8_route.def
 FINAL           := $(LAYOUT_DIR)/final
 FINAL_DB        := $(FINAL).odb
 FINAL_DEF       := $(FINAL).def
@@ -145,14 +147,24 @@ $(GLOBAL_ROUTE_DB): $(STAMPS)/global_route.sha
 	$(call layout_stage,flow/global_route.tcl,7_global_route)
 	cat $(LAYOUT_REPORTS)/7_global_route_timing.rpt
 
-# Detailed route, repair on extracted wires, fill, and the final database,
-# DEF, netlist and SPEF
+# Detailed route, repair on extracted wires and fill
 $(STAMPS)/route.sha: $(GLOBAL_ROUTE_DB) $(FLOW_TIMED) flow/route.tcl FORCE
 	$(call stamp,$(PNR_RUN) route)
 
-$(FINAL_DB): $(STAMPS)/route.sha
+$(ROUTED_DB): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,8_route)
 	grep -h 'Number of violations' $(LAYOUT_LOGS)/8_route.log | tail -n 1
+
+$(ROUTED_DEF): $(ROUTED_DB)
+
+# The bridge's mend in metal, and the final database, DEF, netlist and SPEF
+$(STAMPS)/mend.sha: $(ROUTED_DB) $(FLOW_TIMED) flow/mend.tcl FORCE
+	$(call stamp,$(PNR_RUN) mend)
+
+$(FINAL_DB): $(STAMPS)/mend.sha
+	$(call layout_stage,flow/mend.tcl,8_mend)
+	grep -h '^Mend:' $(LAYOUT_LOGS)/8_mend.log
+	grep -h 'Number of violations' $(LAYOUT_LOGS)/8_mend.log | tail -n 1
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
 

@@ -26,13 +26,7 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# The database and DEF are written before extraction, which drops the
-# router's patches
-save_stage final
-write_def $results/final.def
-write_verilog -remove_cells [concat $filler_masters $tap_master] $results/final.v
+# The routed database and DEF, for the mend
+save_stage 8_route
+write_def $results/8_route.def
 report_design_area
-
-# Parasitics for the timing reports and the views
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $results/final.spef

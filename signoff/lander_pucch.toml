@@ -10,6 +10,17 @@ synth = "build/synth/lander_pucch.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The bridge's mend on the routed database
+[frozen]
+start = "build/layout/8_route.def"
+keep = ["ports", "clock_tree", "base_layers", "placement", "pins", "outline"]
+reason = "the mend moves the bridge acknowledge's D pin in metal and changes no cell"
+
+[[goal]]
+figure = "mend_cells"
+value = "cells_added + cells_removed + cells_moved + cells_resized"
+max = 0
+
 # Supply feed points
 # The chip's M9 straps cross the block's M8 straps with a 25 um pitch on
 # each rail, VSS midway between VDD. These are the crossings, as
@@ -153,7 +164,7 @@ reason = "address, direction and write data are held while the request is up, an
 [[crossing]]
 scheme = "qualified"
 from = ["bridge_core.read_data*", "bridge_core.error*"]
-reason = "read data and status are held with the acknowledge, and the ring node takes them only once the synchronized acknowledge has arrived"
+reason = "read data and status are loaded once a request and held from the acknowledge until the request falls, across a core reset too, and the ring node takes them only once the synchronized acknowledge has arrived"
 
 # Hold promised to the chip
 # Sign-off passes any hold slack above zero, while the chip is promised at
