@@ -191,10 +191,7 @@ Requests that meet
        acknowledge
      - The access gets exactly one response and is made at most once: before
        the reset, or after it only if its request reaches the core after the
-       reset has ended. A request that the core first sees during the reset,
-       or that is still up when the core leaves reset without an answer from
-       before the reset, is answered with an error and not made. A write made before the
-       reset is cleared by it. A response without error means the access was
+       reset has ended. A write made before the reset is cleared by it. A response without error means the access was
        made: a read returns the register's value before the reset, or its
        reset value if it was made after the reset. A response with an error
        status carries read data zero. Its write is not in effect, unless the
@@ -280,17 +277,17 @@ leaves at most 8 ``clk_ring`` cycles after the request's last byte.
 Core reset during a ring access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core's request synchronizer and its acknowledge are not reset, so the
-core answers each request exactly once, and the read data and status of that
-answer stay still until the request falls, also when a core reset comes
-between the acknowledge and the ring side's capture. After a core reset the
-core makes accesses only once it has seen the request low. A request that it
-answers during the reset, or that is still up when it leaves reset and was
-not answered before, gets an error and is not made, so it can't be served
-again with the ring node's data register already holding the response. The
-ring side learns of a core reset through a two-flop synchronizer on
-``clk_ring``. At the edge after the synchronizer shows the reset, it drops a
-request that the core has not acknowledged and answers with an error.
+Neither the core's request synchronizer nor its acknowledge is reset, so a
+core reset never makes the core answer a request twice, and an answer given
+before the reset stays as the Bridge section describes while the ring side
+takes it. A request that the core answers during the reset, or after it
+before the request has fallen, gets an error and is not made, so it can't be
+served again with the ring node's data register already holding the
+response. In the reset's first cycle the core may still make the access, but
+the reset clears every register that it could write. The ring side learns of
+a core reset through a two-flop synchronizer on ``clk_ring``. At the edge
+after the synchronizer shows the reset, it drops a request that the core has
+not acknowledged and answers with an error.
 
 For the ring side to see the reset before the core leaves it, the pulse must
 outlast the ring side's reaction. With the core's internal reset rising at
@@ -320,9 +317,8 @@ grade (the bound is then 34.5 ns):
 A pulse of 30 cycles, which is three ring periods at 1.0 GHz, is not enough
 at 0.909 ns. A reset rising 0.3 ns after a ``clk_ring`` edge and held 30
 cycles is seen by the ring side at 20 ns, which drops the request at 30 ns,
-while the core leaves reset at 27.6 ns and samples the still-high request at
-28.5 ns. The core then answers the request with an error and does not make
-it.
+while the core leaves reset at 27.6 ns and still sees the request high at
+28.5 ns.
 
 Register map
 ------------

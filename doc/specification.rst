@@ -584,8 +584,8 @@ despreader's DFT and energy datapath, the lane and detector contexts between
 sweeps, and the report queue. The only crossings are the bridge's request and
 acknowledge, each through a two-flop synchronizer, the core reset state into
 the ring domain, and the two reset inputs. Address and data are held stable
-while the request is up, and the core's read data and status from its
-acknowledge until the request falls, across a core reset too.
+while the request is up, and the core's answer from its acknowledge until
+the request falls (see the interface document, Bridge).
 
 Memory enables and clock gates
 ------------------------------

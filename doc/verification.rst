@@ -694,7 +694,8 @@ previous acknowledge still seen on the ring side. That needs the acknowledge
 to stay up through the six bytes of the next request, which come at least
 twelve ``clk_ring`` cycles after the previous response started. At the
 stated clocks the core drops its acknowledge within a few ``clk_core`` cycles
-of the request falling, and a core reset clears it at once. On a copy of the
+of the request falling, a core reset included, since the acknowledge follows
+the synchronized request. On a copy of the
 RTL that counted them, none of the 1,863 requests of the earlier
 ``core_reset`` started with the acknowledge seen, short pulses included, and
 the coverage check lists that branch of the bridge as never reached. A

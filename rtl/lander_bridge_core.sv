@@ -43,10 +43,31 @@ module lander_bridge_core (
   end
 
   // Result held with the acknowledge
+  // In the reset's first cycle armed still holds its old value, so the error
+  // takes the reset too. The access made in that cycle has no effect, since
+  // the reset clears every register that it could write.
   always_ff @(posedge clk) begin
     if (respond) begin
       read_data <= access_read_data;
-      error <= access_error || !armed;
+      error <= access_error || !armed || rst;
+    end
+  end
+
+  // Result held until the request falls
+  // answered has no reset, so that the check spans a core reset, and starts
+  // low so that no random start value is checked.
+  logic answered = 1'b0;
+  logic [31:0] answered_read_data;
+  logic answered_error;
+
+  always_ff @(posedge clk) begin
+    answered <= request_seen && (answered || acknowledge);
+    if (!answered) begin
+      answered_read_data <= read_data;
+      answered_error <= error;
+    end
+    if (answered) begin
+      assert (read_data === answered_read_data && error === answered_error);
     end
   end
 

@@ -640,6 +640,14 @@ DENSE_WRITES = [
 EARLY_DELAYS = range(-9, 0)
 EARLY_WIDTHS = range(1, 8)
 
+# Pulses that reach the core between its acknowledge and the ring side's
+# capture, three clk_ring periods after the request, on a read whose answer
+# differs from the core's answer under reset. At 1.0 GHz a 45-cycle pulse
+# starts 22 ns after the request and a 4-cycle pulse ends just before the
+# capture edge. The last two do the same at 0.909 ns. They come after the
+# dense sweep, so that no earlier trial changes its clock phase.
+CAPTURE_PULSES = [(21, 45), (24, 4), (24, 50), (27, 4)]
+
 
 def ring_core_resets(case):
     user_entry = TRIAL_ENTRY.word()
@@ -660,7 +668,7 @@ def ring_core_resets(case):
     writes = [access for access in accesses if access[0]]
     trials += [(delay, width, access) for delay, width in RAISE_PULSES for access in writes]
 
-    for delay, width, (write, address, data) in trials:
+    def trial(delay, width, write, address, data):
         case.ring(1, model.REGISTER_COHERENCE, 200, 0)
         case.ring(1, model.REGISTER_LOOP_GAINS, 0x63, 0)
         case.add("RING_CORE_RESET", write, address, data, delay, width)
@@ -679,9 +687,12 @@ def ring_core_resets(case):
         case.ring(1, model.REGISTER_DTX, 500, 0)
         case.ring(0, model.REGISTER_DTX, 0, 0)
 
+    for delay, width, access in trials:
+        trial(delay, width, *access)
+
     # Dense sweep of short pulses
-    # These come last, so that the trials above keep their clock phases at a
-    # faster core clock. A write made after the reset lasts only until the
+    # These follow the trials above, so that those keep their clock phases at
+    # a faster core clock. A write made after the reset lasts only until the
     # next trial's pulse, and no read-back of another register follows.
     pulses = [(address, data, delay, width) for address, data, widths in DENSE_WRITES
               for width in widths for delay in DENSE_DELAYS]
@@ -689,6 +700,10 @@ def ring_core_resets(case):
     for address, data, delay, width in pulses:
         case.add("RING_CORE_RESET", 1, address, data, delay, width)
         case.add("RINGBACK")
+
+    # Pulses inside the capture window
+    for delay, width in CAPTURE_PULSES:
+        trial(delay, width, *accesses[0])
 
 
 def ring_reset():
