@@ -694,3 +694,91 @@ F3 came from the review of release 1.3.
      - low
      - Named in the README and the run record.
      - runs 023 and 024
+
+The bridge's mend
+-----------------
+
+A core reset between the bridge's acknowledge and the ring side's capture
+reloaded the core's held read data and error while the ring side sampled
+them (row B1). The mend and its layout plan (the interface, Core reset
+during a ring access, and ``flow/mend.tcl``) were then read with the
+requirements by a reader with no part in them, who worked core and ring
+resets at every offset of the handshake, both resets together, scan mode,
+power-up from random and all-ones states, the four-state reset bench, the
+registers that each domain samples under the handshake, the documents, and
+the layout plan from a clean checkout, with small simulations of the bridge
+and the bench on copies. Rows B2 to B7 are the faults that those cases
+showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - A read of a register holding 0x12345678, with ``rst_core_n`` low for
+       45 ns from 22.6 ns after the request: the reset cleared the
+       acknowledge while the synchronized request was still up, so the
+       result register took 0 and error 1 at 84.5 ns, 0.5 ns before the ring
+       side's capture edge. The 33 crossing paths could then be taken as a
+       mix of old and new bits.
+     - high
+     - The acknowledge follows the synchronized request without a reset, so
+       each request is answered once and its result stays still until the
+       request falls. The crossing entry's reason and the constraints'
+       comment say so.
+     - assertion in the bridge's core half (read data and error unchanged
+       from the acknowledge until the request falls), failing 422 of 796
+       mixed trials of ``core_reset`` on the RTL before the mend; four
+       trials inside the capture window
+   * - B2
+     - With the acknowledge unreset, a request whose answer falls on the
+       core reset's first edge (``core_reset`` line 3475, delay -1, width 5)
+       was answered without error, since ``armed`` still held its old value,
+       while the reset cleared the register: a write answered as made but
+       never applied.
+     - high
+     - The error term takes the reset as well. The access made in that
+       cycle has no effect, since the reset clears every register it could
+       write (gating the access itself put the reset tree on the register
+       file's write paths, -132 ps at 909 ps).
+     - ``core_reset`` at both grades; equivalence of every final netlist
+       with the mended RTL
+   * - B3
+     - The change orders and the metal revision were made on the mended
+       base, so their DEFs could not equal release 1.4's, and nothing showed
+       that their base layers were kept.
+     - high
+     - Each revision is made on the base's routed database before the mend,
+       held to its release digest, and the mend is then made on the
+       revision's own database.
+     - ``make eco-digest``, ``metal-digest`` and ``FOOTPRINT=compact
+       eco-digest`` (digests before and after the mend)
+   * - B4
+     - The verification document still said that a core reset clears the
+       acknowledge at once.
+     - low
+     - Restated.
+     - reading
+   * - B5
+     - The interface's 0.909 ns example had the core answer the request
+       after the reset, where it has answered during it.
+     - low
+     - The example keeps only the timing that the rule needs.
+     - reading
+   * - B6
+     - The held result and the error rule were each stated in more than one
+       place, in different words.
+     - low
+     - Each is stated once, in the interface's Bridge and Core reset during
+       a ring access; the specification refers to them.
+     - reading
+   * - B7
+     - The digest files and commits named run 026 before it was recorded.
+     - low
+     - Run 026 is recorded.
+     - ``runs/026_bridge_mend.rst``

@@ -99,6 +99,9 @@ $(ECO_SPLICE): $(ECO_COMMON_STAMPS)/splice.sha
 	  $(addprefix --scope ,$(ECO_SCOPES)) --output $@
 
 # The change on the routed database
+# The change is made on the base's routed database before the bridge's mend,
+# as in release 1.4, into $(ECO_DIR)/change, and the mend then on the change
+# order's own database into the final one.
 ECO_FINAL    := $(ECO_DIR)/final
 ECO_DB       := $(ECO_FINAL).odb
 ECO_DEF      := $(ECO_FINAL).def
@@ -107,6 +110,9 @@ ECO_SPEF     := $(ECO_FINAL).spef
 ECO_GDS      := $(ECO_FINAL).gds
 ECO_PICTURE  := $(ECO_FINAL).png
 ECO_CHAINS   := $(ECO_REPORTS)/4_scan_chains.rpt
+ECO_CHANGE   := $(ECO_DIR)/change
+ECO_CHANGE_DB  := $(ECO_CHANGE)/final.odb
+ECO_CHANGE_DEF := $(ECO_CHANGE)/final.def
 
 eco: $(ECO_DB)
 
@@ -114,22 +120,30 @@ eco: $(ECO_DB)
 # for it
 $(LAYOUT_REPORTS)/4_scan_chains.rpt: $(SCAN_STITCH_DB)
 
-$(ECO_STAMPS)/eco.sha: $(FINAL_DB) $(FINAL_SPEF) $(ECO_SPLICE) $(FLOW_TIMED) tools/eco.mk flow/eco.tcl $(LAYOUT_REPORTS)/4_scan_chains.rpt FORCE
+$(ECO_STAMPS)/eco.sha: $(ROUTED_DB) $(ROUTED_SPEF) $(ECO_SPLICE) $(FLOW_TIMED) tools/eco.mk flow/eco.tcl $(LAYOUT_REPORTS)/4_scan_chains.rpt FORCE
 	$(call stamp,$(ECO_PNR_RUN) eco)
 
-$(ECO_DB): $(ECO_STAMPS)/eco.sha
-	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS)
+$(ECO_CHANGE_DB): $(ECO_STAMPS)/eco.sha
+	@mkdir -p $(ECO_LOGS) $(ECO_REPORTS) $(ECO_CHANGE)
 	rm -f $@
-	FLOW_BASE=$(FINAL_DB) FLOW_BASE_SPEF=$(FINAL_SPEF) FLOW_SPLICE=$(ECO_SPLICE) \
+	FLOW_BASE=$(ROUTED_DB) FLOW_BASE_SPEF=$(ROUTED_SPEF) FLOW_SPLICE=$(ECO_SPLICE) \
 	  FLOW_BASE_CHAINS=$(LAYOUT_REPORTS)/4_scan_chains.rpt \
-	  FLOW_RESULTS=$(ECO_DIR) FLOW_REPORTS=$(ECO_REPORTS) FLOW_THREADS=$(ECO_THREADS) \
+	  FLOW_RESULTS=$(ECO_CHANGE) FLOW_REPORTS=$(ECO_REPORTS) FLOW_THREADS=$(ECO_THREADS) \
 	  $(ECO_PNR_RUN) flow/eco.tcl > $(ECO_LOGS)/eco.log 2>&1 \
 	  || { tail -n 40 $(ECO_LOGS)/eco.log; exit 1; }
 	test -s $@
 	grep -h '^ECO:' $(ECO_LOGS)/eco.log
 	grep -h 'Number of violations' $(ECO_LOGS)/eco.log | tail -n 1
 
-$(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF) $(ECO_CHAINS): $(ECO_DB)
+$(ECO_CHANGE_DEF) $(ECO_CHAINS): $(ECO_CHANGE_DB)
+
+$(ECO_STAMPS)/mend.sha: $(ECO_CHANGE_DB) $(FLOW_TIMED) flow/mend.tcl FORCE
+	$(call stamp,$(PNR_RUN) mend)
+
+$(ECO_DB): $(ECO_STAMPS)/mend.sha
+	$(call mend_stage,$(ECO_CHANGE_DB),$(ECO_DIR),$(ECO_LOGS),$(ECO_REPORTS))
+
+$(ECO_DEF) $(ECO_NETLIST) $(ECO_SPEF): $(ECO_DB)
 
 # Equivalence of the changed netlist with the patched RTL
 ECO_EQUIV_DIR := $(ECO_DIR)/equiv
@@ -228,13 +242,16 @@ eco-spares: $(ECO_DEF)
 eco-checks: eco-equiv eco-scan-sim eco-reset-sim eco-port-skew eco-shift-phase eco-spares $(ECO_GDS)
 	python3 scripts/vt_share.py $(ECO_NETLIST)
 
-# The released change order's final DEF must equal release 1.3's, and the
-# compact one the layout judged in its trial
-ECO_DIGEST := eco/$(FOOTPRINT)_final.sha256
+# The released change order's DEF before the mend must equal release 1.3's,
+# and the compact one the layout judged in its trial. The final DEF, with the
+# mend, is held to its own digest.
+ECO_CHANGE_DIGEST := eco/$(FOOTPRINT)_change.sha256
+ECO_DIGEST        := eco/$(FOOTPRINT)_final.sha256
 
 .PHONY: eco-digest
-eco-digest: $(ECO_DEF)
+eco-digest: $(ECO_CHANGE_DEF) $(ECO_DEF)
 	@test -f $(ECO_DIGEST) || { echo "eco-digest: FAIL no digest kept for the change order on the $(FOOTPRINT) footprint"; exit 1; }
+	python3 scripts/def_digest.py $(ECO_CHANGE_DEF) --check $(ECO_CHANGE_DIGEST)
 	python3 scripts/def_digest.py $(ECO_DEF) --check $(ECO_DIGEST)
 
 # The change order's bench, on the patched sources alone, for CI

@@ -115,6 +115,7 @@ CTS_DB          := $(LAYOUT_DIR)/6_cts.odb
 GLOBAL_ROUTE_DB := $(LAYOUT_DIR)/7_global_route.odb
 ROUTED_DB       := $(LAYOUT_DIR)/8_route.odb
 ROUTED_DEF      := $(LAYOUT_DIR)/8_route.def
+ROUTED_SPEF     := $(LAYOUT_DIR)/8_route.spef
 FINAL           := $(LAYOUT_DIR)/final
 FINAL_DB        := $(FINAL).odb
 FINAL_DEF       := $(FINAL).def
@@ -155,16 +156,26 @@ $(ROUTED_DB): $(STAMPS)/route.sha
 	$(call layout_stage,flow/route.tcl,8_route)
 	grep -h 'Number of violations' $(LAYOUT_LOGS)/8_route.log | tail -n 1
 
-$(ROUTED_DEF): $(ROUTED_DB)
+$(ROUTED_DEF) $(ROUTED_SPEF): $(ROUTED_DB)
 
 # The bridge's mend in metal, and the final database, DEF, netlist and SPEF
 $(STAMPS)/mend.sha: $(ROUTED_DB) $(FLOW_TIMED) flow/mend.tcl FORCE
 	$(call stamp,$(PNR_RUN) mend)
 
+# The mend of a routed database $(1) into the folder $(2), with its log in
+# $(3) and reports in $(4)
+define mend_stage
+@mkdir -p $(3) $(4)
+rm -f $@
+FLOW_MEND_START=$(1) FLOW_RESULTS=$(2) FLOW_REPORTS=$(4) $(PNR_RUN) flow/mend.tcl > $(3)/mend.log 2>&1 \
+  || { tail -n 40 $(3)/mend.log; exit 1; }
+test -s $@
+grep -h '^Mend:' $(3)/mend.log
+grep -h 'Number of violations' $(3)/mend.log | tail -n 1
+endef
+
 $(FINAL_DB): $(STAMPS)/mend.sha
-	$(call layout_stage,flow/mend.tcl,8_mend)
-	grep -h '^Mend:' $(LAYOUT_LOGS)/8_mend.log
-	grep -h 'Number of violations' $(LAYOUT_LOGS)/8_mend.log | tail -n 1
+	$(call mend_stage,$(ROUTED_DB),$(LAYOUT_DIR),$(LAYOUT_LOGS),$(LAYOUT_REPORTS))
 
 $(FINAL_DEF) $(FINAL_NETLIST) $(FINAL_SPEF): $(FINAL_DB)
 

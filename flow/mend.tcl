@@ -1,14 +1,15 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-# The bridge's acknowledge register takes the synchronized request straight,
-# without the core reset. The change is made in metal on the routed
-# database: the register's D pin leaves its reset gate for the gate's
-# request input, and only those two nets are routed again.
+# The bridge's mend, made in metal on a routed database: the acknowledge
+# register takes the synchronized request straight, without the core reset,
+# and the error's next state takes armed gated by the core reset. The gate is
+# a free spare inverter and NAND, and only the changed nets are routed again.
 set results $::env(FLOW_RESULTS)
 set reports $::env(FLOW_REPORTS)
 set ::clock_tree_built 1
-open_stage $results/8_route.odb {slow fast} {func shift}
+open_stage $::env(FLOW_MEND_START) {slow fast} {func shift}
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
 set_global_routing_layer_adjustment $signal_layer_bottom-$signal_layer_top $routing_adjustment
 
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
 proc register {name} {
     global block
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
             && [regsub {\$.*$} [string map {\\ {}} [$inst getName]] {}] == $name} {
             return $inst
         }
@@ -39,6 +40,11 @@ proc driver {net} {
     error "net [$net getName] has no driver"
 }
 
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Acknowledge, its reset gate, and the synchronized request
 # The gate is an AND of the request, inverted from the synchronizer's QN,
 # and the core's reset, active low.
@@ -51,25 +57,151 @@ if {![string match AND2* [[$gate getMaster] getName]]} {
     error "the acknowledge's D is driven by [$gate getName] ([[$gate getMaster] getName]), not an AND"
 }
 set request ""
+set reset_n ""
 foreach pin {A B} {
     set net [[$gate findITerm $pin] getNet]
     set source [[driver $net] getInst]
     if {[string match INV* [[$source getMaster] getName]] && [[$source findITerm A] getNet] == $request_qn} {
         set request $net
+    } else {
+        set reset_n $net
     }
 }
-if {$request == ""} {
-    error "no input of [$gate getName] carries the synchronized request"
+if {$request == "" || $reset_n == ""} {
+    error "[$gate getName] does not take the synchronized request and the reset"
 }
 if {[llength [$gated getITerms]] != 2} {
     error "the reset gate's output [$gated getName] has loads besides the acknowledge"
 }
 
+# armed's loads in the error's next state
+# The error register's next-state gate takes armed's QN. Those pins move to
+# the gated term, while the access and armed's own next state keep armed.
+set armed [register bridge_core.armed]
+set armed_n [[$armed findITerm QN] getNet]
+set error_next [[driver [[[register bridge_core.error] findITerm D] getNet]] getInst]
+set moved_loads {}
+foreach iterm [$armed_n getITerms] {
+    if {[$iterm getInst] == $error_next} {
+        lappend moved_loads $iterm
+    }
+}
+if {[llength $moved_loads] == 0} {
+    error "the error's next-state gate [$error_next getName] does not take armed's output"
+}
+
+# Free spares near armed and its loads
+proc spare_free {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal] && ![string match spare_*_tie_low [$net getName]]} {
+            return 0
+        }
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return 1
+}
+set wanted_x 0
+set wanted_y 0
+set places [list [center $armed]]
+foreach iterm $moved_loads {
+    lappend places [center [$iterm getInst]]
+}
+foreach place $places {
+    incr wanted_x [lindex $place 0]
+    incr wanted_y [lindex $place 1]
+}
+set wanted_x [expr {$wanted_x / [llength $places]}]
+set wanted_y [expr {$wanted_y / [llength $places]}]
+
+proc nearest_spare {master} {
+    global block wanted_x wanted_y
+    set best ""
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]] || [[$inst getMaster] getName] != $master || ![spare_free $inst]} {
+            continue
+        }
+        lassign [center $inst] x y
+        set distance [expr {abs($x - $wanted_x) + abs($y - $wanted_y)}]
+        if {$best == "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    if {$best == ""} {
+        error "no free spare $master"
+    }
+    return $best
+}
+
+# A spare's input leaves its tie net for a new one, and its open output
+# takes the new net, or keeps the net it has alone.
+set touched {}
+proc spare_input {spare pin net} {
+    global touched
+    set iterm [$spare findITerm $pin]
+    set old [$iterm getNet]
+    if {$old != "NULL"} {
+        dict set touched $old 1
+        $old setDoNotTouch 0
+        $iterm disconnect
+    }
+    $iterm connect $net
+    dict set touched $net 1
+}
+proc spare_output {spare name} {
+    global block touched
+    set iterm [$spare findITerm Y]
+    set net [$iterm getNet]
+    if {$net == "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $iterm connect $net
+    }
+    dict set touched $net 1
+    return $net
+}
+
 global_route -start_incremental
 
+# Acknowledge from the request
 $data_pin disconnect
 $data_pin connect $request
+dict set touched $gated 1
+dict set touched $request 1
 puts "Mend: [$acknowledge getName]/D from [$gated getName] ([$gate getName]/Y) to [$request getName]"
+
+# armed_n OR reset, as NAND(INV(armed_n), reset_n)
+set inverter [nearest_spare INVx1_ASAP7_75t_L]
+set nand [nearest_spare NAND2x1_ASAP7_75t_L]
+foreach spare [list $inverter $nand] {
+    $spare setDoNotTouch 0
+}
+spare_input $inverter A $armed_n
+set armed_true [spare_output $inverter mend.armed]
+spare_input $nand A $armed_true
+spare_input $nand B $reset_n
+set unarmed [spare_output $nand mend.unarmed]
+foreach spare [list $inverter $nand] {
+    $spare setDoNotTouch 1
+    lassign [center $spare] x y
+    puts [format "Mend: %s takes %s, %.1f um from the wanted place" [$spare getName] [[$spare getMaster] getName] \
+        [expr {double(abs($x - $wanted_x) + abs($y - $wanted_y)) / $units}]]
+}
+foreach iterm $moved_loads {
+    $iterm disconnect
+    $iterm connect $unarmed
+    puts "Mend: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] from [$armed_n getName] to [$unarmed getName]"
+}
+foreach net [dict keys $touched] {
+    if {[string match spare_*_tie_low [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
 
 # No cell added, removed, moved or resized
 set changes {}
@@ -91,16 +223,17 @@ if {[llength $changes] > 0} {
 }
 puts "Mend: no cell added, removed, moved or resized"
 
-# Routing of the two nets alone
-foreach net [list $gated $request] {
+# Routing of the changed nets alone
+foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire != "NULL"} {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental -congestion_report_file $reports/8_mend_congestion.rpt
-detailed_route -output_drc $reports/8_mend_drc.rpt -verbose 1
-check_antennas -report_file $reports/8_mend_antennas.rpt
+puts "Mend: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $reports/mend_congestion.rpt
+detailed_route -output_drc $reports/mend_drc.rpt -verbose 1
+check_antennas -report_file $reports/mend_antennas.rpt
 global_connect
 check_placement -verbose
 
@@ -113,10 +246,15 @@ report_design_area
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
 
-# Paths into the acknowledge, at both corners
+# Paths through the changed pins, at both corners
 read_spef $results/final.spef
-set endpoint [get_pins [$acknowledge getName]/D]
-report_checks -path_delay max -to $endpoint -fields {slew cap input_pins fanout} > $reports/8_mend_paths.rpt
-report_checks -path_delay min -to $endpoint -fields {slew cap input_pins fanout} >> $reports/8_mend_paths.rpt
+set endpoints [list [get_pins [$acknowledge getName]/D]]
+set through [list [get_pins [$nand getName]/Y]]
+report_checks -path_delay max -to $endpoints -fields {slew cap input_pins fanout} > $reports/mend_paths.rpt
+report_checks -path_delay min -to $endpoints -fields {slew cap input_pins fanout} >> $reports/mend_paths.rpt
+report_checks -path_delay max -through $through -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} >> $reports/mend_paths.rpt
+report_checks -path_delay min -through $through -group_path_count 5 -endpoint_path_count 1 \
+    -fields {slew cap input_pins fanout} >> $reports/mend_paths.rpt
 report_worst_slack -max
 report_worst_slack -min

@@ -26,7 +26,11 @@ foreach net {VDD VSS} {
     check_power_grid -net $net
 }
 
-# The routed database and DEF, for the mend
+# The routed database, DEF and SPEF, the start of the mend and of the
+# revisions. The database and DEF are written before extraction, which drops
+# the router's patches.
 save_stage 8_route
 write_def $results/8_route.def
 report_design_area
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results/8_route.spef

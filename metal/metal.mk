@@ -95,19 +95,34 @@ METAL_PICTURE  := $(METAL_FINAL).png
 
 metal: $(METAL_DB)
 
-$(METAL_STAMPS)/metal.sha: $(FINAL_DB) $(FINAL_SPEF) $(METAL_SPLICE) $(FLOW_TIMED) tools/metal.mk flow/metal.tcl FORCE
+# The change is made on the base's routed database before the bridge's mend,
+# as in release 1.4, into $(METAL_DIR)/change, and the mend then on the metal
+# revision's own database into the final one.
+METAL_CHANGE     := $(METAL_DIR)/change
+METAL_CHANGE_DB  := $(METAL_CHANGE)/final.odb
+METAL_CHANGE_DEF := $(METAL_CHANGE)/final.def
+
+$(METAL_STAMPS)/metal.sha: $(ROUTED_DB) $(ROUTED_SPEF) $(METAL_SPLICE) $(FLOW_TIMED) tools/metal.mk flow/metal.tcl FORCE
 	$(call stamp,$(METAL_PNR_RUN) metal)
 
-$(METAL_DB): $(METAL_STAMPS)/metal.sha
-	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS)
+$(METAL_CHANGE_DB): $(METAL_STAMPS)/metal.sha
+	@mkdir -p $(METAL_LOGS) $(METAL_REPORTS) $(METAL_CHANGE)
 	rm -f $@
-	FLOW_BASE=$(FINAL_DB) FLOW_SPLICE=$(METAL_SPLICE) \
-	  FLOW_RESULTS=$(METAL_DIR) FLOW_REPORTS=$(METAL_REPORTS) FLOW_THREADS=$(METAL_THREADS) \
+	FLOW_BASE=$(ROUTED_DB) FLOW_SPLICE=$(METAL_SPLICE) \
+	  FLOW_RESULTS=$(METAL_CHANGE) FLOW_REPORTS=$(METAL_REPORTS) FLOW_THREADS=$(METAL_THREADS) \
 	  $(METAL_PNR_RUN) flow/metal.tcl > $(METAL_LOGS)/metal.log 2>&1 \
 	  || { tail -n 40 $(METAL_LOGS)/metal.log; exit 1; }
 	test -s $@
 	grep -h '^Metal:' $(METAL_LOGS)/metal.log
 	grep -h 'Number of violations' $(METAL_LOGS)/metal.log | tail -n 1
+
+$(METAL_CHANGE_DEF): $(METAL_CHANGE_DB)
+
+$(METAL_STAMPS)/mend.sha: $(METAL_CHANGE_DB) $(FLOW_TIMED) flow/mend.tcl FORCE
+	$(call stamp,$(PNR_RUN) mend)
+
+$(METAL_DB): $(METAL_STAMPS)/mend.sha
+	$(call mend_stage,$(METAL_CHANGE_DB),$(METAL_DIR),$(METAL_LOGS),$(METAL_REPORTS))
 
 $(METAL_DEF) $(METAL_NETLIST) $(METAL_SPEF): $(METAL_DB)
 
@@ -190,11 +205,14 @@ metal-spares: $(METAL_DEF)
 metal-checks: metal-equiv metal-scan-sim metal-reset-sim metal-port-skew metal-shift-phase metal-spares $(METAL_GDS)
 	python3 scripts/vt_share.py $(METAL_NETLIST)
 
-# The metal revision's final DEF must equal release 1.3's
-METAL_DIGEST := metal/final.sha256
+# The metal revision's DEF before the mend must equal release 1.3's, and the
+# final DEF, with the mend, its own digest
+METAL_CHANGE_DIGEST := metal/change.sha256
+METAL_DIGEST        := metal/final.sha256
 
 .PHONY: metal-digest
-metal-digest: $(METAL_DEF)
+metal-digest: $(METAL_CHANGE_DEF) $(METAL_DEF)
+	python3 scripts/def_digest.py $(METAL_CHANGE_DEF) --check $(METAL_CHANGE_DIGEST)
 	python3 scripts/def_digest.py $(METAL_DEF) --check $(METAL_DIGEST)
 
 # The metal revision's bench, on the patched sources alone, for CI

@@ -8,6 +8,7 @@ lander_pucch,excepted_endpoints,6366
 lander_pucch,exceptions,13
 lander_pucch,hold_slack_ns,0.008817
 lander_pucch,max_delays_ns,1
+lander_pucch,mend_cells,0
 lander_pucch,period_ns,1
 lander_pucch,power_mw,56.6442
 lander_pucch,setup_slack_ns,0.078455
@@ -23,6 +24,7 @@ lander_pucch_1100,excepted_endpoints,6366
 lander_pucch_1100,exceptions,13
 lander_pucch_1100,hold_slack_ns,0.008817
 lander_pucch_1100,max_delays_ns,0.909
+lander_pucch_1100,mend_cells,0
 lander_pucch_1100,period_ns,0.909
 lander_pucch_1100,power_mw,60.1843
 lander_pucch_1100,setup_slack_ns,0.029021
@@ -38,6 +40,7 @@ lander_pucch_compact,excepted_endpoints,6366
 lander_pucch_compact,exceptions,13
 lander_pucch_compact,hold_slack_ns,0.011097
 lander_pucch_compact,max_delays_ns,1
+lander_pucch_compact,mend_cells,0
 lander_pucch_compact,period_ns,1
 lander_pucch_compact,power_mw,57.067
 lander_pucch_compact,setup_slack_ns,0.074592
@@ -53,6 +56,7 @@ lander_pucch_compact_1100,excepted_endpoints,6366
 lander_pucch_compact_1100,exceptions,13
 lander_pucch_compact_1100,hold_slack_ns,0.011097
 lander_pucch_compact_1100,max_delays_ns,0.909
+lander_pucch_compact_1100,mend_cells,0
 lander_pucch_compact_1100,period_ns,0.909
 lander_pucch_compact_1100,power_mw,60.6433
 lander_pucch_compact_1100,setup_slack_ns,0.025156
