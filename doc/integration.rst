@@ -1182,8 +1182,13 @@ order has one patched RTL and one synthesis of its clamp, made in
 footprint's base abstract, so a chip that takes the compact footprint can
 take the compact change order in the same place. The metal revision exists
 on the released footprint alone, and its make targets refuse the compact
-one. The revision is read on the ring at ``ID``, whose low byte
-comes from tie cells behind ``lander_revision``. Every revision has the same
+one. Every revision of both footprints carries the bridge's mend (the
+interface document, Core reset during a ring access), made in metal on the
+layout of release 1.4, whose base layers it keeps: a chip built with the
+masks of release 1.4 takes the mend with new metal masks alone. The
+revision is read on the ring at ``ID``, whose low byte comes from tie cells
+behind ``lander_revision``. The mend leaves the revision byte as it was, so
+``ID`` does not tell a mended part from one of release 1.4. Every revision has the same
 pins and timing budgets, so a chip can take any revision's views. The grade
 is not a build choice: every build gives the one layout, and the chip picks
 the constraints view of its grade (``lander_pucch_func.sdc`` for 1.0 GHz,

@@ -1013,6 +1013,35 @@ goal that counts cells added, removed, moved and resized at zero. Its final
 netlist is proved equal to the patched RTL, and the own scripts (scan shift,
 reset, port skew, shift phase and spare cells) run on it as on the others.
 
+The bridge's mend
+-----------------
+
+The bridge's core half answers each request once and holds its answer until
+the request falls, across a core reset (see the interface document, Core
+reset during a ring access). Release 1.4 cleared the acknowledge with the
+core reset, and its layouts, which chips may already hold, are kept: each
+of the five (the base, change order and metal revision, and the compact
+base and change order) is built as in release 1.4 and then mended in metal
+on its own routed database by one stage, ``flow/mend.tcl``. The layout's
+synthesis takes the RTL of those base layers, which ``flow/base_rtl.patch``
+gives back from ``rtl/``; sign-off and the final proofs take ``rtl/``.
+
+The stage makes two changes:
+
+- The acknowledge register's D pin leaves its reset gate, an AND of the
+  synchronized request and the core reset, for the gate's request input.
+  The gate stays, with no load.
+- The error register's next-state gate takes NOT ``armed`` OR the reset in
+  place of ``armed``'s ``QN``, made as a NAND2 of the inverted ``QN`` and the
+  active-low reset from a free spare inverter and NAND2, the nearest to
+  ``armed`` and that gate. The access keeps ``armed``.
+
+No cell is added, removed, moved or resized, the changed nets (seven or
+eight, with the spares' tie nets) are routed again, and the revision byte
+is unchanged. The change order and the metal revision keep their spare and
+cell choices of release 1.4, since they are made before the mend, and the
+mend takes the nearest spares that they leave free.
+
 Compact derivative
 ------------------
 

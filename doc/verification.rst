@@ -234,6 +234,33 @@ edge at which the core can still see the request low. The dense trials come
 after the mixed ones, so that those keep their clock phases at a faster core
 clock.
 
+The case ends with four reads of ``COHERENCE_THRESHOLD`` whose reset reaches
+the core between its acknowledge and the ring side's capture, three
+``clk_ring`` periods after the request. At 1.0 GHz a pulse of 45 cycles
+starts 22.1 ns after the request and one of 4 cycles ends 0.9 ns before the
+capture edge; pulses of 50 and 4 cycles do the same at 0.909 ns (22.4 ns,
+and 0.8 ns before the edge). They come last, so that no earlier trial
+changes its clock phase.
+
+Held answer
+~~~~~~~~~~~
+
+The bridge's core half asserts that its read data and error do not change
+from the acknowledge until the synchronized request falls, a core reset
+included. The check's flag has no reset and starts low, so that a random
+start is not checked, and synthesis removes it. It compares values, so a
+reload to the same value is not seen, and its window runs to the request's
+fall at the core, a little past the capture. On the RTL before the bridge's
+mend, where a core reset cleared the acknowledge and the core answered the
+request again, the assertion fails in 422 of the 796 trials at 1.0 GHz and
+465 at 0.909 ns (every delay from 0 to 27 and 0 to 30), the first at
+11.99 us, and each of the four trials above fails it alone. With the mend
+every run passes at both periods. A mend without the reset in the error
+term failed 24 trials at delay -1, whose answer falls on the reset's first
+edge, with ``armed`` still high: 23 writes answered without error that
+never landed, and a read answered with its value from before the reset
+(line 3475).
+
 Judging a trial
 ~~~~~~~~~~~~~~~
 
@@ -773,15 +800,18 @@ figure or does not time:
 Three more scripts hold the footprints to each other:
 
 - ``scripts/def_digest.py`` holds final and placed DEFs, without their
-  headers, to kept digests. ``make signoff`` checks the released base's
-  final DEF against release 1.2's, the released change order's, the metal
-  revision's and the compact base's against release 1.3's, and the compact
-  change order's against the layout of its trial (``make layout-digest``,
-  ``eco-digest``, ``metal-digest``, each with ``FOOTPRINT=compact`` where
-  it applies); CI checks both footprints' placed DEFs (``make
-  place-digest``). Its unit tests show it fail on a moved cell, a cut-off
-  DEF and an unreadable digest file, and each make target failed once on a
-  copy of its DEF with one cell moved by 1 nm (run 024).
+  headers, to kept digests. Every layout is built as in release 1.4 and then
+  mended in metal, and ``make signoff`` checks both DEFs of each: before the
+  mend, the released base's routed DEF against release 1.2's, the released
+  change order's, the metal revision's and the compact base's against
+  release 1.3's, and the compact change order's against the layout of its
+  trial, and after it each final DEF against the digest of run 026 (``make
+  layout-digest``, ``eco-digest``, ``metal-digest``, each with
+  ``FOOTPRINT=compact`` where it applies); CI checks both footprints'
+  placed DEFs (``make place-digest``). Its unit tests show it fail on a
+  moved cell, a cut-off DEF and an unreadable digest file, and each make
+  target failed once on a copy of its DEF with one cell moved by 1 nm (run
+  024).
 - ``scripts/compare_footprints.py`` (``make FOOTPRINT=compact
   compare-footprints``) holds the compact derivative's abstract to the
   released one: the same height, every pin on the same edge in the same
@@ -931,3 +961,18 @@ periods. The unit tests plant faults in the model (bit 3 never set, set by
 every report, by error reports, only by kept reports, by the DTX bit, clear
 winning over set, kept through a core reset) and each changes a case file or
 a modelled result.
+
+The bridge's mend
+-----------------
+
+Every layout is the one of release 1.4, held to its digest, with the mend
+made in metal by ``flow/mend.tcl`` (specification, The bridge's mend). The
+stage checks the structure it changes and stops otherwise: run on a database
+that already holds the mend, it stopped at the acknowledge's D, which an
+inverter drives there instead of the reset gate. It also stops when a cell
+was added, removed, moved or resized, and sign-off's ``frozen`` check of the
+base configurations holds the final layout's base layers, placement, clock
+tree, pins and outline to the routed DEF before the mend, with a goal of
+zero changed cells. The equivalence proof of each final netlist is made
+against the mended RTL; the mended base's final netlist against the RTL of
+its base layers gave NOT-EQUIVALENT, at ``ring_out_data[0]``, as it must.

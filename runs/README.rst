@@ -284,6 +284,19 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 12,259 (base and metal), 12,287, 12,328, 12,355 (compact change
        order)
 
+   * - 026 the bridge's mend in metal
+     - fcdb623 to cfd52f8
+     - the five layouts of release 1.4 rebuilt to their digests and mended
+       in metal; sign-off's logic group on the first mend, frozen and
+       mend_cells on the four base configurations, bench and mutants, PASS
+     - 909 ps in the flow: +22.6 released, +12.8 compact, as before the
+       mend
+     - 0
+     - +7.8 released, +12.0 compact (fast, the flow's reading)
+     - none (incremental route of seven or eight nets)
+     - 0 (router)
+     - as run 025
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 base layout of run 020 and ``compact.png`` the routed compact derivative of
 run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
