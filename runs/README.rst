@@ -297,6 +297,19 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router)
      - as run 025
 
+   * - 027 release 1.5
+     - cfd52f8
+     - whole sign-off of all ten configurations under the release bars,
+       PASS; own scripts, five equivalence proofs against the mended RTL,
+       the abstract comparisons and ten layout digests (before and after
+       the mend) pass
+     - as run 025 (sign-off)
+     - 0
+     - as run 025 (sign-off)
+     - as run 025; the mend's incremental routes none
+     - 0 (router), no judged KLayout marker
+     - as run 025
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 base layout of run 020 and ``compact.png`` the routed compact derivative of
 run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
