@@ -310,6 +310,17 @@ global routing (an estimate at placement). Area is the standard-cell area.
      - 0 (router), no judged KLayout marker
      - as run 025
 
+   * - 028 CI's model tests
+     - ba2c328
+     - CI from a fresh clone with an empty ``HOME``, model tests in the
+       Python that has pytest, all steps passed in 893 s; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+
 ``place.png`` is the placed layout of run 002 and ``final.png`` the routed
 base layout of run 020 and ``compact.png`` the routed compact derivative of
 run 023, drawn by ``flow/picture.tcl`` and reduced to 480 pixels wide with
