@@ -398,8 +398,10 @@ write to such an address, or to ``ID`` or ``SLOT_COUNT``, returns an error
 status and has no effect. ``SLOT_COUNT`` counts last-RE handshakes of open
 slots.
 
-A dropped user report is counted in ``REPORT_DROPS``, and sets ``STATUS`` bit 0
-(and bit 2 for an error report), from the cycle after the report's push.
+A user report sets ``STATUS`` bit 2 if it is an error report, kept or dropped,
+and in the metal revision bit 3 if its mode bit is 1; a dropped one is counted
+in ``REPORT_DROPS`` and sets bit 0. A read shows each from the cycle after the
+report's push.
 Dropped RE beats are counted in ``BEAT_DROPS`` and set bit 1 from the second
 cycle after the handshake of the beat that ends their block (the beat itself
 when no slot is open, the last beat for a partial block).
